@@ -307,18 +307,19 @@ loaded at the next load cycle as well. An evaluation reads the sample time
 t at its start and computes, with 64-bit wrapping arithmetic:
 
 * ``U = (t.seconds - EPHEMERIS_EPOCH) * 80000 + floor(t.ps / 12,500,000)``,
-  or 0 if t is before the epoch
+  or 0 if t is before the epoch, saturated at 2^32 - 1 before s and u are
+  computed
 * ``s = min(U >> SEGMENT_LENGTH_LOG2, SEGMENT_COUNT - 1)`` and
   ``u = U - (s << SEGMENT_LENGTH_LOG2)``, taken as a 32-bit unsigned
-  integer (U saturates at 2^32 - 1), so a coefficient times u is a plain
-  product that wraps at 64 bits
+  integer, so a coefficient times u is a plain product that wraps at 64 bits
 * delay ``D = ((c3 u + c2) u + c1) u + c0``
 * rate ``Rt = (3 c3 u + 2 c2) u + c1`` (sample periods per evaluation)
 * acceleration ``Ac = 6 c3 u + 2 c2``
 * delay in femtoseconds ``Dfs = (D * 390625000) >>> 37``
 
 and for each channel c, with carrier factor K (unsigned Q8.24, the carrier
-frequency over the sample rate):
+frequency over the sample rate), where each product is formed at full width
+and only the shifted result wraps to its stated width (as for Dfs):
 
 * target frequency ``Fc = FREQ_OFFSET - ((K * Rt) >>> 18)`` (48 bits)
 * target rate ``Ac_c = -((K * Ac) >>> 28)`` (48 bits)
