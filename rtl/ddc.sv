@@ -456,6 +456,25 @@ module ddc
     );
   end
 
+  // A stopped channel holds its outputs, so a valid pulse counts only in a
+  // cycle that follows an edge the gate let through
+  logic [NC-1:0] channel_ticked;
+  logic [NC-1:0] sample_valid_ticked;
+  logic [NC-1:0] event_drop_ticked;
+  logic [NC-1:0] event_repeat_ticked;
+
+  always_ff @(posedge clk_adc_root or negedge rst_adc_sync_n) begin
+    if (!rst_adc_sync_n) begin
+      channel_ticked <= '0;
+    end else begin
+      channel_ticked <= gate_enable;
+    end
+  end
+
+  assign sample_valid_ticked = sample_valid & channel_ticked;
+  assign event_drop_ticked = event_drop & channel_ticked;
+  assign event_repeat_ticked = event_repeat & channel_ticked;
+
   // Residual carrier loop on the beacon channel
   ddc_carrier_loop u_carrier_loop (
     .clk           (clk_channel[0]),
@@ -479,14 +498,14 @@ module ddc
   ddc_packetizer u_packetizer (
     .clk                    (clk_adc_root),
     .rst_n                  (rst_adc_sync_n),
-    .sample_valid           (sample_valid),
+    .sample_valid           (sample_valid_ticked),
     .sample_i               (sample_i),
     .sample_q               (sample_q),
     .sample_tag             (sample_tag),
     .sample_deliver         (sample_deliver),
     .sample_repeat          (sample_repeat),
-    .event_drop             (event_drop),
-    .event_repeat           (event_repeat),
+    .event_drop             (event_drop_ticked),
+    .event_repeat           (event_repeat_ticked),
     .channel_restart        (channel_restart),
     .channel_running        (channel_running),
     .channel_stopping       (channel_stopping),
@@ -509,7 +528,11 @@ module ddc
     .fifo_write_data        (fifo_write_data)
   );
 
-  // FIFO_READ_PORT_DECLARATIONS
+  logic [NUM_QUEUES-1:0]        fifo_queue_ready;
+  logic                         fifo_read_enable;
+  logic [QUEUE_INDEX_WIDTH-1:0] fifo_read_queue;
+  logic                         fifo_read_last;
+  logic [31:0]                  fifo_read_data;
 
   ddc_packet_fifo u_packet_fifo (
     .clk_adc          (clk_adc_root),
@@ -521,8 +544,12 @@ module ddc
     .fifo_write_last  (fifo_write_last),
     .fifo_write_data  (fifo_write_data),
     .clk_pkt          (clk_pkt_root),
-    .rst_pkt_n        (rst_pkt_sync_n)
-    // FIFO_READ_PORT_CONNECTIONS
+    .rst_pkt_n        (rst_pkt_sync_n),
+    .fifo_queue_ready (fifo_queue_ready),
+    .fifo_read_enable (fifo_read_enable),
+    .fifo_read_queue  (fifo_read_queue),
+    .fifo_read_last   (fifo_read_last),
+    .fifo_read_data   (fifo_read_data)
   );
 
   ddc_stream_tx u_stream_tx (
@@ -531,8 +558,12 @@ module ddc
     .m_axis_tdata (m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast (m_axis_tlast),
-    .m_axis_tready(m_axis_tready)
-    // STREAM_READ_PORT_CONNECTIONS
+    .m_axis_tready   (m_axis_tready),
+    .fifo_queue_ready(fifo_queue_ready),
+    .fifo_read_enable(fifo_read_enable),
+    .fifo_read_queue (fifo_read_queue),
+    .fifo_read_last  (fifo_read_last),
+    .fifo_read_data  (fifo_read_data)
   );
 
   // Spectrum monitor bus
