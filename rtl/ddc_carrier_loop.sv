@@ -200,8 +200,10 @@ module ddc_carrier_loop (
     end
   end
 
+  /* verilator lint_off SYNCASYNCNET */
   trim_latency : assert property (
-    @(posedge clk) !stage_valid[8] || (trim_age < 5'(TRIM_LATENCY_LIMIT))
+    @(posedge clk) disable iff (!rst_n) !stage_valid[8] || (trim_age < 5'(TRIM_LATENCY_LIMIT))
   );
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
