@@ -339,7 +339,7 @@ module ddc
   logic [NC-1:0] channel_stopping;
   logic          restart_slip;
   logic          output_instant;
-  logic [1:0]    instant_tag;
+  logic [TAG_WIDTH-1:0] instant_tag;
   logic [NC-1:0] packet_busy;
   logic          coefficient_read_enable;
   logic [7:0]    coefficient_read_address;
@@ -392,7 +392,7 @@ module ddc
   logic [NC-1:0]    sample_valid;
   logic [16*NC-1:0] sample_i;
   logic [16*NC-1:0] sample_q;
-  logic [2*NC-1:0]  sample_tag;
+  logic [TAG_WIDTH*NC-1:0] sample_tag;
   logic [NC-1:0]    sample_deliver;
   logic [NC-1:0]    sample_repeat;
   logic [NC-1:0]    event_drop;
@@ -448,7 +448,7 @@ module ddc
       .sample_valid       (sample_valid[c]),
       .sample_i           (sample_i[16*c +: 16]),
       .sample_q           (sample_q[16*c +: 16]),
-      .sample_tag         (sample_tag[2*c +: 2]),
+      .sample_tag         (sample_tag[TAG_WIDTH*c +: TAG_WIDTH]),
       .sample_deliver     (sample_deliver[c]),
       .sample_repeat      (sample_repeat[c]),
       .event_drop         (event_drop[c]),

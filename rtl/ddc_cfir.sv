@@ -3,7 +3,9 @@
 // is read in the cycle after phase k, so that it meets coefficient k as that
 // leaves the input register, and one multiply-accumulate per rail runs each
 // cycle. Taps stored before the last restart are masked to zero.
-module ddc_cfir (
+module ddc_cfir
+  import ddc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
@@ -17,11 +19,11 @@ module ddc_cfir (
   input  logic        cic_valid,
   input  logic [15:0] cic_i,
   input  logic [15:0] cic_q,
-  input  logic [1:0]  cic_tag,
+  input  logic [TAG_WIDTH-1:0] cic_tag,
   output logic        fir_valid,
   output logic [15:0] fir_i,
   output logic [15:0] fir_q,
-  output logic [1:0]  fir_tag
+  output logic [TAG_WIDTH-1:0] fir_tag
 );
 
   localparam int ACC_WIDTH = 39;
@@ -34,7 +36,7 @@ module ddc_cfir (
   logic [7:0]  write_pointer;
   logic [7:0]  stored_count;
   logic        pass_pending;
-  logic [1:0]  pending_tag;
+  logic [TAG_WIDTH-1:0] pending_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +59,7 @@ module ddc_cfir (
   logic [6:0] last_tap;
   logic [7:0] tap_address;
   logic [7:0] live_taps;
-  logic [1:0] pass_tag;
+  logic [TAG_WIDTH-1:0] pass_tag;
   logic       tap_first;
   logic       tap_last;
   logic       tap_live;
@@ -127,7 +129,7 @@ module ddc_cfir (
   logic [5:1] stage_first;
   logic [6:1] stage_last;
   logic [3:1] stage_live;
-  logic [1:0] last_tag;
+  logic [TAG_WIDTH-1:0] last_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -21,7 +21,7 @@ module ddc_channel
   // Every unit here times itself from the output phase
   input  logic [9:0]  cycle_count,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1:0]  instant_tag,
+  input  logic [TAG_WIDTH-1:0] instant_tag,
   input  logic [15:0] coefficient,
   input  logic [47:0] frequency_trim,
   input  logic [47:0] phase_trim,
@@ -32,7 +32,7 @@ module ddc_channel
   output logic        sample_valid,
   output logic [15:0] sample_i,
   output logic [15:0] sample_q,
-  output logic [1:0]  sample_tag,
+  output logic [TAG_WIDTH-1:0] sample_tag,
   output logic        sample_deliver,
   output logic        sample_repeat,
   output logic        event_drop,
@@ -94,7 +94,7 @@ module ddc_channel
   logic        cic_valid;
   logic [15:0] cic_i;
   logic [15:0] cic_q;
-  logic [1:0]  cic_tag;
+  logic [TAG_WIDTH-1:0] cic_tag;
 
   ddc_cic #(
     .INSTANT_PHASE(NCO_LATENCY + MIXER_LATENCY)
@@ -118,7 +118,7 @@ module ddc_channel
   logic        fir_valid;
   logic [15:0] fir_i;
   logic [15:0] fir_q;
-  logic [1:0]  fir_tag;
+  logic [TAG_WIDTH-1:0] fir_tag;
 
   ddc_cfir u_cfir (
     .clk        (clk),

@@ -15,14 +15,14 @@ module ddc_cic
   input  logic                   restart,
   input  logic [3:0]             decim_log2,
   input  logic [7:0]             phase,
-  input  logic [1:0]             instant_tag,
+  input  logic [TAG_WIDTH-1:0]   instant_tag,
   input  logic                   mixer_valid,
   input  logic [MIXER_WIDTH-1:0] mixer_i,
   input  logic [MIXER_WIDTH-1:0] mixer_q,
   output logic                   cic_valid,
   output logic [15:0]            cic_i,
   output logic [15:0]            cic_q,
-  output logic [1:0]             cic_tag
+  output logic [TAG_WIDTH-1:0]   cic_tag
 );
 
   localparam int STAGES = 5;
@@ -91,8 +91,8 @@ module ddc_cic
   localparam logic [3:0] STEP_DONE = 4'd14;
 
   logic       instant_pending;
-  logic [1:0] pending_tag;
-  logic [1:0] comb_tag;
+  logic [TAG_WIDTH-1:0] pending_tag;
+  logic [TAG_WIDTH-1:0] comb_tag;
   logic [3:0] comb_decim_log2;
   logic       capture;
   logic [3:0] step;
@@ -143,7 +143,7 @@ module ddc_cic
   // The sequencer's tag has moved on by one when the instant's sample enters
   always_ff @(posedge clk) begin
     if (phase == 8'(INSTANT_PHASE)) begin
-      pending_tag <= instant_tag - 2'd1;
+      pending_tag <= instant_tag - TAG_WIDTH'(1);
     end
     if (capture) begin
       comb_tag <= pending_tag;

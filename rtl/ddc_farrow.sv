@@ -3,7 +3,9 @@
 // dropping or repeating one output when W steps. The eight products of an
 // output share one multiplier: four dependent steps, I and Q interleaved, four
 // cycles apart, so a new output can start every 16 cycles.
-module ddc_farrow (
+module ddc_farrow
+  import ddc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
@@ -17,11 +19,11 @@ module ddc_farrow (
   input  logic        fir_valid,
   input  logic [15:0] fir_i,
   input  logic [15:0] fir_q,
-  input  logic [1:0]  fir_tag,
+  input  logic [TAG_WIDTH-1:0] fir_tag,
   output logic        sample_valid,
   output logic [15:0] sample_i,
   output logic [15:0] sample_q,
-  output logic [1:0]  sample_tag,
+  output logic [TAG_WIDTH-1:0] sample_tag,
   output logic        sample_deliver,
   output logic        sample_repeat,
   output logic        event_drop,
@@ -134,7 +136,7 @@ module ddc_farrow (
   end
 
   // Per-output job: tag, deliver, drop and repeat
-  logic [1:0] job_tag;
+  logic [TAG_WIDTH-1:0] job_tag;
   logic       job_deliver;
   logic       job_drop;
   logic       job_repeat;
@@ -375,7 +377,7 @@ module ddc_farrow (
   end
 
   // Output: the job is copied at step 15, before the next input replaces it
-  logic [1:0]  output_tag;
+  logic [TAG_WIDTH-1:0] output_tag;
   logic        output_deliver;
   logic        output_drop;
   logic        output_repeat;

@@ -15,7 +15,7 @@ module ddc_packetizer
   input  logic [NUM_CHANNELS-1:0]       sample_valid,
   input  logic [16*NUM_CHANNELS-1:0]    sample_i,
   input  logic [16*NUM_CHANNELS-1:0]    sample_q,
-  input  logic [2*NUM_CHANNELS-1:0]     sample_tag,
+  input  logic [TAG_WIDTH*NUM_CHANNELS-1:0] sample_tag,
   input  logic [NUM_CHANNELS-1:0]       sample_deliver,
   input  logic [NUM_CHANNELS-1:0]       sample_repeat,
   input  logic [NUM_CHANNELS-1:0]       event_drop,
@@ -26,7 +26,7 @@ module ddc_packetizer
   input  logic                          restart_slip,
   input  logic                          load,
   input  logic                          output_instant,
-  input  logic [1:0]                    instant_tag,
+  input  logic [TAG_WIDTH-1:0]          instant_tag,
   input  logic [31:0]                   sample_seconds,
   input  logic [44:0]                   sample_picoseconds,
   input  logic [3:0]                    mirror_decim_log2,
@@ -65,9 +65,9 @@ module ddc_packetizer
   localparam logic [2:0] ENGINE_WORDS = 3'd5;
 
   // Output-instant history
-  logic [31:0] history_seconds [4];
-  logic [44:0] history_picoseconds [4];
-  logic [3:0]  history_old;
+  logic [31:0] history_seconds [HISTORY_DEPTH];
+  logic [44:0] history_picoseconds [HISTORY_DEPTH];
+  logic [HISTORY_DEPTH-1:0] history_old;
 
   always_ff @(posedge clk) begin
     if (output_instant) begin
@@ -81,8 +81,8 @@ module ddc_packetizer
     if (!rst_n) begin
       history_old <= '0;
     end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (output_instant && instant_tag == t[1:0]) begin
+      for (int t = 0; t < HISTORY_DEPTH; t++) begin
+        if (output_instant && instant_tag == t[TAG_WIDTH-1:0]) begin
           history_old[t] <= 1'b0;
         end else if (load) begin
           history_old[t] <= 1'b1;
@@ -362,7 +362,7 @@ module ddc_packetizer
 
         // Stamps of the first sample; its values may be those of the previous load
         if (sample_open[c] && !channel_restart[c]) begin
-          stamp_old[c] <= history_old[sample_tag[2*c +: 2]] | load;
+          stamp_old[c] <= history_old[sample_tag[TAG_WIDTH*c +: TAG_WIDTH]] | load;
         end else if (load) begin
           stamp_old[c] <= 1'b1;
         end
@@ -437,8 +437,8 @@ module ddc_packetizer
         buffer_data[c][buffer_write_pointer[c]] <= {sample_i[16*c +: 16], sample_q[16*c +: 16]};
       end
       if (sample_open[c]) begin
-        stamp_seconds[c] <= history_seconds[sample_tag[2*c +: 2]];
-        stamp_picoseconds[c] <= history_picoseconds[sample_tag[2*c +: 2]];
+        stamp_seconds[c] <= history_seconds[sample_tag[TAG_WIDTH*c +: TAG_WIDTH]];
+        stamp_picoseconds[c] <= history_picoseconds[sample_tag[TAG_WIDTH*c +: TAG_WIDTH]];
         stamp_repeat[c] <= sample_repeat[c];
       end else if (engine_state == ENGINE_SELECT && job_channel == c[CW-1:0]) begin
         if (!wrap_sum[45]) begin

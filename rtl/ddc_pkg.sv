@@ -22,6 +22,11 @@ package ddc_pkg;
   localparam int CONTEXT_QUEUE_WORDS = 128;
   localparam int DATA_QUEUE_WORDS = (FIFO_WORDS - CONTEXT_QUEUE_WORDS) / NUM_CHANNELS;
 
+  // Output-instant tags: the stamp history must outlast the longest channel
+  // latency from an instant to its output (about 2R + N + 40 cycles)
+  localparam int TAG_WIDTH = 3;
+  localparam int HISTORY_DEPTH = 1 << TAG_WIDTH;
+
   // Ephemeris
   localparam int EVALUATION_CYCLES = 1024;
 

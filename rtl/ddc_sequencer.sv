@@ -37,7 +37,7 @@ module ddc_sequencer
   output logic                    coefficient_bank_active,
   output logic                    restart_slip,
   output logic                    output_instant,
-  output logic [1:0]              instant_tag,
+  output logic [TAG_WIDTH-1:0]    instant_tag,
   output logic                    coefficient_read_enable,
   output logic [7:0]              coefficient_read_address
 );
@@ -75,7 +75,7 @@ module ddc_sequencer
     end else begin
       cycle_count <= cycle_count + 10'd1;
       if (output_instant) begin
-        instant_tag <= instant_tag + 2'd1;
+        instant_tag <= instant_tag + TAG_WIDTH'(1);
       end
       // Bank swap at phase 0
       if (phase_next == 8'd0) begin
