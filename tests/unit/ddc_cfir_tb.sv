@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 
 module ddc_cfir_tb;
+  import ddc_pkg::*;
 
   localparam real PERIOD_NS = 12.207;
 
@@ -15,11 +16,11 @@ module ddc_cfir_tb;
   logic        cic_valid = 1'b0;
   logic [15:0] cic_i = '0;
   logic [15:0] cic_q = '0;
-  logic [1:0]  cic_tag = '0;
+  logic [TAG_WIDTH-1:0]  cic_tag = '0;
   logic        fir_valid;
   logic [15:0] fir_i;
   logic [15:0] fir_q;
-  logic [1:0]  fir_tag;
+  logic [TAG_WIDTH-1:0]  fir_tag;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -79,7 +80,7 @@ module ddc_cfir_tb;
     int          due;
     logic [15:0] i;
     logic [15:0] q;
-    logic [1:0]  tag;
+    logic [TAG_WIDTH-1:0]  tag;
   } expected_t;
 
   int          latency = 1;
@@ -94,7 +95,7 @@ module ddc_cfir_tb;
   expected_t   expected [$];
   logic [15:0] pending_i [int];
   logic [15:0] pending_q [int];
-  logic [1:0]  pending_tag [int];
+  logic [TAG_WIDTH-1:0]  pending_tag [int];
 
   function automatic logic [15:0] saturate(input longint value);
     if (value > 32767) begin
@@ -119,7 +120,7 @@ module ddc_cfir_tb;
   endfunction
 
   // Expected output for the newest CIC output of the session
-  function automatic expected_t model_output(input int due, input logic [1:0] tag);
+  function automatic expected_t model_output(input int due, input logic [TAG_WIDTH-1:0] tag);
     expected_t result;
     longint sum_i;
     longint sum_q;
@@ -152,11 +153,11 @@ module ddc_cfir_tb;
     if (rst_n && generating && (int'(count) % decimation) == decimation - 1 && cycle >= restart_cycle) begin
       logic [15:0] value_i;
       logic [15:0] value_q;
-      logic [1:0]  tag;
+      logic [TAG_WIDTH-1:0]  tag;
       instant = cycle;
       value_i = draw_value();
       value_q = draw_value();
-      tag = 2'((cycle - restart_cycle + 1) / decimation);
+      tag = TAG_WIDTH'((cycle - restart_cycle + 1) / decimation);
       history_i.push_back(value_i);
       history_q.push_back(value_q);
       pass_start = instant + latency + 1;

@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 
 module ddc_channel_front_tb;
+  import ddc_pkg::*;
 
   localparam real ADC_PERIOD_NS = 12.207;
   localparam real PKT_PERIOD_NS = 13.333;
@@ -55,7 +56,7 @@ module ddc_channel_front_tb;
   int          run = -1;
   logic [3:0]  decim_log2 = 4'd4;
   logic [7:0]  phase = '0;
-  logic [1:0]  instant_tag = '0;
+  logic [TAG_WIDTH-1:0] instant_tag = '0;
   logic        load = 1'b0;
   logic        restart = 1'b0;
   logic        gate_enable = 1'b0;
@@ -100,7 +101,7 @@ module ddc_channel_front_tb;
     decim_history[c] = log2;
     decim_log2 <= 4'(log2);
     phase <= 8'((c % 1024) % (1 << log2));
-    instant_tag <= 2'(instants);
+    instant_tag <= TAG_WIDTH'(instants);
     load <= (c % 1024 == 0);
     restart <= (c == run_start[k] || c == run_again[k]);
     gate_enable <= (c >= run_start[k] && c <= run_end[k]);
@@ -236,7 +237,7 @@ module ddc_channel_front_tb;
     int          scale_cycle;
     logic [57:0] y_i;
     logic [57:0] y_q;
-    logic [1:0]  tag;
+    logic [TAG_WIDTH-1:0] tag;
   } output_t;
 
   output_t     pending [$];
@@ -253,7 +254,7 @@ module ddc_channel_front_tb;
   logic        last_load = 1'b0;
   logic        last_gate = 1'b0;
   logic [7:0]  last_phase = '0;
-  logic [1:0]  last_tag = '0;
+  logic [TAG_WIDTH-1:0] last_tag = '0;
   logic [3:0]  last_decim_log2 = 4'd4;
   logic [47:0] last_frequency = '0;
   logic [47:0] last_rate = '0;

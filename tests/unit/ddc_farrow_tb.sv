@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 
 module ddc_farrow_tb;
+  import ddc_pkg::*;
 
   localparam real PERIOD_NS = 12.207;
   localparam int OUTPUT_LATENCY = 21;
@@ -16,11 +17,11 @@ module ddc_farrow_tb;
   logic        fir_valid = 1'b0;
   logic [15:0] fir_i = '0;
   logic [15:0] fir_q = '0;
-  logic [1:0]  fir_tag = '0;
+  logic [TAG_WIDTH-1:0]  fir_tag = '0;
   logic        sample_valid;
   logic [15:0] sample_i;
   logic [15:0] sample_q;
-  logic [1:0]  sample_tag;
+  logic [TAG_WIDTH-1:0]  sample_tag;
   logic        sample_deliver;
   logic        sample_repeat;
   logic        event_drop;
@@ -83,7 +84,7 @@ module ddc_farrow_tb;
     kind_t       kind;
     logic [15:0] i;
     logic [15:0] q;
-    logic [1:0]  tag;
+    logic [TAG_WIDTH-1:0]  tag;
     bit          deliver;
   } expected_t;
 
@@ -106,7 +107,7 @@ module ddc_farrow_tb;
   bit          in_session = 1'b0;
   logic [15:0] pending_i [int];
   logic [15:0] pending_q [int];
-  logic [1:0]  pending_tag [int];
+  logic [TAG_WIDTH-1:0]  pending_tag [int];
   int          outputs_seen = 0;
   int          drops_seen = 0;
   int          repeats_seen = 0;
@@ -192,7 +193,7 @@ module ddc_farrow_tb;
     if (rst_n && generating && in_session && (int'(count) % decimation) == decimation - 1) begin
       logic [15:0] value_i;
       logic [15:0] value_q;
-      logic [1:0]  tag;
+      logic [TAG_WIDTH-1:0]  tag;
       int due;
       instants++;
       value_i = draw_value();

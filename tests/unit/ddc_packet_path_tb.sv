@@ -45,7 +45,7 @@ module ddc_packet_path_tb;
   logic [NC-1:0]       sample_valid = '0;
   logic [16*NC-1:0]    sample_i = '0;
   logic [16*NC-1:0]    sample_q = '0;
-  logic [2*NC-1:0]     sample_tag = '0;
+  logic [TAG_WIDTH*NC-1:0] sample_tag = '0;
   logic [NC-1:0]       sample_deliver = '0;
   logic [NC-1:0]       sample_repeat = '0;
   logic [NC-1:0]       event_drop = '0;
@@ -56,7 +56,7 @@ module ddc_packet_path_tb;
   logic                restart_slip = 1'b0;
   logic                load = 1'b0;
   logic                output_instant = 1'b0;
-  logic [1:0]          instant_tag = '0;
+  logic [TAG_WIDTH-1:0] instant_tag = '0;
   logic [31:0]         sample_seconds = 32'd100;
   logic [44:0]         sample_picoseconds = '0;
   logic [3:0]          decim_log2 = 4'd4;
@@ -177,7 +177,7 @@ module ddc_packet_path_tb;
   typedef struct {
     int          due;
     int          channel;
-    logic [1:0]  tag;
+    logic [TAG_WIDTH-1:0] tag;
     bit          deliver;
     bit          repeated;
     bit          drop;
@@ -238,7 +238,7 @@ module ddc_packet_path_tb;
       phase_now = (cycle_count[7:0] + 8'd1) & mask;
       output_instant <= (phase_now == mask);
       if (output_instant) begin
-        instant_tag <= instant_tag + 2'd1;
+        instant_tag <= instant_tag + TAG_WIDTH'(1);
       end
       load <= (cycle_count == 10'd1023);
       for (int c = 0; c < NC; c++) begin
@@ -405,7 +405,7 @@ module ddc_packet_path_tb;
             emitted_count[c] += int'(emissions[k].deliver);
             sample_i[16*c +: 16] <= emissions[k].value[31:16];
             sample_q[16*c +: 16] <= emissions[k].value[15:0];
-            sample_tag[2*c +: 2] <= emissions[k].tag;
+            sample_tag[TAG_WIDTH*c +: TAG_WIDTH] <= emissions[k].tag;
             sample_deliver[c] <= emissions[k].deliver;
             sample_repeat[c] <= emissions[k].repeated;
             if (emissions[k].repeated) begin
