@@ -30,21 +30,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_adc", "period_ns": 12.207, "target_ns": 12.207},
-    {"port": "clk_pkt", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_ref", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_adc",
+      "period_ns": 12.207,
+      "target_ns": 12.207
+    },
+    {
+      "port": "clk_pkt",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_adc_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_adc_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pkt_n", "active": "low", "sync": false},
-    {"port": "rst_ref_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pkt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ref_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ddc_tb",
-    "files": ["tb/ddc_tb.sv"],
+    "files": [
+      "tb/ddc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,18 +84,34 @@
       "+test=restart",
       "+test=resets",
       "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=decim256",
       "+test=tables",
       "+test=carrier_loop",
       "+test=fifo",
-      "+test=delay_ramp"
+      "+test=delay_ramp",
+      "+test=delay_ramp +case=delay_fall"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ddc_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/ddc_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_r_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/ddc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_r_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

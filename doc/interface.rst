@@ -315,7 +315,8 @@ t at its start and computes, with 64-bit wrapping arithmetic:
 * delay ``D = ((c3 u + c2) u + c1) u + c0``
 * rate ``Rt = (3 c3 u + 2 c2) u + c1`` (sample periods per evaluation)
 * acceleration ``Ac = 6 c3 u + 2 c2``
-* delay in femtoseconds ``Dfs = (D * 390625000) >>> 37``
+* delay in femtoseconds ``Dfs = (D * 390625000) >>> 37``, with the product
+  formed at full width
 
 and for each channel c, with carrier factor K (unsigned Q8.24, the carrier
 frequency over the sample rate), where each product is formed at full width
@@ -634,7 +635,9 @@ that every clock, pipeline and handshake that it clears has seen it.
      - 4 clk_ref cycles (400 ns)
      - Clears the reference time and the clock monitor. While it is asserted,
        and until clk_adc has been seen running after it, the clk_adc domain
-       is held in reset.
+       is held in reset. Seconds written to ``PPS_SECONDS`` that no PPS has
+       used yet are lost if they reached the clk_ref side before the reset,
+       so ``PPS_SECONDS`` is written again after ``rst_ref_n``.
 
 A loss of clk_adc is detected from clk_ref when 4 consecutive clk_ref
 samples of the clk_adc activity count show no change from the sample before.
@@ -642,6 +645,12 @@ The clk_adc domain is then held in reset until 16 consecutive samples each
 show a change, which needs clk_adc to run for about 1.6 us. A clk_adc stop
 that the monitor misses (shorter than about 0.4 us) is caught as a slip when
 the next reference time arrives.
+
+The clk_adc activity count runs in the clk_adc domain and is held by
+``rst_adc_n``, so an ``rst_adc_n`` longer than the loss threshold (about
+0.4 us) is also seen as a loss. The domain then leaves reset when the loss
+hold ends, about 1.9 us after ``rst_adc_n`` rises, and not two edges after
+it as under "Cycle counter and phases".
 
 Outside ``test_mode``, a port that is in reset accepts no transfer:
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while clk_pkt's reset is
