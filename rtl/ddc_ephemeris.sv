@@ -425,15 +425,33 @@ module ddc_ephemeris
               partial_carry <= {16'd0, result[33:0], product_low[31:18]};
             end
             OP_FC: begin
-              frequency_stage[48*channel +: 48] <= result[47:0];
+              for (int c = 0; c < NUM_CHANNELS; c++) begin
+                if (channel == CHANNEL_BITS'(c)) begin
+                  frequency_stage[48*c +: 48] <= result[47:0];
+                end
+              end
               operand_a <= {{16{result[47]}}, result[47:0]};
             end
-            OP_HZ: frequency_hz_stage[64*channel +: 64] <= {{17{result[25]}}, result[25:0], product_low[31:11]};
+            // Constant slices per channel: a slice at a variable offset was
+            // mistranslated by Yosys once flattened and optimised
+            OP_HZ: begin
+              for (int c = 0; c < NUM_CHANNELS; c++) begin
+                if (channel == CHANNEL_BITS'(c)) begin
+                  frequency_hz_stage[64*c +: 64] <= {{17{result[25]}}, result[25:0], product_low[31:11]};
+                end
+              end
+            end
             OP_KAC: begin
               partial_sum <= '0;
               partial_carry <= {16'd0, result[43:0], product_low[31:28]};
             end
-            default: rate_stage[48*channel +: 48] <= result[47:0];
+            default: begin
+              for (int c = 0; c < NUM_CHANNELS; c++) begin
+                if (channel == CHANNEL_BITS'(c)) begin
+                  rate_stage[48*c +: 48] <= result[47:0];
+                end
+              end
+            end
           endcase
         end
 
