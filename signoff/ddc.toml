@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/results/sky130hd/ddc/base/6_final.odb"
+gds = "build/flow/results/sky130hd/ddc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +15,27 @@ sdc = ["flow/constraints/ddc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/ddc_shift.sdc"]
+
+# Port drivers and loads, and the budgets that the project sets itself
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# In functional mode the chains' ends are held to a short budget, since
+# only test equipment drives them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# In shift mode every port is timed against clk_scan at a quarter period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # SRAM views: run-time copies with antenna gate area on every input and
 # without the 0.04 ns address slew limit that no cell meets
