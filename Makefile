@@ -36,7 +36,11 @@ bench:
 include flow/flow.mk
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf build/*

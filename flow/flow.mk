@@ -1,0 +1,82 @@
+# Physical flow of Coquimbo-DDC on OpenROAD-flow-scripts, from the RTL to the placed database.
+# Each stage runs again only when the content of its inputs changes: a stage's stamp holds the
+# hash of its input files and of the stamp before it.
+
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_RESULTS := $(FLOW_BUILD)/results/sky130hd/ddc/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/sky130hd/ddc/base
+FLOW_VIEWS := $(FLOW_BUILD)/views
+SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
+PLACED_ODB := $(FLOW_BUILD)/placed.odb
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD))
+
+FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc) flow/constraints/ddc_scan_chains.tcl
+
+VIEWS_INPUTS := scripts/make_flow_views.py \
+  $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+SYNTH_INPUTS := $(FLOW_STAMPS)/views.sha flow/config.mk $(sort $(wildcard rtl/*.sv)) $(FLOW_SDC_FILES)
+FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth.sha flow/config.mk flow/pin_order.cfg $(FLOW_SDC_FILES) \
+  $(addprefix flow/scripts/,floorplan.tcl plan.tcl scan_cells.tcl pins.tcl pin_order.tcl \
+    scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS := $(FLOW_STAMPS)/floorplan.sha flow/config.mk $(FLOW_SDC_FILES) \
+  $(addprefix flow/scripts/,scan_stitch.tcl scan_cells.tcl padding.tcl connect_supplies.tcl report_place.tcl)
+
+# $(call flow_stage,NAME,INPUTS,OUTPUT,COMMANDS): runs COMMANDS unless OUTPUT exists and the
+# stamp of NAME matches INPUTS; paths in the hash are relative, so a fresh clone matches too
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@for input in $(2); do test -f $$input || { echo "flow: missing input $$input"; exit 1; }; done
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).sha && $(4) && echo $$hash > $(FLOW_STAMPS)/$(1).sha; \
+	fi
+endef
+
+.PHONY: views synth floorplan place flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
+
+VIEWS_RUN = python3 scripts/make_flow_views.py --out $(FLOW_VIEWS)
+SYNTH_RUN = rm -f $(FLOW_RESULTS)/1_* && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+FLOORPLAN_RUN = rm -f $(FLOW_RESULTS)/2_* && $(ORFS) do-floorplan && cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
+PLACE_RUN = rm -f $(FLOW_RESULTS)/3_* && $(ORFS) do-place && $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_place && cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB) && cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
+
+views:
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(FLOW_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef,$(VIEWS_RUN))
+
+synth: views
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/synth.odb,$(SYNTH_RUN))
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_BUILD)/floorplan.odb,$(FLOORPLAN_RUN))
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),$(PLACED_ODB),$(PLACE_RUN))
+
+# CI: the flow through placement, then the placed database held to its constraints and floorplan
+flow-ci: place
+	$(CHECK_PLACED_RUN)
+	$(CHECK_FLOORPLAN_RUN)
+
+CHECK_PLACED_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed && ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_LOGS)/check_placed.log
+CHECK_FLOORPLAN_RUN = openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+
+flow-check-placed:
+	$(CHECK_PLACED_RUN)
+
+flow-check-floorplan:
+	$(CHECK_FLOORPLAN_RUN)
+
+# The floorplan check must fail on a macro turned a quarter
+flow-check-floorplan-fault:
+	mkdir -p $(FLOW_BUILD)/fault
+	openroad -exit -no_splash -threads 8 scripts/make_floorplan_fault.tcl
+	if PLACED_ODB=$(FLOW_BUILD)/fault/rotated.odb $(CHECK_FLOORPLAN_RUN) > $(FLOW_BUILD)/fault/check.log 2>&1; then \
+	  echo "flow: the floorplan check passed a rotated macro"; exit 1; fi
+	grep 'FAIL orientation' $(FLOW_BUILD)/fault/check.log
