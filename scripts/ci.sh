@@ -24,9 +24,9 @@ step() {
 
 step model python3 -m pytest -q -p no:cacheprovider model
 step unit scripts/unit_tests.sh
-step signoff-function signoff run signoff/ddc.toml --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}"
+step signoff-function signoff run signoff/ddc.toml -j 4 --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}"
 step flow make --no-print-directory flow-ci
-step signoff-early signoff run signoff/ddc.toml --early build/flow/placed.odb
+step signoff-early signoff run signoff/ddc.toml -j 4 --early build/flow/placed.odb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

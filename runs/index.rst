@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner (ss, 100 C, 1.60 V) and hold at the fast corner (ff, -40 C, 1.95 V),
+with 5% OCV, 10% on the SRAMs and each clock's uncertainty; clocks are ideal
+before the clock tree. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS clk_adc / clk_pkt (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - 4e89ce6
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 891,382
+     - :doc:`synth-1`
+   * - place-1
+     - 4e89ce6
+     - detailed placement
+     - +2.01 / +2.00
+     - 0
+     - +0.128
+     - 0.10 (global placement)
+     - not run
+     - 1,039,328
+     - :doc:`place-1`
+   * - function-1
+     - c5a67fe
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - :doc:`function-1`
