@@ -6,7 +6,8 @@ Each finding was shown with a concrete failing case, worked step by step
 through the plan, and the plan was then fixed. A serious finding breaks a
 requirement in normal use. A minor one costs margin or would show up late in
 the flow. Rows R1 to R11 are the findings of the review. Rows L1 to L5 were
-found later by a second reading of the fixed plan. A covering run marked
+found later by a second reading of the fixed plan. The testbench runs named
+below pass on the RTL (run function-1 in runs/). A covering run marked
 "planned" is not yet written.
 
 .. list-table::
@@ -30,8 +31,7 @@ found later by a second reading of the fixed plan. A covering run marked
        once a packet, and packet lengths are fixed by the packet type. Only
        the FIFO reset clears the committed state. A clk_adc reset only
        rewinds the write address to the committed one.
-     - ``+test=restart`` (loss events), ``+test=resets``, ``+test=fifo``,
-       all planned
+     - ``+test=restart`` (loss events), ``+test=resets``, ``+test=fifo``
      - fixed
    * - R2
      - A toggle crossing loses an even number of writes. A loss reset
@@ -44,7 +44,7 @@ found later by a second reading of the fixed plan. A covering run marked
        every reset and after every write. A bank counts as idle only once
        the clk_adc side has reported the swap back.
      - ``+test=tables`` (R written twice while clk_adc is stopped, a swap
-       followed by a loss and a load), planned
+       followed by a loss and a load)
      - fixed
    * - R3
      - At R = 16 a stopped channel keeps about 364 input samples in its CIC,
@@ -56,7 +56,7 @@ found later by a second reading of the fixed plan. A covering run marked
      - At every restart and clk_adc reset the channel's state is cleared,
        old taps are masked, the gate opens at output phase 0, and the first
        output sent is the one at the (N + 7)-th output instant.
-     - ``+test=restart`` (gate events), ``+test=decim256``, planned
+     - ``+test=restart`` (gate events), ``+test=decim256``
      - fixed
    * - R4
      - The activity count steps every 195.3 ns and is sampled every 100 ns,
@@ -68,7 +68,7 @@ found later by a second reading of the fixed plan. A covering run marked
      - The sample time is compared with every reference time received. A
        difference of more than one period is a slip, which discards the
        packet in assembly and, since L3, restarts every running channel.
-     - ``+test=restart`` (gap of 8 edges), planned
+     - ``+test=restart`` (gap of 8 edges)
      - fixed
    * - R5
      - Reset synchronizer and clock monitor flops sit in the scan chains and
@@ -87,7 +87,7 @@ found later by a second reading of the fixed plan. A covering run marked
      - The carrier loop is a fixed pipeline, never time-shared over R. An
        assertion in the unit checks the bound.
      - carrier loop unit testbench at R = 16 and 256,
-       ``+test=carrier_loop`` (planned)
+       ``+test=carrier_loop``
      - fixed
    * - R7
      - With the FIFO in the band's east end, the monitor bus had a passage of
@@ -96,7 +96,7 @@ found later by a second reading of the fixed plan. A covering run marked
      - The FIFO moved to the east end of the south row, both rows have a gap
        of 100 um at the same x, and the aspect (1.25 to 1.35) is chosen so
        that the south row fits at 45%.
-     - first floorplan run, CI floorplan check, planned
+     - runs place-1 and place-2, CI floorplan check
      - fixed
    * - R8
      - SRAM pins lie on three edges of each macro, so a 20 um outer row would
@@ -113,7 +113,8 @@ found later by a second reading of the fixed plan. A covering run marked
      - minor
      - The ephemeris is evaluated at once after a reset and loaded without a
        ramp before the first packet.
-     - ``+test=restart`` (loss events with a non-zero range rate), planned
+     - ``+test=restart`` checks the context packet of every loss restart;
+       a non-zero range rate in that run is planned
      - fixed
    * - R10
      - The Farrow filter cannot follow the whole range delay. From 1.67 to
@@ -121,7 +122,7 @@ found later by a second reading of the fixed plan. A covering run marked
      - minor
      - The filter applies the delay modulo one output period and drops or
        repeats one sample at each wrap, which a context packet reports.
-     - ``+test=delay_ramp``, planned
+     - ``+test=delay_ramp`` (both directions)
      - fixed
    * - R11
      - The cell limit of 74,000 is twice the estimate of 37,000, and a
@@ -130,8 +131,9 @@ found later by a second reading of the fixed plan. A covering run marked
      - No change. The limit is a ceiling against synthesis settings, which
        can move the count by half. Area is held by the 45% utilization and
        by the outline, which joins the limits at RTL freeze.
-     - cell count of the first synthesis, CI utilization check, planned
-     - no change
+     - run synth-1 (134,671 cells without buffers and ties, over the size
+       bar of 111,000), CI utilization check
+     - open
    * - L1
      - A restarted channel would have used the Doppler frequency and rate
        from before its stop.
@@ -140,7 +142,7 @@ found later by a second reading of the fixed plan. A covering run marked
        evaluation (the interface specification, section "Channel stop and
        restart").
      - ``+test=restart`` and its check of the context packet after each
-       restart, planned
+       restart
      - fixed
    * - L2
      - The asynchronous clk_adc reset could corrupt the FIFO's committed
@@ -150,21 +152,21 @@ found later by a second reading of the fixed plan. A covering run marked
        clears, and a synchronized copy of the clk_adc reset cancels them in
        the last stage. A zero-delay simulation cannot show the metastable
        case, so the structure is the argument.
-     - reset sweep in ``+test=reset_min``, planned
+     - reset sweep in ``+test=reset_min``
      - fixed
    * - L3
      - After a short clk_adc stop (a slip), packets would mix samples from
        both sides of the gap.
      - serious
      - A slip restarts every running channel.
-     - ``+test=restart`` (gap of 8 edges), planned
+     - ``+test=restart`` (gap of 8 edges)
      - fixed
    * - L4
      - ``rst_pkt_n`` alone would leave a packet without its header in a
        queue.
      - serious
      - After a FIFO reset each queue accepts words only from a header on.
-     - ``+test=resets``, planned
+     - ``+test=resets``
      - fixed
    * - L5
      - Queue overflow had no defined outcome, and the packet numbering,
@@ -173,14 +175,14 @@ found later by a second reading of the fixed plan. A covering run marked
      - A full queue drops whole new packets, and the next stored header of
        that stream carries the number dropped, which the transmitter adds to
        the stream's packet count.
-     - ``+test=fifo``, planned
+     - ``+test=fifo``
      - fixed
 
 The review did not reach a change of R while the channels run, ``rst_ref_n``
 alone, the PPS seconds handshake, the carrier loop across restarts, the IR
 drop, removal on the clk_adc reset tree at the fast corner, or
 ``NUM_CHANNELS`` = 3. These stay open for the next review. ``rst_ref_n``
-alone is exercised by ``+test=resets`` (planned), and removal and IR drop
+alone is exercised by ``+test=resets``, and removal and IR drop
 are judged at sign-off. A rough estimate of the gated channel branch's
 insertion delay at the slow corner was 3.4 to 3.5 ns against the 3.5 ns
 limit, which the floorplan answers by placing the root gates and the Farrow

@@ -35,12 +35,22 @@ before the clock tree. Area is the standard-cell area without macros.
      - +2.01 / +2.00
      - 0
      - +0.128
-     - 0.10 (global placement)
+     - not run
      - not run
      - 1,039,328
      - :doc:`place-1`
+   * - place-2
+     - 8e22f47
+     - detailed placement
+     - +0.387 / +2.060
+     - 0
+     - +0.095
+     - not run
+     - not run
+     - 1,057,046
+     - :doc:`place-1`
    * - function-1
-     - c5a67fe
+     - ee716f9
      - bench, coverage, mutants
      - not timed
      - not timed

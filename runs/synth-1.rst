@@ -1,0 +1,39 @@
+synth-1: first synthesis of the full RTL
+========================================
+
+The first synthesis took the whole design at size, both channels and all
+seven macros, mapped at the slow corner with the settings of the flow
+configuration (hierarchical, Kogge-Stone carry map, ABC area script at
+12.207 ns). Yosys ran for 3 min 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 137,683 (2,999 buffers, 13 ties, 18,573 inverters)
+   * - Flip-flops
+     - 12,951 (5,391 dfxtp, 5,275 edfxtp, 2,239 dfrtp, 46 dfstp)
+   * - Standard-cell area
+     - 891,382 um2 (macros 1,428,814 um2 on top)
+   * - Largest units
+     - CIC 81,455 um2 per channel, ephemeris 70,491, mixer 70,361 per
+       channel, packetizer 68,887, Farrow 54,880 per channel
+
+The planned size was about 37,000 cells, with 74,000 as the
+specification's limit and 1.5 times that (111,000) as the bar of the size
+check. Without buffers and ties the count is 134,671, so the size check
+will fail. ``NUM_CHANNELS`` therefore stays at 2, the least that is
+accepted, since 3 channels would add about 30,000 more cells. The gap has
+two causes. The RTL is larger than the plan's estimate of 0.5 mm2 (the
+58-bit integrators, comb delays and the four 16 x 17 mixer products alone
+are about 0.33 mm2 for two channels), and the Kogge-Stone carry map that
+keeps the adders fast at the slow corner multiplies the cells (49,350
+nand2_1 cells). The miss is listed in signoff/pending under
+``ddc:size``.
+
+The netlist of this run also carried an RTL fault that only the Yosys
+reading shows: a variable-offset slice write in the ephemeris left channel
+1's results at zero (see :doc:`function-1`). It was fixed in commit
+ee716f9, so every figure from a later run comes from corrected RTL.
