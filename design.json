@@ -90,7 +90,8 @@
       "+test=carrier_loop",
       "+test=fifo",
       "+test=delay_ramp",
-      "+test=delay_ramp +case=delay_fall"
+      "+test=delay_ramp +case=delay_fall",
+      "+test=far_epoch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -589,6 +589,12 @@ is ready. A run level that changes again before the acknowledge follows is
 acted on after the acknowledge. A reload that changes ``DECIM_LOG2`` or
 ``FIR_TAPS`` while a channel runs restarts every running channel at the next
 load cycle, because the filters' state means nothing at the new setting.
+Until that restart the channels open no new data packet. A data packet
+that is open at a slip or at such a reload is finished if its last sample
+comes before the restart, and it is discarded, and never counted, if not.
+Note that after a change of R the samples of a packet so finished come
+from the old filter state at the new R, so a receiver that changes R while
+running must discard the packets up to the restart's context packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, and at every slip for each running channel.

@@ -235,6 +235,8 @@ module ddc_tb;
   logic [63:0] adc_memory [0:1023];
   longint      tone_step [CHANNELS];
   real         tone_amplitude = 20000.0;
+  bit          adc_steady [CHANNELS] = '{1'b0, 1'b0};
+  logic [15:0] steady_i = 16'd12000;
 
   // Sample {q, i} of channel c at edge k
   function automatic logic [31:0] adc_pair(input int c, input longint k);
@@ -243,6 +245,7 @@ module ddc_tb;
     logic [15:0]          sample_q;
     longint unsigned      noise;
     real                  angle;
+    if (adc_steady[c]) return {16'd0, steady_i};
     case (adc_source)
       SOURCE_FILE: begin
         word = adc_memory[(k - cycle_base) & 1023];
@@ -382,16 +385,79 @@ module ddc_tb;
     return last;
   endfunction
 
+  // Evaluation index when the whole seconds fix it: before the epoch, or saturated
+  function automatic bit index_known(output longint unsigned index);
+    if (current_seconds < shadow_epoch) begin
+      index = 0;
+      return 1'b1;
+    end
+    if ((current_seconds - shadow_epoch) * 80000 >= 64'hffff_ffff) begin
+      index = 64'hffff_ffff;
+      return 1'b1;
+    end
+    index = 0;
+    return 1'b0;
+  endfunction
+
+  // Ephemeris results of channel c at index U
+  function automatic void ephemeris_at(input int c, input longint unsigned index, output longint delay,
+                                       output longint delay_fs, output longint frequency, output longint rate,
+                                       output longint hertz);
+    int bank;
+    int last;
+    int segment;
+    longint unsigned offset;
+    longint c0;
+    longint c1;
+    longint c2;
+    longint c3;
+    longint velocity;
+    longint acceleration;
+    logic signed [127:0] wide;
+    logic signed [127:0] factor;
+    bank = (shadow_bank >> 1) & 1;
+    last = (shadow_segment_count < 1) ? 0 : (shadow_segment_count > 16) ? 15 : shadow_segment_count - 1;
+    segment = ((index >> shadow_segment_length) < last) ? int'(index >> shadow_segment_length) : last;
+    offset = (index - (longint'(segment) << shadow_segment_length)) & 64'hffff_ffff;
+    c0 = shadow_segment[bank][segment][0];
+    c1 = shadow_segment[bank][segment][1];
+    c2 = shadow_segment[bank][segment][2];
+    c3 = shadow_segment[bank][segment][3];
+    delay = ((c3 * offset + c2) * offset + c1) * offset + c0;
+    velocity = (3 * c3 * offset + 2 * c2) * offset + c1;
+    acceleration = 6 * c3 * offset + 2 * c2;
+    wide = 128'(delay) * 128'sd390625000;
+    delay_fs = longint'(wide >>> 37);
+    factor = {96'd0, shadow_carrier[c]};
+    wide = factor * 128'(velocity);
+    frequency = sign48(48'(shadow_frequency[c] - longint'(wide >>> 18)));
+    wide = factor * 128'(acceleration);
+    wide = -(wide >>> 28);
+    rate = sign48(wide[47:0]);
+    wide = 128'(frequency) * 128'sd625;
+    hertz = longint'(wide >>> 11);
+  endfunction
+
   // Expected context values
-  // Only a polynomial with c2 = c3 = 0 is predicted, and the delay only when c1 = 0 too.
+  // With the index unknown, only a polynomial with c2 = c3 = 0 is predicted, and the delay only
+  // when c1 = 0 too.
   function automatic bit expected_context(input int c, output longint hertz, output longint delay_fs,
                                           output bit delay_known);
+    longint unsigned index;
+    longint delay;
+    longint frequency;
+    longint nco_rate;
     longint rate;
     longint factor;
     logic [47:0] target;
     logic signed [95:0] product;
     int bank;
     int segment;
+    if (index_known(index)) begin
+      ephemeris_at(c, index, delay, delay_fs, frequency, nco_rate, hertz);
+      delay_known = 1'b1;
+      return 1'b1;
+    end
     bank = (shadow_bank >> 1) & 1;
     segment = active_segment();
     if (shadow_segment[bank][segment][2] != 0 || shadow_segment[bank][segment][3] != 0) return 1'b0;
@@ -492,6 +558,7 @@ module ddc_tb;
   longint      model_coefficient [CHANNELS][128];
   longint      model_mu [CHANNELS];
   longint      model_frequency [CHANNELS];
+  longint      model_rate [CHANNELS];
   logic [31:0] model_table [CHANNELS][256];
   longint      model_restart_edge [CHANNELS];
   longint      cic_response [CHANNELS][1276];
@@ -501,16 +568,24 @@ module ddc_tb;
 
   function automatic void model_start(input int c);
     longint response [$];
+    longint unsigned index;
     longint delay;
+    longint delay_fs;
+    longint hertz;
     int r;
     int bank;
     model_decim_log2[c] = effective_decim_log2();
     model_taps[c] = effective_taps();
     for (int k = 0; k < 128; k++) model_coefficient[c][k] = shadow_coefficient[shadow_bank & 1][k];
-    bank = (shadow_bank >> 1) & 1;
-    delay = shadow_segment[bank][active_segment()][0];
+    if (index_known(index)) begin
+      ephemeris_at(c, index, delay, delay_fs, model_frequency[c], model_rate[c], hertz);
+    end else begin
+      bank = (shadow_bank >> 1) & 1;
+      delay = shadow_segment[bank][active_segment()][0];
+      model_frequency[c] = shadow_frequency[c];
+      model_rate[c] = 0;
+    end
     model_mu[c] = (delay >> (model_decim_log2[c] + 16)) & 64'hffff;
-    model_frequency[c] = shadow_frequency[c];
     for (int k = 0; k < 256; k++) model_table[c][k] = shadow_table[c][k];
     r = 1 << model_decim_log2[c];
     response.push_back(1);
@@ -524,6 +599,18 @@ module ddc_tb;
     foreach (response[j]) cic_response[c][j] = response[j];
     cic_cache[c].delete();
     fir_cache[c].delete();
+  endfunction
+
+  // NCO phase k samples after a restart, with F and A loaded again every 1,024 samples
+  function automatic logic [47:0] nco_phase(input int c, input longint k);
+    longint period;
+    longint offset;
+    longint step;
+    if (k < 0) return 48'(k * model_frequency[c]);
+    period = k / 1024;
+    offset = k % 1024;
+    step = 1024 * model_frequency[c] + 523776 * model_rate[c];
+    return 48'(period * step + offset * model_frequency[c] + model_rate[c] * (offset * (offset - 1) / 2));
   endfunction
 
   function automatic void nco_lookup(input int c, input logic [47:0] theta, output longint sine,
@@ -566,7 +653,7 @@ module ddc_tb;
       pair = adc_pair(c, n - j);
       sample_i = sign16(pair[15:0]);
       sample_q = sign16(pair[31:16]);
-      theta = 48'((n - j - model_restart_edge[c]) * model_frequency[c]);
+      theta = nco_phase(c, n - j - model_restart_edge[c]);
       nco_lookup(c, theta, sine, cosine);
       sum_i += cic_response[c][j] * ((sample_i * cosine + sample_q * sine + 16384) >>> 15);
       sum_q += cic_response[c][j] * ((sample_q * cosine - sample_i * sine + 16384) >>> 15);
@@ -1245,9 +1332,13 @@ module ddc_tb;
   endtask
 
   task automatic assert_pkt(input int cycles);
-    longint adc_start;
     @(posedge clk_pkt);
     #(0.001);
+    assert_pkt_now(cycles);
+  endtask
+
+  task automatic assert_pkt_now(input int cycles);
+    longint adc_start;
     rst_pkt_n = 1'b0;
     pkt_reset_ps = now_ps();
     control_abort = 1'b1;
@@ -2134,6 +2225,22 @@ module ddc_tb;
     restart_step = mean_step(restart_index + 1, 4);
     check("carrier_loop_restart_clears_trims", restart_step < -0.05,
           $sformatf("first rotation after the restart %0.4f rad an output", restart_step));
+
+    // Restart with no loop error
+    // A steady I with Q = 0 and a zero NCO frequency give gQ = 0 at every output, so both errors
+    // are 0 and the trims must stay at 0 from the restart on. The outputs then match the model
+    // exactly, with the loop still enabled.
+    note("restart of channel 0 into a signal with no loop error");
+    stop_channels(1);
+    adc_steady[0] = 1'b1;
+    write(ADDRESS_FREQ_LOW, 0);
+    write(ADDRESS_FREQ_HIGH, 0);
+    flush_writes();
+    wait_adc(2200);
+    phase_log_on = 1'b0;
+    data_check[0] = CHECK_MODEL;
+    start_channels(1);
+    wait_runs(1, 5);
     $display("FIGURE carrier_loop_rotation_before %0.4f", rotation_start);
     $display("FIGURE carrier_loop_rotation_after %0.5f", rotation_end);
     $display("FIGURE carrier_loop_settle_outputs %0d", settle);
@@ -2180,6 +2287,137 @@ module ddc_tb;
     wait_runs(3, 2);
     check("R1 loss_with_packets_queued", failures == mark && packets_cut == 0,
           "packets lost, repeated, stale or malformed around a loss with packets queued");
+    for (int c = 0; c < CHANNELS; c++)
+      check("restarts_seen", run_count[c] == runs_expected[c],
+            $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
+  endtask
+
+  // Far past the epoch
+  // Sixty thousand seconds after the epoch the evaluation index saturates at 2^32 - 1, so every
+  // evaluation gives the same targets and the NCO rates of both channels are modelled exactly.
+  localparam longint FAR_EPOCH = 1000;
+  localparam longint FAR_SECONDS = 61000;
+  localparam int     FAR_LENGTH_LOG2 = 29;
+  localparam int     FAR_SEGMENT = 7;
+
+  // RUN writes this many cycles after the first output instant of a packet close the gate in the
+  // cycle before that sample leaves the channel (with R = 16 and three taps). Neighbouring cycles
+  // are tried too, because clk_pkt moves the write by up to one clk_adc cycle.
+  int stop_offsets [6] = '{54, 53, 54, 55, 54, 53};
+
+  // Sixteen segments, the one in use with c1 and c2 chosen for a small delay and velocity at its
+  // own offset u
+  function automatic void far_segments(input int bank);
+    longint unsigned offset;
+    longint coefficient [4];
+    offset = 64'hffff_ffff - (longint'(FAR_SEGMENT) << FAR_LENGTH_LOG2);
+    for (int s = 0; s < 16; s++) begin
+      coefficient = '{64'h0000_0001_0000_0000 + s * 64'h0000_0000_1000_0000, 0, 0, 0};
+      if (s == FAR_SEGMENT) begin
+        coefficient[2] = 64'h0000_0002_0000_0000;
+        coefficient[1] = 64'h0000_0000_4000_0000 - 2 * coefficient[2] * offset;
+        coefficient[0] = 64'h0000_0002_8000_0000 - (coefficient[2] * offset + coefficient[1]) * offset;
+      end
+      for (int w = 0; w < 4; w++) begin
+        write(ADDRESS_SEGMENT + 128 * bank + 8 * s + 2 * w, coefficient[w][31:0]);
+        write(ADDRESS_SEGMENT + 128 * bank + 8 * s + 2 * w + 1, coefficient[w][63:32]);
+      end
+    end
+  endfunction
+
+  function automatic void far_registers();
+    formula_registers(4, 3);
+    write(ADDRESS_SEGMENT_LENGTH, FAR_LENGTH_LOG2);
+    write(ADDRESS_SEGMENT_COUNT, 16);
+    write(ADDRESS_EPOCH, 32'(FAR_EPOCH));
+    write(ADDRESS_CARRIER, 32'h0100_0000);
+    write(ADDRESS_CARRIER + 16, 32'h0060_0000);
+    write(ADDRESS_BANK_SELECT, 3);
+  endfunction
+
+  task automatic stop_sweep(input int first, input int last);
+    for (int step = first; step < last; step++) begin
+      longint r;
+      longint boundary;
+      wait_runs(3, 1);
+      note($sformatf("channel 1 stopped %0d cycles after the first instant of a packet", stop_offsets[step]));
+      r = longint'(1) << run_decim_log2[1];
+      boundary = run_first_n[1] + 32 * r * ((adc_edges + 700 - run_first_n[1]) / (32 * r) + 1);
+      while (adc_edges < boundary + stop_offsets[step]) @(posedge clk_adc);
+      write(ADDRESS_RUN, 1);
+      flush_writes();
+      note_stop(2, STOP_GATE, control_last_edge);
+      wait_adc(600);
+      start_channels(2);
+    end
+    wait_runs(3, 2);
+  endtask
+
+  task automatic test_far_epoch();
+    longint unsigned index;
+    adc_source = SOURCE_RAMP;
+    domains_up();
+    formula_tables(32767.0);
+    formula_bank(1, 0, 64'h0);
+    far_segments(1);
+    far_registers();
+    flush_writes();
+    set_time(FAR_SECONDS);
+    #(1000.0);
+    assert_adc(12);
+    check("far_index_saturated", index_known(index) && index == 64'hffff_ffff, "index not saturated");
+    wait_adc(1100);
+    start_predicted(3, 2048);
+    wait_runs(3, 3);
+
+    // Channel 1 stopped alone around a packet boundary, before and after a loss
+    stop_sweep(0, 3);
+
+    // Loss with channel 1 stopped
+    // The domain is held in reset during the loss, so channel 1's acknowledge is 0 as soon as its
+    // run level is, and its table can be written before clk_adc returns.
+    note("channel 1 stopped and its table rewritten while clk_adc is lost");
+    @(negedge clk_adc);
+    note_stop(3, STOP_LOSS, adc_edges - 1);
+    cycle_base_known = 1'b0;
+    adc_stopped = 1'b1;
+    #(800.0);
+    write(ADDRESS_RUN, 1);
+    flush_writes();
+    for (int k = 0; k < 256; k++) write(ADDRESS_TABLE + 256 + k, table_word(k, 28000.0));
+    flush_writes();
+    adc_stopped = 1'b0;
+    wait_runs(1, 2);
+    start_channels(2);
+    wait_runs(3, 2);
+
+    stop_sweep(3, 6);
+
+    // rst_pkt_n during a reload
+    // The reset falls within one clk_adc period after s_axis_tready drops for a reload, while the
+    // acknowledge is high, so the clk_adc side sees it at a single edge before the reset clears it.
+    for (int step = 0; step < 2; step++) begin
+      note($sformatf("rst_pkt_n %0s after a reload starts", (step == 0) ? "12.1 ns" : "6 ns"));
+      wait_runs(3, 1);
+      write(ADDRESS_CONTEXT_INTERVAL, 3);
+      fork
+        flush_writes();
+        begin
+          @(negedge s_axis_tready);
+          #((step == 0) ? 12.1 : 6.0);
+          assert_pkt_now(8);
+        end
+      join
+      shadow_reset();
+      stream_base_old = stream_base_new;
+      for (int c = 0; c < CHANNELS; c++) runs_expected[c] += 1;
+      far_registers();
+      flush_writes();
+      wait_adc(2200);
+      write(ADDRESS_RUN, 3);
+      flush_writes();
+    end
+    wait_runs(3, 2);
     for (int c = 0; c < CHANNELS; c++)
       check("restarts_seen", run_count[c] == runs_expected[c],
             $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
@@ -2236,6 +2474,7 @@ module ddc_tb;
       "tables": test_tables();
       "carrier_loop": test_carrier_loop();
       "fifo": test_fifo();
+      "far_epoch": test_far_epoch();
       "delay_ramp": test_delay_ramp();
       default: check("known_test", 1'b0, {"unknown test ", test_name});
     endcase
