@@ -39,5 +39,27 @@ or repeated, worst first-sample stamp error 0.473 periods; carrier loop
 rotation from -0.2 to -0.0003 rad per output, settled in 115 outputs.
 
 The 15 surviving mutants are listed by the command in its mutants.csv. The
-answer is sharper bench checks, never a change of the design; until they
-pass the bars, ``ddc:mutants`` stands in signoff/pending.
+answer was sharper bench checks, never a change of the design.
+
+function-2 (commit 865c4bd) added a run at a time far past the ephemeris
+epoch (saturated index, sixteen segments, non-zero c1 and c2, channels with
+different carrier factors, every context and data word checked), a stop of
+channel 1 alone around a packet's first sample, a clk_pkt reset during a
+reload, and a carrier-loop restart under zero error::
+
+    PASS  bench        18 of 18 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Seven survivors remain. Three change nothing that the ports can show (the
+reset of ``u_timebase_adc.low_carry``, which the first load rewrites; the
+enable of ``own_seconds``, since a capture within one period of the
+reference cannot wrap the second in the next cycle; the clear of the
+packetizer's ``write_count``, which is already 0 then). One needs a
+repeated output that opens a packet across a second boundary, about 1 s of
+simulated time. One shortens the reload handshake after ``rst_pkt_n`` by a
+cycle, which the specification leaves free. Two change behaviour that the
+specification did not fix: what becomes of a packet open at a slip or a
+change of R (now specified, and a check is the next step), and which copy
+of ``SEGMENT_COUNT`` an evaluation already running uses.

@@ -59,3 +59,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - none
      - :doc:`function-1`
+   * - function-2
+     - 865c4bd
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - :doc:`function-1`

@@ -17,7 +17,7 @@ trees, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
-Figures come from commit 8e22f47 to ee716f9, as each row's run says (see
+Figures come from commits 8e22f47 to 865c4bd, as each row's run says (see
 [runs/index.rst](runs/index.rst)). "Not measured" means that the run which
 measures it has not been made.
 
@@ -40,7 +40,7 @@ measures it has not been made.
 | Restart run: stamp error of the first sample | <= 2 periods | 0.473 | function-1 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
 | Line and branch coverage | >= 90% | pass | function-1 |
-| Mutants caught | 26 of 30 and 14 of 20 | 22 and 13 (**miss**) | function-1 |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
 
 SRAM timing and power rest on the macros' typical-corner model alone and
 are estimates.
@@ -49,13 +49,13 @@ are estimates.
 
 Closed: the specification (doc/interface.rst and doc/plan.rst), the review
 table, the reference model and its vectors, the full RTL, the self-checking
-testbench (11 runs, all passing through the sign-off command), constraints
+testbench (12 runs, all passing through the sign-off command, with line and
+branch coverage and both mutant bars met), constraints
 for the `func` and `shift` modes, and the flow through detailed placement
 with scan replacement and eight stitched chains.
 
 Open, each listed in [signoff/pending](signoff/pending) where the sign-off
-command judges it: the mutant bars (sharper bench checks are in progress),
-the cell count against the size bar, and everything after placement (clock
+command judges it: the cell count against the size bar, and everything after placement (clock
 trees, routing, GDS, IR drop, recovery and removal, the whole sign-off run,
 the scan shift and four-state reset simulations, and the skew and
 insertion-delay script).
