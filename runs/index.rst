@@ -69,3 +69,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - none
      - :doc:`function-1`
+   * - place-3
+     - ee716f9
+     - detailed placement (ABC speed script)
+     - -1.99 / +1.25
+     - -121.3
+     - +0.031
+     - not run
+     - not run
+     - not read
+     - :doc:`synth-1`

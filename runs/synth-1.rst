@@ -37,3 +37,42 @@ The netlist of this run also carried an RTL fault that only the Yosys
 reading shows: a variable-offset slice write in the ephemeris left channel
 1's results at zero (see :doc:`function-1`). It was fixed in commit
 ee716f9, so every figure from a later run comes from corrected RTL.
+
+synth-2 and place-3: synthesis settings against the cell count
+---------------------------------------------------------------
+
+To find whether settings alone bring the count under the size bar, the
+RTL of commit ee716f9 was synthesized with one setting changed at a time
+(Yosys only), and the most promising variant was taken through placement
+in a separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Cells
+     - Without buffers and ties
+     - Area with macros (um2)
+   * - as configured (hierarchical, -noabc, ABC area script)
+     - 139,609
+     - 136,459
+     - 2,339,654
+   * - generic ``abc -fast`` inside ``synth`` (no -noabc)
+     - 106,515
+     - 103,353
+     - 2,219,018
+   * - ABC speed script (``ABC_AREA = 0``)
+     - 91,446
+     - 85,837
+     - 2,263,925
+   * - flat synthesis
+     - 120,091
+     - 117,019
+     - not read
+
+Placed with the speed script (place-3), clk_adc missed setup at ss by
+1.99 ns (TNS -121.3 ns, 205 endpoints), on the Farrow resampler's
+difference terms (``g_channel[0].u_channel/u_farrow/u1_q[19]``), against
++0.387 ns with the configured settings in place-2. The configured
+settings therefore stay, and the size miss is left to RTL work on the
+largest units (the Farrow, CIC and mixer datapaths), not to settings.

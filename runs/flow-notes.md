@@ -95,3 +95,9 @@ The size check allows 1.5 x 74,000 = 111,000 cells without buffers and ties.
 | SYNTH_HIERARCHICAL = 0 | 120,091 | 117,019 | not read |
 
 ABC_AREA = 0 with -noabc kept is taken through placement in build/flow/exp-b to compare timing.
+
+### exp-b: ABC_AREA = 0 through placement (build/flow/exp-b)
+- 123,769 cells after placement (86,111 logic, 9,216 buffers), 999,794 um2, 47.1%.
+- clk_adc setup WNS -1.986 ns, TNS -121.3 ns, 205 endpoints at ss; clk_pkt +1.255; hold positive.
+- Misses the placement target (-0.6 ns), so ABC_AREA = 1 stays. SYNTH_ARGS empty
+  (103,353 cells at synthesis) goes through placement next, in build/flow/exp-a.
