@@ -47,7 +47,8 @@ are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst and doc/plan.rst), the review
+Closed: the specification (the Coquimbo-DDC interface specification and design
+plan, under doc/), the review
 table, the reference model and its vectors, the full RTL, the self-checking
 testbench (12 runs, all passing through the sign-off command, with line and
 branch coverage and both mutant bars met), constraints
