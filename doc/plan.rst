@@ -249,9 +249,10 @@ of logic at ss.
 That leaves more than half of the carry budget as margin for placement and
 clock skew. A single 58-bit stage would need one more prefix level and top
 wires twice as long, in each of the 20 integrators. The split keeps the
-margin above for placement and costs only the realignment registers. The
-real slack comes from the first synthesis and placement and will be recorded
-in the runs table. It is not yet measured. The other multiplies
+margin above for placement and costs only the realignment registers. At
+placement (run place-2) the worst clk_adc path at the slow corner kept
++0.387 ns, and it runs from the delay line into the FIR, not through an
+accumulator. The other multiplies
 are pipelined or time-shared over the R >= 16 cycles of an output period,
 except the carrier loop's, which have a fixed pipeline (see Carrier loop
 latency).
@@ -398,7 +399,9 @@ Scan uses muxed flops in 8 chains, and no chain mixes clock domains, so no
 lockup latches are needed. In shift all domains run on clk_scan, each
 through its own tree, and the trees are not balanced against each other.
 The plan assigns the chains as follows, with the lengths balanced inside
-each group once the scan netlist gives the flop counts (not yet measured).
+each group by the scan netlist's flop counts (run place-2: six clk_adc
+chains of 2,032 or 2,033 flops, one clk_pkt chain of 1,040 and one clk_ref
+chain of 128).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +548,7 @@ shift and saturation, two for the 48-bit frequency trim sum (split as 24 +
 to about 8 cycles. At R = 16 an output arrives once in 16 cycles, so each
 trim reaches the NCO before the output after next enters the loop. An
 assertion in the unit checks the bound, and the unit testbench prints the
-latency at R = 16 and R = 256. That figure is not yet measured.
+latency at R = 16 and R = 256. It prints 9 cycles at both.
 
 Packet FIFO
 -----------
@@ -591,6 +594,11 @@ least 0.489 mm2 of cells at 45%. The outline is computed by the floorplan
 script from the synthesized cell area, and its final figures come from the
 first synthesis and are recorded in the runs table. It is frozen at RTL
 freeze.
+
+The first synthesis gave about 0.91 mm2 of cells, not 0.5, with 13,364
+scan flops, so the core grew to 2200.18 x 1694.56 um (aspect 1.298) at
+44.9% utilization (run place-2). The south row then fits with 355 um to
+spare east of the FIFO.
 
 Macro placement
 ~~~~~~~~~~~~~~~
