@@ -597,7 +597,7 @@ freeze.
 
 The first synthesis gave about 0.91 mm2 of cells, not 0.5, with 13,364
 scan flops, so the core grew to 2200.18 x 1694.56 um (aspect 1.298) at
-44.9% utilization (run place-2). The south row then fits with room to
+44.9% utilization (run place-2). The south row then fits, with room to
 spare east of the FIFO (about 360 um).
 
 Macro placement
