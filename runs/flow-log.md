@@ -1,4 +1,4 @@
-# Flow notes (scratch)
+# Flow run log
 
 ## Synthesis settings, as the installed ORFS applies them
 
