@@ -35,8 +35,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12207
+
+# Yosys keeps its generic abc pass: with SYNTH_ARGS = -noabc this design had a third more cells
+# (136,000 against 103,000, over the size limit) and 0.6 ns less slack on clk_adc after placement
+export SYNTH_ARGS =
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

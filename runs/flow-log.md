@@ -5,9 +5,10 @@
 - SYNTH_HIERARCHICAL = 1: `synth -run :fine` without SYNTH_ARGS, then `keep_hierarchy -min_cost 0`
   (SYNTH_MINIMUM_KEEP_SIZE defaults to 0, which is non-empty, so every module is kept), then
   `synth -flatten -run coarse:fine` and `synth -run fine:` with SYNTH_ARGS.
-- SYNTH_ARGS = -noabc: skips the generic `abc -fast` inside `synth`, so the Kogge-Stone carry
-  map (`-extra-map lcu_kogge_stone.v`, added by ORFS when SYNTH_OPERATIONS_ARGS is empty)
-  survives until the Liberty mapping.
+- SYNTH_ARGS = -noabc: skips the generic `abc -fast` inside `synth`. The Kogge-Stone carry map
+  (`-extra-map lcu_kogge_stone.v`, added by ORFS when SYNTH_OPERATIONS_ARGS is empty) is applied
+  either way. Measured below (exp-a), -noabc cost a third more cells and 0.6 ns of clk_adc
+  slack, so config.mk now leaves SYNTH_ARGS empty.
 - ADDER_MAP_FILE empty: `extract_fa` and the sky130 full-adder map are skipped.
 - ABC_AREA = 1: abc_area.script (strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c;
   dnsize -c), a delay map with area recovery, run with -D 12207 (ABC_CLOCK_PERIOD_IN_PS is set
@@ -101,3 +102,34 @@ ABC_AREA = 0 with -noabc kept is taken through placement in build/flow/exp-b to 
 - clk_adc setup WNS -1.986 ns, TNS -121.3 ns, 205 endpoints at ss; clk_pkt +1.255; hold positive.
 - Misses the placement target (-0.6 ns), so ABC_AREA = 1 stays. SYNTH_ARGS empty
   (103,353 cells at synthesis) goes through placement next, in build/flow/exp-a.
+
+### exp-a: SYNTH_ARGS empty through placement (build/flow/exp-a)
+- Core 2116.46 x 1629.28 um (free 2,015,927 um2 at 45%). After placement 134,491 cells
+  (103,552 logic incl. 13,329 flops, 3,896 buffers, 197 ties, 26,846 taps), 928,718 um2, 46.0%.
+- Setup WNS at ss: clk_adc +1.003 ns (u_cic g_rail[1].g_stage[2].addend_high[0] to
+  g_stage[3].addend_high[27]), clk_pkt +2.114, clk_ref +10.49; hold positive at ff.
+- Better than the -noabc run on both counts (placement at -noabc: clk_adc +0.387 ns with
+  136,707 logic cells), so config.mk drops -noabc. In the installed ORFS the Kogge-Stone carry
+  map is applied by `-extra-map` in `synth` either way; -noabc only skips the generic abc pass,
+  which here left a far larger netlist for the Liberty mapping.
+
+### place-3 (config.mk without -noabc; RTL of about 23:20): the database CI judges
+- Identical to exp-a (same RTL and settings): synthesis 106,515 cells, 103,353 without buffers
+  and ties, 13,393 flops (5,683 enable flops become sedfxtp). Core 2116.46 x 1629.28 um,
+  aspect 1.299; 44.9% at the floorplan by the check.
+- After placement 134,491 cells (103,552 logic, 3,896 buffers, 197 ties, 26,846 taps), 46.0%.
+- Chains: 6 x clk_adc of 2,027, clk_pkt 1,040, clk_ref 127 (13,329 flops).
+
+| clock | setup WNS at ss (ns) | TNS | hold WNS at ff (ns) |
+|---|---|---|---|
+| clk_adc | +1.003 | 0 | +0.097 |
+| clk_pkt | +2.114 | 0 | +0.177 |
+| clk_ref | +10.489 (clk_adc->clk_ref bound) | 0 | +0.174 |
+| clk_scan | +5.190 (reset bound) | 0 | +0.050 |
+
+- `make flow-ci` (stamps hit): check_placed clean, check_floorplan 0 failures.
+- `make early`: SIGNOFF PARTIAL; lock, placement, exceptions, constrained and sdc pass.
+- The floorplan check failed the copy with a macro at R90 (orientation, keep-outs), and
+  check_placed failed once on missing supplies (place-1) and once on an SDC line naming a port
+  that does not exist (STA-0366, build/flow/fault/bad_flow.sdc).
+- Not run: CTS, routing, GDS (post_cts.tcl is written but untested).
