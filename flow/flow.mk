@@ -40,12 +40,29 @@ define flow_stage
 	fi
 endef
 
-.PHONY: views synth floorplan place flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
+.PHONY: views synth floorplan place cts grt route finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
 
 VIEWS_RUN = python3 scripts/make_flow_views.py --out $(FLOW_VIEWS)
 SYNTH_RUN = rm -f $(FLOW_RESULTS)/1_* && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
 FLOORPLAN_RUN = rm -f $(FLOW_RESULTS)/2_* && $(ORFS) do-floorplan && cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
 PLACE_RUN = rm -f $(FLOW_RESULTS)/3_* && $(ORFS) do-place && $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_place && cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB) && cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
+
+# From the clock tree on, ORFS reads backend.mk, which adds the later stages' settings to config.mk
+ORFS_BACKEND := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/backend.mk) WORK_HOME=$(abspath $(FLOW_BUILD))
+
+CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(FLOW_SDC_FILES) \
+  $(addprefix flow/scripts/,clock_tree.tcl padding.tcl post_cts.tcl)
+GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(FLOW_SDC_FILES) \
+  $(addprefix flow/scripts/,route_setup.tcl padding.tcl antennas.tcl)
+ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk $(addprefix flow/scripts/,padding.tcl)
+FINISH_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk
+
+CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
+GRT_RUN = rm -f $(FLOW_RESULTS)/5_* && $(ORFS_BACKEND) do-5_1_grt && cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
+ROUTE_RUN = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
+  $(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
+FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && $(ORFS_BACKEND) do-finish do-gds
 
 views:
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(FLOW_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef,$(VIEWS_RUN))
@@ -58,6 +75,18 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(PLACED_ODB),$(PLACE_RUN))
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_BUILD)/cts.odb,$(CTS_RUN))
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_BUILD)/grt.odb,$(GRT_RUN))
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/routed.odb,$(ROUTE_RUN))
+
+finish: route
+	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FINISH_RUN))
 
 # CI: the flow through placement, then the placed database held to its constraints and floorplan
 flow-ci: place

@@ -79,3 +79,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`synth-1`
+   * - place-4
+     - 44cf5df
+     - detailed placement
+     - +1.003 / +2.114
+     - 0
+     - +0.097
+     - not run
+     - not run
+     - 928,718 (with taps)
+     - :doc:`synth-1`

@@ -76,3 +76,40 @@ difference terms (``g_channel[0].u_channel/u_farrow/u1_q[19]``), against
 +0.387 ns with the configured settings in place-2. The configured
 settings therefore stay, and the size miss is left to RTL work on the
 largest units (the Farrow, CIC and mixer datapaths), not to settings.
+
+place-4: the generic ``abc -fast`` pass kept
+--------------------------------------------
+
+The second row of the table was then taken through placement. With
+``SYNTH_ARGS`` empty, Yosys runs its generic ``abc -fast`` pass before the
+Liberty mapping, and the netlist came out a quarter smaller and faster at
+the same time. ``-noabc`` had only skipped that pass, since the
+Kogge-Stone carry map is applied by ``-extra-map`` either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells without buffers and ties
+     - Core (um)
+     - clk_adc setup at ss (ns)
+     - clk_pkt (ns)
+     - Hold at ff (ns)
+   * - place-2 (``-noabc``)
+     - 134,671
+     - 2200.18 x 1694.56
+     - +0.387
+     - +2.060
+     - +0.095
+   * - place-4 (``SYNTH_ARGS`` empty)
+     - 103,353
+     - 2116.46 x 1629.28
+     - +1.003
+     - +2.114
+     - +0.097
+
+The worst clk_adc path of place-4 runs inside the CIC's carry-pipelined
+integrator (``u_cic g_rail[1].g_stage[2].addend_high[0]`` to
+``g_stage[3].addend_high[27]``). The count is now under the size bar of
+111,000, and the flow configuration keeps ``SYNTH_ARGS`` empty.
+

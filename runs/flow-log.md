@@ -113,7 +113,7 @@ ABC_AREA = 0 with -noabc kept is taken through placement in build/flow/exp-b to 
   map is applied by `-extra-map` in `synth` either way; -noabc only skips the generic abc pass,
   which here left a far larger netlist for the Liberty mapping.
 
-### place-3 (config.mk without -noabc; RTL of about 23:20): the database CI judges
+### place-4 (config.mk without -noabc, commit 44cf5df): the database CI judges
 - Identical to exp-a (same RTL and settings): synthesis 106,515 cells, 103,353 without buffers
   and ties, 13,393 flops (5,683 enable flops become sedfxtp). Core 2116.46 x 1629.28 um,
   aspect 1.299; 44.9% at the floorplan by the check.
