@@ -4,7 +4,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 # Clock tree: root muxes at their pins and channel root gates at their branches' centres
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Global routing: antenna repair runs once, with margin, in POST_GLOBAL_ROUTE_TCL

@@ -39,6 +39,7 @@ proc ddc_move {inst x y} {
 # Domain root muxes: the functional clock pin's net is the mux input that no other cell shares
 set inset [expr {8 * $micron}]
 set muxes 0
+set roots {}
 foreach inst [$block getInsts] {
   if {![string match "u_clock_mux_*/u_cell" [$inst getName]]} {
     continue
@@ -72,6 +73,8 @@ foreach inst [$block getInsts] {
     set y [expr {[$core yMax] - $inset}]
   }
   ddc_move $inst $x $y
+  lappend roots $inst
+
   utl::report [format "clock_tree: %s beside pin %s at (%.1f, %.1f)" [$inst getName] $port \
     [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
   incr muxes
@@ -89,6 +92,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   lassign [ddc_sink_centre $net] x y count
   ddc_move $inst $x $y
+  lappend roots $inst
   utl::report [format "clock_tree: %s at (%.1f, %.1f), centre of %d sinks" [$inst getName] \
     [expr {$x / double($micron)}] [expr {$y / double($micron)}] $count]
   incr gates
@@ -98,3 +102,9 @@ if {$gates == 0} {
 }
 
 detailed_placement
+
+# The tree builder moves clock gates and muxes to the middle of their fanout, which would take
+# the root muxes away from their pins, so the roots are fixed once legal
+foreach inst $roots {
+  $inst setPlacementStatus FIRM
+}
