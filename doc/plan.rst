@@ -621,17 +621,17 @@ core's lower-left corner.
    * - sine/cosine table, channel 0
      - 30
      - 950.9
-     - MX
+     - R0
      - north-west corner
    * - FIR delay line, channel 0
      - 549.8
      - 950.9
-     - MX
+     - R0
      - north row
    * - ephemeris segments
      - 1,129.6
      - 950.9
-     - MX
+     - R0
      - north row, east of the gap
    * - FIR coefficients
      - 549.8
@@ -641,26 +641,31 @@ core's lower-left corner.
    * - sine/cosine table, channel 1
      - 30
      - 30
-     - R0
+     - MX
      - south-west corner
    * - FIR delay line, channel 1
      - 549.8
      - 30
-     - R0
+     - MX
      - south row
    * - packet FIFO
      - 1,129.6
      - 30
-     - R0
+     - MX
      - south-east corner
 
-In R0 port 1 has its read data, clock and one address bit on the north edge,
-and port 0 has its data and mask on the south edge. The read data must reach
-the wrapper's register within half a period, so port 1 faces the band, where
-that register and the logic it feeds are placed. The south row stays in R0
-and the north row is mirrored (MX). No macro is turned by
-a quarter turn. Each macro keeps a row of cells at least 30 um wide toward
-the core edge, which carries about 42 nets of its outer pins on the
+In R0 port 1 has its read data, clock and one address bit on the north edge
+(34 nets in use), and port 0 has its data, mask, clock and one address bit on
+the south edge (42 nets in use). Port 0 carries the table and segment loads,
+a 32-bit bus that reaches every macro from the control parser in the band's
+east end, so port 0 faces the band. The north row stays in R0 and the south
+row, the FIFO included, is mirrored (MX). The first global route had the
+opposite choice, and the load bus then crossed the north macros through
+gcells with no capacity (run grt-2). The read data of port 1 leaves the
+outer edge and reaches the wrapper's register around the macro's end, and
+the placed timing of run place-5 shows what that costs. No macro is turned
+by a quarter turn. Each macro keeps a row of cells 40 um wide toward the
+core edge (30 um at least), which carries its 34 outer nets on the
 horizontal layers, and at least 40 um to its neighbour.
 
 The band between the rows is 1,378.4 - 60 - 2 x 397.5 = 523.4 um tall under

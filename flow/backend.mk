@@ -2,6 +2,9 @@
 # reruns only the clock tree, routing and finishing.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
+# Routing takes most of the run: twelve threads, fixed so that runs repeat
+export NUM_CORES = 12
+
 # Clock tree: root muxes at their pins and channel root gates at their branches' centres
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100 \

@@ -5,7 +5,7 @@ set ::ddc_plan_settings {
   aspect 1.30
   aspect_min 1.25
   aspect_max 1.35
-  edge_keepout 30.0
+  edge_keepout 40.0
   macro_keepout 40.0
   table_channel 60.0
   bus_gap 100.0
@@ -117,7 +117,9 @@ proc ddc_plan {block} {
     error "plan: the south row needs [format %.1f [expr {$gap_x1 + $fifo_width + $edge - $core_x0}]] um, the core is [format %.1f [expr {$core_x1 - $core_x0}]] um wide"
   }
 
-  # North row faces its read ports south (MX), south row north (R0)
+  # Row macros face port 0 toward the band: its 42 nets include the table and segment loads, a
+  # bus that reaches every macro, and with port 0 outward those nets crossed the north macros
+  # (grt-2). Port 1 (34 nets) takes the outer row. North row R0, south row MX.
   set north_top [ddc_sram_top_below [expr {$core_y1 - $edge}]]
   set north_y [expr {$north_top - $table_height}]
   set south_y [expr {[ddc_sram_top_above [expr {$core_y0 + $edge + $table_height}]] - $table_height}]
@@ -133,12 +135,12 @@ proc ddc_plan {block} {
   }
 
   set plan [dict create]
-  dict set plan macro sine_table_0 [list $table_x $north_y MX]
-  dict set plan macro delay_line_0 [list $delay_x $north_y MX]
-  dict set plan macro segment [list $gap_x1 $north_y MX]
-  dict set plan macro sine_table_1 [list $table_x $south_y R0]
-  dict set plan macro delay_line_1 [list $delay_x $south_y R0]
-  dict set plan macro packet_fifo [list $gap_x1 $fifo_y R0]
+  dict set plan macro sine_table_0 [list $table_x $north_y R0]
+  dict set plan macro delay_line_0 [list $delay_x $north_y R0]
+  dict set plan macro segment [list $gap_x1 $north_y R0]
+  dict set plan macro sine_table_1 [list $table_x $south_y MX]
+  dict set plan macro delay_line_1 [list $delay_x $south_y MX]
+  dict set plan macro packet_fifo [list $gap_x1 $fifo_y MX]
   dict set plan macro coefficient [list $delay_x $coefficient_y R0]
   dict set plan instances $macros
 
