@@ -662,8 +662,9 @@ east end, so port 0 faces the band. The north row stays in R0 and the south
 row, the FIFO included, is mirrored (MX). The first global route had the
 opposite choice, and the load bus then crossed the north macros through
 gcells with no capacity (run grt-2). The read data of port 1 leaves the
-outer edge and reaches the wrapper's register around the macro's end, and
-the placed timing of run place-5 shows what that costs. No macro is turned
+outer edge and reaches the wrapper's register around the macro's end. In
+run place-5 the read paths still kept 3.48 ns or more of setup slack at ss
+with ideal clocks. No macro is turned
 by a quarter turn. Each macro keeps a row of cells 40 um wide toward the
 core edge (30 um at least), which carries its 34 outer nets on the
 horizontal layers, and at least 40 um to its neighbour.

@@ -1,5 +1,5 @@
-cts-1, cts-2 and grt-1: first clock trees and first global route
-================================================================
+cts-1, cts-2, grt-1 and grt-2: first clock trees and global routes
+==================================================================
 
 These runs took the placed database of place-4 (commit 44cf5df) through
 the clock tree stage. Figures come from ``make clock-figures`` on
@@ -94,3 +94,40 @@ non-default rules on the way:
 
 The run was stopped, and the reserve was eased to 0.45, 0.35, 0.10 and
 0.10 for grt-2.
+
+grt-2: the load bus across the north macros
+-------------------------------------------
+
+With 0.45, 0.35, 0.10 and 0.10 the router again ran its extra iterations
+without converging. The congestion reports after 10 to 25 iterations held
+about 6,000 overflow on about 4,900 gcell edges, and did not fall:
+
+.. code-block:: text
+
+   congestion-10.rpt   4987 edges   6081 overflow
+   congestion-25.rpt   4838 edges   5870 overflow
+
+Sorted by place, nine tenths of the overflow lay on edges with no capacity
+at all, inside the north macros (3,200) and the south macros (1,025), so
+nets were crossing the macros rather than going round. The nets were the
+table and segment load bus (``table_write_data``) and the channel 0 macro
+nets. The north row was mirrored, which put port 0, with 42 nets in use and
+the load bus among them, on the outer edge of every row macro, and the load
+bus reaches every macro. The outer rows (31.7 um) and the gaps between the
+macros could not carry it round:
+
+.. code-block:: text
+
+   ('over-north-macro', 'Vertical', True) 1737
+   ('over-north-macro', 'Horizontal', True) 1464
+   ('over-south-macro', 'Vertical', True) 877
+   ('over-south-macro', 'Vertical', False) 539
+   ('outer-north', 'Horizontal', False) 309
+   ('north-gaps/east', 'Vertical', False) 209
+
+The run was stopped. The fix is in the floorplan: every row macro now faces
+port 0 toward the band (north row R0, south row MX, the FIFO too), so only
+port 1 (34 nets, point to point) uses the outer row, and the outer rows
+are 40 um wide instead of 30. This reruns the floorplan and placement
+(place-5).
+

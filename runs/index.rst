@@ -89,3 +89,53 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 928,718 (with taps)
      - :doc:`synth-1`
+   * - cts-1
+     - 1b5fa8d
+     - clock tree, repaired
+     - met after repair (ss, estimated)
+     - 0
+     - met (2,290 hold buffers)
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-1`
+   * - cts-2
+     - bc25c52
+     - clock tree, repaired
+     - +0.248 (repair)
+     - 0
+     - -0.79 with margin, scan capture (RSZ-0064)
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-1`
+   * - grt-1
+     - 1b5fa8d
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not cleared after 60 iterations
+     - not run
+     - not read
+     - :doc:`cts-1`
+   * - grt-2
+     - bc25c52
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - about 6,000 on 4,900 edges
+     - not run
+     - not read
+     - :doc:`cts-1`
+   * - place-5
+     - f145ff1
+     - detailed placement (port 0 to the band, 40 um outer rows)
+     - +0.384 / +2.093
+     - 0
+     - +0.121
+     - not run
+     - not run
+     - 931,252 (with taps)
+     - :doc:`cts-1`

@@ -15,6 +15,10 @@ set signal_layers {met1 met4}
 set grid_layers {met4 met5}
 set chain_count 8
 
+# Outline frozen with the RTL (die, then core), in um
+set frozen_die {0.000 0.000 2136.700 1651.040}
+set frozen_core {10.120 10.880 2126.580 1640.160}
+
 set floorplan_odb build/flow/floorplan.odb
 set placed_odb build/flow/placed.odb
 if {[info exists ::env(FLOORPLAN_ODB)]} {
@@ -75,6 +79,15 @@ verdict utilization [expr {abs($utilization - $utilization_target) <= $utilizati
 
 # Macros on the placed database
 set block [open_block $placed_odb]
+set outline {}
+foreach box [list [$block getDieArea] [$block getCoreArea]] {
+  lappend outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    format %.3f [microns $block $value]
+  }]
+}
+verdict outline [expr {$outline eq [list $frozen_die $frozen_core]}] \
+  "die [lindex $outline 0], core [lindex $outline 1]; frozen die $frozen_die, core $frozen_core"
+
 set core [$block getCoreArea]
 set boxes {}
 foreach item [macros $block] {
