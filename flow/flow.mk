@@ -14,7 +14,8 @@ PLACED_ODB := $(FLOW_BUILD)/placed.odb
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD))
 
-FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc) flow/constraints/ddc_scan_chains.tcl
+FLOW_SDC_FILES := $(filter-out %/ddc_shift_data.sdc,$(wildcard flow/constraints/*.sdc)) flow/constraints/ddc_scan_chains.tcl
+BACKEND_SDC_FILES := $(FLOW_SDC_FILES) flow/constraints/ddc_shift_data.sdc
 
 VIEWS_INPUTS := scripts/make_flow_views.py \
   $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
@@ -51,9 +52,9 @@ PLACE_RUN = rm -f $(FLOW_RESULTS)/3_* && $(ORFS) do-place && $(ORFS) run RUN_SCR
 ORFS_BACKEND := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/backend.mk) WORK_HOME=$(abspath $(FLOW_BUILD))
 
-CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(FLOW_SDC_FILES) \
+CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,clock_tree.tcl padding.tcl post_cts.tcl)
-GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(FLOW_SDC_FILES) \
+GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,route_setup.tcl padding.tcl antennas.tcl)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk $(addprefix flow/scripts/,padding.tcl)
 FINISH_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk

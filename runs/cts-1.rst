@@ -1,5 +1,5 @@
-cts-1, cts-2, grt-1 and grt-2: first clock trees and global routes
-==================================================================
+Clock trees and global routes of the first pass
+===============================================
 
 These runs took the placed database of place-4 (commit 44cf5df) through
 the clock tree stage. Figures come from ``make clock-figures`` on
@@ -130,4 +130,48 @@ port 0 toward the band (north row R0, south row MX, the FIFO too), so only
 port 1 (34 nets, point to point) uses the outer row, and the outer rows
 are 40 um wide instead of 30. This reruns the floorplan and placement
 (place-5).
+
+place-5, cts-3 and grt-3: port 0 toward the band
+------------------------------------------------
+
+With port 0 toward the band and 40 um outer rows (place-5, same outline as
+place-4, 46.1% after placement), clk_adc kept +0.384 ns of setup slack at
+ss with ideal clocks, on the FIR's partial products. The SRAM read paths,
+which now leave the macros' outer edges, kept 3.48 ns or more.
+
+cts-3 repeated cts-2's tree on this placement. Its hold repair stopped
+(RSZ-0064) on scan-capture paths of the flow's constraints, where clk_scan
+reaches the clk_ref registers about 2 ns before the clk_adc registers, and
+the worst of them ends on a synchronizer's first stage:
+
+.. code-block:: text
+
+           0 |       0 |       0 |  +0.0% |  -4.605 | -3190.745 | u_reset_sync_adc/stage_1$_DFF_PN0_/RESET_B
+         100 |       0 |      73 |  +0.0% |  -3.188 | -1142.127 | u_timebase_adc/u_toggle_sync/stage_1$_DFF_PN0_/D
+       final |       5 |     533 |  +1.0% |  -1.211 |   -63.653 | u_timebase_adc/u_toggle_sync/stage_1$_DFF_PN0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Timed as the sign-off modes time it (placement parasitics, ff), func mode
+kept five hold misses, all on ``scan_out`` against its 0 ns port budget
+(worst -0.167 ns), and shift mode kept 322, on functional D pins between
+domains, where the Liberty's hold check on D does not depend on the scan
+enable (worst -0.729 ns on ``u_timebase_adc/captured_picoseconds[39]``).
+Both come from the clock trees: the domains' trees differ by about 2 ns
+under clk_scan.
+
+grt-3 started with 4,426 overflow after ten extra iterations (3,311 on
+edges with no capacity), down from 6,081, and was stopped. The nets still
+crossing the macros were now FIR nets and repair buffers: the placer had
+put logic in the outer rows, and its nets to the band crossed the macro
+below. A buffer above the segment SRAM drove a FIR register below it:
+
+.. code-block:: text
+
+   NET net5124
+     g_channel[0].u_channel/u_cfir/product_i[27]$_SDFF_PN0_ sky130_fd_sc_hd__sdfxtp_1 D (1427.8, 1188.6)
+     place5125 sky130_fd_sc_hd__buf_2 X (1443.5, 1602.1)
+
+The outer rows and the side columns beside the row macros now carry hard
+placement blockages, so they hold only taps and the routes to the macros'
+outer pins (place-6).
 

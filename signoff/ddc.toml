@@ -14,7 +14,7 @@ sdc = ["flow/constraints/ddc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/ddc_shift.sdc"]
+sdc = ["flow/constraints/ddc_shift.sdc", "flow/constraints/ddc_shift_data.sdc"]
 
 # Port drivers and loads, and the budgets that the project sets itself
 [[timing.port]]

@@ -1,4 +1,5 @@
 # Macro placement from the plan, fixed, with soft blockages over the channels between row macros
+# and hard ones over the rows outside them
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
 set block [ord::get_db_block]
@@ -20,4 +21,10 @@ dict for {role place} [dict get $plan macro] {
 # The placer would otherwise fill these channels and global routing overflow at their mouths
 foreach channel [dict get $plan channels] {
   create_blockage -region $channel -soft
+}
+
+# Logic placed between a row macro and the core edge drew nets straight across the macro (grt-3),
+# so those rows hold only taps and the routes to the macros' outer pins
+foreach row [dict get $plan outer_rows] {
+  create_blockage -region $row
 }

@@ -151,6 +151,15 @@ proc ddc_plan {block} {
     [list $gap_x0 $north_y $gap_x1 $north_top] \
     [list $gap_x0 [expr {min($south_y, $fifo_y)}] $gap_x1 [expr {max($south_y + $table_height, $fifo_y + $fifo_height)}]]]
 
+  # Outer rows and side columns of the macro rows, kept free of logic by hard blockages
+  set north_end [expr {$gap_x1 + $table_width + $keepout}]
+  set south_end [expr {$gap_x1 + $fifo_width + $keepout}]
+  dict set plan outer_rows [list \
+    [list $core_x0 $north_top $north_end $core_y1] \
+    [list $core_x0 $north_y $table_x $north_top] \
+    [list $core_x0 $core_y0 $south_end [expr {min($south_y, $fifo_y)}]] \
+    [list $core_x0 $south_y $table_x [expr {$south_y + $table_height}]]]
+
   # Pin spans along the die edges
   dict set plan span west_band [list [expr {$south_y + $table_height}] $north_y]
   dict set plan span east_band [list [expr {$fifo_y + $fifo_height}] $north_y]

@@ -28,6 +28,7 @@ global_connect
 # Port budgets count from the mean clock arrival, so the SDC is read again once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_CONSTRAINTS)/ddc_shift_data.sdc
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/padding.tcl
