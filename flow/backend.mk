@@ -5,15 +5,21 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # Routing takes most of the run: twelve threads, fixed so that runs repeat
 export NUM_CORES = 12
 
-# Clock tree: root muxes at their pins and channel root gates at their branches' centres
+# Clock tree: our own roots, trunks and taps (clock_tree.tcl), trees built below the named tap
+# and gate nets, then branch and leaf balancing (clock_balance.tcl)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -clk_nets {clock_tap_adc_north clock_tap_adc_south clock_tap_pkt clk_channel\[0\] clk_channel\[1\] clk_ref_root}
 
 # Global routing: antenna repair runs once, with margin, in POST_GLOBAL_ROUTE_TCL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Repair after global routing is left to the ECO stage on the routed and extracted database, since
+# the legalisation inside the global route step cannot widen its search, and a buffer at a macro's
+# outer pin could not be placed with the default search in cts-4
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl

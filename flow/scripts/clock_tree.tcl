@@ -1,110 +1,242 @@
-# Clock structure ahead of the tree builder: each domain root mux beside its clock pin, and each
-# channel root gate at the middle of the registers that it clocks
+# Clock structure ahead of the tree builder: root muxes, trunks, the clk_adc hub and taps
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-# Hooks are sourced inside a procedure, so the core box is shared through a global
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# Hooks are sourced inside a procedure, so shared values are globals
 set ::ddc_core [$block getCoreArea]
-set core $::ddc_core
+set ::ddc_buffer_master $buffer_master
+# The clock wire is almost all capacitance, so a clkbuf_16 stage is best long: 1200 um of met3
+# (0.26 pF) takes about 0.45 ns at the slow corner, two 600 um stages about 0.65 ns.
+set ::ddc_repeater_spacing [expr {1200 * $micron}]
+set ::ddc_macro_margin [expr {12 * $micron}]
+set ::ddc_clock_cells {}
 
-proc ddc_sink_centre {net} {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock_tree: [$net getName] has no sinks"
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+proc ddc_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc ddc_move {inst x y} {
+# A point inside the core and outside every macro with its margin
+proc ddc_legal_point {x y} {
   set core $::ddc_core
-  set master [$inst getMaster]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Domain root muxes: the functional clock pin's net is the mux input that no other cell shares
-set inset [expr {8 * $micron}]
-set muxes 0
-set roots {}
-foreach inst [$block getInsts] {
-  if {![string match "u_clock_mux_*/u_cell" [$inst getName]]} {
-    continue
-  }
-  set pin_box ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+  set margin $::ddc_macro_margin
+  set x [expr {max([$core xMin] + $margin, min($x, [$core xMax] - $margin))}]
+  set y [expr {max([$core yMin] + $margin, min($y, [$core yMax] - $margin))}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] ne "clk_scan" && [llength [$net getITerms]] == 1} {
-        set pin_box [$bterm getBBox]
-        set port [$bterm getName]
-      }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $margin}]
+    set right [expr {[$box xMax] + $margin}]
+    set bottom [expr {[$box yMin] - $margin}]
+    set top [expr {[$box yMax] + $margin}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
     }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
   }
-  if {$pin_box eq ""} {
-    error "clock_tree: no clock pin found for [$inst getName]"
-  }
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {$x <= [$core xMin]} {
-    set x [expr {[$core xMin] + $inset}]
-  } elseif {$x >= [$core xMax]} {
-    set x [expr {[$core xMax] - $inset}]
-  }
-  if {$y <= [$core yMin]} {
-    set y [expr {[$core yMin] + $inset}]
-  } elseif {$y >= [$core yMax]} {
-    set y [expr {[$core yMax] - $inset}]
-  }
-  ddc_move $inst $x $y
-  lappend roots $inst
+  return [list $x $y]
+}
 
-  utl::report [format "clock_tree: %s beside pin %s at (%.1f, %.1f)" [$inst getName] $port \
+proc ddc_place {inst x y} {
+  lassign [ddc_legal_point $x $y] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend ::ddc_clock_cells $inst
+}
+
+proc ddc_buffer {name input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::ddc_buffer_master $name]
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output_net
+  ddc_place $buffer $x $y
+  return $output_net
+}
+
+# Repeaters from a pin to a load along an L, horizontal leg first, no stage longer than the
+# repeater spacing. Returns the net that reaches the load.
+proc ddc_repeaters {name net from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set run [expr {abs($x1 - $x0)}]
+  set length [expr {$run + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::ddc_repeater_spacing)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? $along - $run : $run - $along)}]
+    }
+    set net [ddc_buffer ${name}_$index $net $x $y]
+  }
+  return $net
+}
+
+proc ddc_move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc ddc_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc ddc_report {text inst} {
+  lassign [$inst getLocation] x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::report [format "clock_tree: %s %s at (%.1f, %.1f)" [$inst getName] $text \
     [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-  incr muxes
-}
-if {$muxes != 3} {
-  error "clock_tree: expected 3 domain root muxes, found $muxes"
 }
 
-# Channel root gates at the centre of their branch
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match "*u_clock_gate/u_cell" [$inst getName]]} {
-    continue
+# Root muxes
+set muxes {}
+foreach domain {adc pkt ref} {
+  set mux [$block findInst u_clock_mux_$domain/u_cell]
+  if {$mux eq "NULL"} {
+    error "clock_tree: no root mux u_clock_mux_$domain/u_cell"
   }
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [ddc_sink_centre $net] x y count
-  ddc_move $inst $x $y
-  lappend roots $inst
-  utl::report [format "clock_tree: %s at (%.1f, %.1f), centre of %d sinks" [$inst getName] \
-    [expr {$x / double($micron)}] [expr {$y / double($micron)}] $count]
-  incr gates
+  dict set muxes $domain $mux
 }
-if {$gates == 0} {
-  error "clock_tree: no channel root gates found"
+set scan_port [$block findBTerm clk_scan]
+foreach domain {adc pkt ref} {
+  set mux [dict get $muxes $domain]
+  set functional [[$mux findITerm A0] getNet]
+  set scan [[$mux findITerm A1] getNet]
+  if {[$functional getBTerms] ne [list [$block findBTerm clk_$domain]] || [$scan getBTerms] ne [list $scan_port]} {
+    error "clock_tree: [$mux getName] does not select between clk_$domain and clk_scan"
+  }
 }
 
+# Sinks of each domain, the gated branches included
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "*u_clock_gate/u_cell" [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 2} {
+  error "clock_tree: expected 2 channel root gates, found [llength $gates]"
+}
+set adc_root [[[dict get $muxes adc] findITerm X] getNet]
+set pkt_root [[[dict get $muxes pkt] findITerm X] getNet]
+set adc_loads [ddc_loads $adc_root]
+set adc_sinks [lmap iterm $adc_loads {expr {[lsearch -exact $gates [$iterm getInst]] < 0 ? $iterm : [continue]}}]
+set gated_sinks {}
+foreach gate $gates {
+  dict set gated_sinks $gate [ddc_loads [[$gate findITerm GCLK] getNet]]
+}
+set pkt_sinks [ddc_loads $pkt_root]
+
+# Root points: the middle of each domain's sink box, so that the trunks from the functional
+# and scan pins are of similar length
+proc ddc_box_middle {iterms} {
+  set xs [lsort -integer [lmap iterm $iterms {lindex [ddc_pin_centre $iterm] 0}]]
+  set ys [lsort -integer [lmap iterm $iterms {lindex [ddc_pin_centre $iterm] 1}]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+}
+set adc_point [ddc_box_middle [concat $adc_sinks {*}[dict values $gated_sinks]]]
+set pkt_point [ddc_box_middle $pkt_sinks]
+lassign $pkt_point x y
+set pkt_point [list $x [expr {$y - 4 * [$buffer_master getHeight]}]]
+
+# Pin points on the core edge
+proc ddc_port_point {port} {
+  set box [$port getBBox]
+  return [ddc_legal_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Functional trunks: repeaters from each clock pin to its root mux
+foreach domain {adc pkt} {
+  set mux [dict get $muxes $domain]
+  set point [set ${domain}_point]
+  ddc_place $mux {*}$point
+  ddc_report "at the root of clk_$domain" $mux
+  set input [$mux findITerm A0]
+  set port_net [$input getNet]
+  $input disconnect
+  $input connect [ddc_repeaters clock_port_$domain $port_net [ddc_port_point [$block findBTerm clk_$domain]] $point]
+}
+
+# Scan trunks: one repeater at the clk_scan pin feeds both central muxes, a second one starts
+# the long run to the clk_ref mux, which stays beside its own pin
+set scan_net [$scan_port getNet]
+set scan_point [ddc_port_point $scan_port]
+set central [ddc_buffer clock_scan_centre_0 $scan_net {*}$scan_point]
+ddc_move_loads [list [[dict get $muxes adc] findITerm A1] [[dict get $muxes pkt] findITerm A1]] $central
+set ref_mux [dict get $muxes ref]
+set ref_input [$ref_mux findITerm A1]
+$ref_input disconnect
+$ref_input connect [ddc_repeaters clock_scan_ref $scan_net $scan_point [ddc_pin_centre $ref_input]]
+lappend ::ddc_clock_cells $ref_mux
+
+# clk_adc hub beside the mux, feeding the two channel gates and the two ungated taps
+set hub [ddc_buffer clock_hub_adc $adc_root {*}$adc_point]
+ddc_move_loads [lmap gate $gates {$gate findITerm CLK}] $hub
+lassign $adc_point x middle
+set north {}
+set south {}
+foreach iterm $adc_sinks {
+  if {[lindex [ddc_pin_centre $iterm] 1] >= $middle} {
+    lappend north $iterm
+  } else {
+    lappend south $iterm
+  }
+}
+foreach half {north south} {
+  set sinks [set $half]
+  set tap [ddc_buffer clock_tap_adc_$half $hub {*}[ddc_box_middle $sinks]]
+  ddc_move_loads $sinks $tap
+  ddc_report "taps [llength $sinks] ungated sinks" [$block findInst clock_tap_adc_$half]
+}
+
+# Channel gates at the middle of their sinks
+foreach gate $gates {
+  ddc_place $gate {*}[ddc_box_middle [dict get $gated_sinks $gate]]
+  ddc_report "gates [llength [dict get $gated_sinks $gate]] sinks" $gate
+}
+
+# clk_pkt tap beside its mux, so that the mux drives one short wire
+set tap [ddc_buffer clock_tap_pkt $pkt_root {*}$pkt_point]
+ddc_move_loads $pkt_sinks $tap
+
+# Macro clock pins wait outside the tree builder, which would give them a tree of their own
+# rooted far from the branch head. They join a leaf net of their branch once the trees exist.
+set branch_nets [list [$block findNet clock_tap_adc_north] [$block findNet clock_tap_adc_south] $tap]
+foreach gate $gates {
+  lappend branch_nets [[$gate findITerm GCLK] getNet]
+}
+set parked 0
+foreach net $branch_nets {
+  set head [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  foreach iterm [ddc_loads $net] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set parking [odb::dbNet_create $block clock_macro_[incr parked]]
+    $parking setSigType CLOCK
+    odb::dbStringProperty_create $parking clock_branch [$head getName]
+    ddc_move_loads [list $iterm] $parking
+  }
+}
+utl::report "clock_tree: $parked macro clock pins held back from the tree builder"
+
+global_connect
 detailed_placement
 
-# The tree builder moves clock gates and muxes to the middle of their fanout, which would take
-# the root muxes away from their pins, so the roots are fixed once legal
-foreach inst $roots {
+# The tree builder moves gates and muxes towards their fanout, so the structure is fixed once legal
+foreach inst $::ddc_clock_cells {
   $inst setPlacementStatus FIRM
 }

@@ -1,0 +1,236 @@
+# Clock tree clean-up and latency balancing after the tree builder
+set block [ord::get_db_block]
+
+proc ddc_inputs {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc ddc_outputs {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+}
+
+proc ddc_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set ::ddc_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set ::ddc_clock_pins [get_full_name $pin] 1
+}
+
+# Tree cells are the single-input cells that drive a net, sinks the register and macro clock pins
+proc ddc_tree_loads {net} {
+  set cells {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[llength [ddc_inputs $inst]] == 1 && [llength [ddc_outputs $inst]]} {
+      lappend cells $inst
+    } elseif {[dict exists $::ddc_clock_pins [get_full_name [ddc_sta_pin $iterm]]]} {
+      lappend sinks $iterm
+    }
+  }
+  return [list $cells $sinks]
+}
+
+# Leaves of a branch, and the sinks that the tree builder left on the upper levels
+proc ddc_branch {head} {
+  set leaves {}
+  set strays {}
+  set insts [list $head]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    set net [[lindex [ddc_outputs $inst] 0] getNet]
+    lassign [ddc_tree_loads $net] cells sinks
+    if {[llength $cells]} {
+      lappend insts {*}$cells
+      if {$inst ne $head} {
+        lappend strays {*}$sinks
+      }
+    } elseif {$inst ne $head} {
+      lappend leaves $inst
+    }
+  }
+  return [list $leaves $strays]
+}
+
+proc ddc_join_nearest {iterm leaves} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[lindex [ddc_outputs $nearest] 0] getNet]
+}
+
+set heads {}
+foreach name {clock_tap_adc_north clock_tap_adc_south clock_tap_pkt} {
+  lappend heads [$block findInst $name]
+}
+foreach inst [$block getInsts] {
+  if {[string match "*u_clock_gate/u_cell" [$inst getName]]} {
+    lappend heads $inst
+  }
+}
+if {[llength $heads] != 5 || "NULL" in $heads} {
+  error "clock_balance: expected three taps and two channel gates"
+}
+
+# Macro pins held back before the tree builder, and sinks left on upper tree levels, move to
+# the nearest leaf net of their branch
+set parked {}
+foreach net [$block getNets] {
+  if {[string match clock_macro_* [$net getName]]} {
+    dict lappend parked [[odb::dbStringProperty_find $net clock_branch] getValue] $net
+  }
+}
+set moved 0
+foreach head $heads {
+  lassign [ddc_branch $head] leaves strays
+  if {![llength $leaves]} {
+    error "clock_balance: no leaf buffers below [$head getName]"
+  }
+  if {[dict exists $parked [$head getName]]} {
+    foreach parking [dict get $parked [$head getName]] {
+      ddc_join_nearest [lindex [$parking getITerms] 0] $leaves
+      odb::dbNet_destroy $parking
+      incr moved
+    }
+    dict unset parked [$head getName]
+  }
+  foreach iterm $strays {
+    ddc_join_nearest $iterm $leaves
+    incr moved
+  }
+}
+if {[dict size $parked]} {
+  error "clock_balance: macro clock pins held for unknown branches [dict keys $parked]"
+}
+utl::report "clock_balance: $moved macro and stray clock pins moved to leaf nets"
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_CONSTRAINTS)/ddc_shift_data.sdc
+estimate_parasitics -placement
+# Arrivals are taken in mission mode alone. Both modes share every cell after the root muxes.
+set_case_analysis 0 [get_ports test_mode]
+
+# Latest clock arrival at the register and macro clock pins below a tree cell
+proc ddc_latest {inst} {
+  set latest -1
+  set nets [list [[lindex [ddc_outputs $inst] 0] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lassign [ddc_tree_loads $net] cells sinks
+    foreach cell $cells {
+      lappend nets [[lindex [ddc_outputs $cell] 0] getNet]
+    }
+    foreach iterm $sinks {
+      set arrival [get_property [ddc_sta_pin $iterm] arrival_max_rise]
+      if {$arrival in {INF -INF}} {
+        error "clock_balance: no clock arrival at [[$iterm getInst] getName]"
+      }
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  if {$latest < 0} {
+    error "clock_balance: no sinks below [$inst getName]"
+  }
+  return $latest
+}
+
+# Delay cells with their slow-corner delay in ns at a light load, replaced by the delay measured
+# in place once a cell has been used
+set ::ddc_delays [dict create \
+  sky130_fd_sc_hd__clkbuf_1 0.27 \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.59 \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.92]
+set ::ddc_added 0
+
+# Each pass puts at most one delay cell in front of every early group, the cell whose delay is
+# nearest the shortfall, then times the tree again. Groups are aligned on their latest sink,
+# so the insertion delay does not grow.
+proc ddc_balance {groups label} {
+  set block [ord::get_db_block]
+  set target ""
+  set new_cells {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set latest {}
+    foreach group $groups {
+      dict set latest $group [ddc_latest $group]
+    }
+    # A cell's delay is what it added to its group, the change of slew at the next cell included
+    set measured {}
+    dict for {cell record} $new_cells {
+      lassign $record master group before
+      dict lappend measured $master [expr {[dict get $latest $group] - $before}]
+    }
+    dict for {master values} $measured {
+      dict set ::ddc_delays $master [expr {max(0.1, [tcl::mathop::+ {*}$values] / [llength $values])}]
+    }
+    # The target is set on the first pass, so that a cell that overshoots does not move it
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set early [lmap group $groups {expr {[dict get $latest $group] < $target - 0.1 ? $group : [continue]}}]
+    utl::report [format "clock_balance: %s pass %d, latest %.3f ns, %d of %d groups more than 0.1 ns early" \
+      $label $pass $target [llength $early] [llength $groups]]
+    set new_cells {}
+    foreach group $early {
+      set shortfall [expr {$target - [dict get $latest $group]}]
+      set choice ""
+      set error $shortfall
+      dict for {master delay} $::ddc_delays {
+        if {$delay < $shortfall + 0.05 && abs($shortfall - $delay) < $error} {
+          set choice $master
+          set error [expr {abs($shortfall - $delay)}]
+        }
+      }
+      if {$choice eq ""} {
+        continue
+      }
+      set input [expr {[$group findITerm CLK] ne "NULL" ? [$group findITerm CLK] : [lindex [ddc_inputs $group] 0]}]
+      set upstream [$input getNet]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] clock_delay_[incr ::ddc_added]]
+      set net [odb::dbNet_create $block clock_delay_$::ddc_added]
+      $net setSigType CLOCK
+      $input disconnect
+      [$cell findITerm A] connect $upstream
+      [$cell findITerm X] connect $net
+      $input connect $net
+      lassign [$group getLocation] x y
+      $cell setLocation $x [expr {$y + [[$group getMaster] getHeight]}]
+      $cell setPlacementStatus PLACED
+      dict set new_cells $cell [list $choice $group [dict get $latest $group]]
+    }
+    if {![dict size $new_cells]} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# clk_adc branches below the hub first, then the leaves of each domain
+ddc_balance [concat [lrange $heads 0 1] [lrange $heads 3 end]] {clk_adc branches}
+set adc_leaves {}
+foreach head [concat [lrange $heads 0 1] [lrange $heads 3 end]] {
+  lappend adc_leaves {*}[lindex [ddc_branch $head] 0]
+}
+ddc_balance $adc_leaves {clk_adc leaves}
+ddc_balance [lindex [ddc_branch [lindex $heads 2]] 0] {clk_pkt leaves}
+unset_case_analysis [get_ports test_mode]
+utl::report "clock_balance: $::ddc_added delay cells"

@@ -9,74 +9,85 @@ the result as VITA 49.2 packets on a 32-bit AXI4-Stream. Control packets
 arrive on a second stream. It has four asynchronous clocks, a stoppable ADC
 clock, a root clock gate per channel and seven SRAM macros.
 
-![Placed block, run place-2](runs/images/placed.png)
+![Placed block, run place-6](runs/images/placed.png)
 
-The block is **not signed off**. It is at the trial-netlist stage: the full
-RTL passes its testbench and is placed on the designed floorplan; the clock
-trees, routing, GDS and the whole sign-off run are not done yet.
+The block is **not signed off**. The RTL is frozen (commit ee716f9, see
+[runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
+1651.04 um, core 2116.46 x 1629.28 um. The full design is placed on the
+designed floorplan and has its first clock trees. Routing, the GDS and the
+whole sign-off run are not done yet: the global routes of this pass
+overflowed and led to two floorplan changes (runs grt-2 and grt-3), and the
+clock trees miss their insertion and skew targets (runs cts-1 to cts-3).
 
 ## Targets and results
 
-Figures come from commits 8e22f47 to 865c4bd, as each row's run says (see
-[runs/index.rst](runs/index.rst)). "Not measured" means that the run which
-measures it has not been made.
+Each figure names its run (see [runs/index.rst](runs/index.rst)); the
+figures of this table come from commits 44cf5df to d574a2c. Clock figures
+rest on placement parasitics and are estimates until the routed database is
+extracted. "Not measured" means that the run which measures it has not been
+made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 (trial target > -0.6 ns) | +0.387 ns | place-2 |
-| Setup slack at ss, clk_pkt (placed) | >= 0 | +2.060 ns | place-2 |
-| Hold slack at ff (placed) | >= 0 | +0.095 ns | place-2 |
-| Recovery and removal at ss and ff | >= 0 | not measured | |
-| Skew, clk_adc and clk_pkt | <= 0.6 ns | not measured | |
-| Insertion delay, clk_adc and clk_pkt | <= 3.5 ns | not measured | |
-| Utilization at the floorplan | 45% | 44.9% | place-2 |
-| Outline | about 1.3 : 1 | 2200.18 x 1694.56 um core (1.298) | place-2 |
+| Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 | +1.131 ns | place-6 |
+| Setup slack at ss, clk_pkt (placed) | >= 0 | +2.145 ns | place-6 |
+| Hold slack at ff (placed) | >= 0 | +0.096 ns | place-6 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.167 ns at ff | cts-2 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 2.158 and 0.798 ns (**miss**) | cts-2 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 6.650 and 3.194 ns (clk_adc **miss**) | cts-2 |
+| Utilization at the floorplan | 45% | 44.9% | place-6 |
+| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-6 |
 | Static IR drop per rail | <= 3% | not measured | |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 134,671 without buffers and ties (**miss**) | synth-1 |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,353 without buffers and ties | place-4 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
 | Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-1 |
 | Restart run: cycles | < 50,000 | 37,819 | function-1 |
 | Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-1 |
 | Restart run: stamp error of the first sample | <= 2 periods | 0.473 | function-1 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | pass | function-1 |
+| Line and branch coverage | >= 90% | pass (3 of 3 items) | `signoff --only coverage`, d574a2c |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-5 |
+| No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
 
 SRAM timing and power rest on the macros' typical-corner model alone and
 are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (the Coquimbo-DDC interface specification and design
-plan, under doc/), the review
-table, the reference model and its vectors, the full RTL, the self-checking
-testbench (12 runs, all passing through the sign-off command, with line and
-branch coverage and both mutant bars met), constraints
-for the `func` and `shift` modes, and the flow through detailed placement
-with scan replacement and eight stitched chains.
+Closed: the specification (the Coquimbo-DDC interface specification and
+design plan, under doc/), the review table, the reference model and its
+vectors, the full RTL (frozen), the self-checking testbench (12 runs, all
+passing through the sign-off command, with line and branch coverage and both
+mutant bars met), constraints for the `func` and `shift` modes, the flow
+through detailed placement with scan replacement and eight stitched chains,
+the scan shift simulation, the four-state reset simulation, and the clock
+figures and reset timing scripts.
 
-Open, each listed in [signoff/pending](signoff/pending) where the sign-off
-command judges it: the cell count against the size bar, and everything after placement (clock
-trees, routing, GDS, IR drop, recovery and removal, the whole sign-off run,
-the scan shift and four-state reset simulations, and the skew and
-insertion-delay script).
+Open, each listed in [signoff/pending](signoff/pending) where it is a
+miss: the clock trees (insertion delay and skew, and the shift-mode hold
+misses between domains that come from them), a global route without
+overflow, detailed routing, GDS, IR drop, the whole sign-off run and `make
+signoff` from a clean checkout.
 
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is the
 project's sign-off (only `SIGNOFF PASS` is signed off), and OpenROAD-flow-scripts
-in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, KLayout,
+in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, unit testbenches, `signoff` lock, design, bench and mutants, the flow through placement with its floorplan check, and `signoff --early` on the placed database |
+| `make ci` | the landing checks: model tests, unit testbenches, `signoff` lock, design, bench, mutants and coverage, the flow through placement with its floorplan check, and `signoff --early` on the placed database |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates the test vectors from the reference model |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, to GDS; each reruns only when its inputs' content changes |
+| `make signoff` | the flow to GDS, then the whole `signoff` run and the project's own checks (floorplan, clock figures, scan shift, four-state reset) |
+| `make clock-figures`, `make scan-sim`, `make reset-sim` | the project's own checks on one database (`CLOCK_DB=`, `SCAN_DB=`) |
 
 The test command, which `.ci/run` calls, is `make ci`. Build products go to
 `build/`.
