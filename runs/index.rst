@@ -139,3 +139,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 931,252 (with taps)
      - :doc:`cts-1`
+   * - place-6
+     - d574a2c
+     - detailed placement (outer rows blocked)
+     - +1.131 / +2.145
+     - 0
+     - +0.096
+     - not run
+     - not run
+     - 926,447 (with taps)
+     - :doc:`cts-1`
+   * - cts-4
+     - d574a2c
+     - clock tree, stopped in legalisation (DPL-0036)
+     - not read
+     - not read
+     - met in the flow's constraints
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-5`
+   * - cts-5
+     - b4806f1
+     - clock tree, balanced and repaired
+     - not read
+     - not read
+     - met in the flow's constraints (margin 0.15 ns)
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-5`

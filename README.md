@@ -17,7 +17,7 @@ The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 designed floorplan and has its first clock trees. Routing, the GDS and the
 whole sign-off run are not done yet: the global routes of this pass
 overflowed and led to two floorplan changes (runs grt-2 and grt-3), and the
-clock trees miss their insertion and skew targets (runs cts-1 to cts-3).
+clock trees, now our own structure, meet the skew target but miss the insertion delay target (run cts-5).
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ made.
 | Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 | +1.131 ns | place-6 |
 | Setup slack at ss, clk_pkt (placed) | >= 0 | +2.145 ns | place-6 |
 | Hold slack at ff (placed) | >= 0 | +0.096 ns | place-6 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.167 ns at ff | cts-2 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 2.158 and 0.798 ns (**miss**) | cts-2 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 6.650 and 3.194 ns (clk_adc **miss**) | cts-2 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.157 ns at ff | cts-5 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.261 and 0.292 ns, both modes | cts-5 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 4.786 and 3.683 ns in func, 4.965 and 3.864 ns in shift (**miss**) | cts-5 |
 | Utilization at the floorplan | 45% | 44.9% | place-6 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-6 |
 | Static IR drop per rail | <= 3% | not measured | |
@@ -65,9 +65,7 @@ the scan shift simulation, the four-state reset simulation, and the clock
 figures and reset timing scripts.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a
-miss: the clock trees (insertion delay and skew, and the shift-mode hold
-misses between domains that come from them), a global route without
-overflow, detailed routing, GDS, IR drop, the whole sign-off run and `make
+miss: the clock trees' insertion delay, a global route without overflow, detailed routing, GDS, IR drop, the whole sign-off run and `make
 signoff` from a clean checkout.
 
 ## Tools
