@@ -9,3 +9,7 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
+
+# About 80 gcell edges in the bus gaps stayed over capacity through the router's extra iterations
+# (grt-5 and grt-6), so the global route is kept with them and detailed routing clears them
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"

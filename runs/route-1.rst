@@ -1,0 +1,33 @@
+grt-5 and grt-6: global route on the blocked outer rows
+=======================================================
+
+grt-5 took cts-5 (place-6, outer rows blocked, port 0 of every row macro
+toward the band) through global routing with reserves of 0.45, 0.35, 0.10
+and 0.10 on met1 to met4. Pin access took about eight minutes. The overflow
+fell quickly in the extra iterations, against about 6,000 that never fell in
+grt-2:
+
+.. code-block:: text
+
+   congestion-5.rpt    940 edges   1042 overflow
+   congestion-10.rpt   237 edges    296 overflow
+
+and the router ended with 107:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            287615        146725           51.01%             1 /  1 /  4
+   met2            342390        186599           54.50%             0 /  2 / 72
+   met3            365719        130436           35.67%             2 /  0 / 25
+   met4            233053         65413           28.07%             0 /  1 /  6
+   Total          1228777        529173           43.07%             3 /  4 / 107
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The remaining edges lay in the column of the bus gaps (x 1,000 to
+1,200 um), from the south row to the north row, on the monitor bus
+(``mon_out[12]`` alone on 20 edges) and on the channel 1 CIC nets beside
+it. The gaps carry the 144 monitor nets in each half and the outer nets
+of the macros on both sides on met2 and met4. grt-6 lowers the reserve on
+met2 to 0.25 and on met3 and met4 to 0.05, which adds about 30 met2 tracks
+to each gap.
