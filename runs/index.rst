@@ -169,3 +169,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`cts-5`
+   * - grt-5
+     - b4806f1
+     - global route, failed (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 107 (met2 72)
+     - not run
+     - not read
+     - :doc:`route-1`
+   * - grt-6
+     - 030e232
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 82 after 20 iterations
+     - not run
+     - not read
+     - :doc:`route-1`

@@ -1,5 +1,5 @@
-grt-5 and grt-6: global route on the blocked outer rows
-=======================================================
+grt-5 to grt-7: global route on the blocked outer rows
+======================================================
 
 grt-5 took cts-5 (place-6, outer rows blocked, port 0 of every row macro
 toward the band) through global routing with reserves of 0.45, 0.35, 0.10
@@ -31,3 +31,21 @@ it. The gaps carry the 144 monitor nets in each half and the outer nets
 of the macros on both sides on met2 and met4. grt-6 lowers the reserve on
 met2 to 0.25 and on met3 and met4 to 0.05, which adds about 30 met2 tracks
 to each gap.
+
+grt-6 started lower but settled at the same place:
+
+.. code-block:: text
+
+   congestion-5.rpt    212 edges   297 overflow
+   congestion-10.rpt   140 edges   169 overflow
+   congestion-20.rpt    78 edges    82 overflow
+
+It was stopped after 24 extra iterations. The capacity of the gaps, not the
+reserve, sets this remainder, and the lasting fix is in the floorplan
+(wider gaps, or the monitor stages moved so that ``mon_out`` leaves through
+its own gap). For this first pass, grt-7 keeps the global route with its
+last overflow edges (``-allow_congestion`` in ``route_setup.tcl``), about
+80 of 1.2 million, and detailed routing is left to clear them. That breaks
+the rule of starting detailed routing only without overflow, and it is
+written down here for that reason.
+

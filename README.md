@@ -47,7 +47,7 @@ made.
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
 | Line and branch coverage | >= 90% | pass (3 of 3 items) | `signoff --only coverage`, d574a2c |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-5 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-6 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
 
 SRAM timing and power rest on the macros' typical-corner model alone and
