@@ -76,7 +76,7 @@ proc ddc_join_nearest {iterm leaves} {
 
 set heads {}
 foreach name {clock_tap_adc_north clock_tap_adc_south clock_tap_pkt} {
-  lappend heads [$block findInst $name]
+  lappend heads [$block findInst ${name}_buffer]
 }
 foreach inst [$block getInsts] {
   if {[string match "*u_clock_gate/u_cell" [$inst getName]]} {
@@ -203,7 +203,7 @@ proc ddc_balance {groups label} {
       }
       set input [expr {[$group findITerm CLK] ne "NULL" ? [$group findITerm CLK] : [lindex [ddc_inputs $group] 0]}]
       set upstream [$input getNet]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] clock_delay_[incr ::ddc_added]]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] clock_delay_cell_[incr ::ddc_added]]
       set net [odb::dbNet_create $block clock_delay_$::ddc_added]
       $net setSigType CLOCK
       $input disconnect

@@ -52,7 +52,8 @@ proc ddc_place {inst x y} {
 
 proc ddc_buffer {name input_net x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::ddc_buffer_master $name]
+  # Verilog keeps cells and nets in one name space, so the cell takes a suffix
+  set buffer [odb::dbInst_create $block $::ddc_buffer_master ${name}_buffer]
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
@@ -199,7 +200,7 @@ foreach half {north south} {
   set sinks [set $half]
   set tap [ddc_buffer clock_tap_adc_$half $hub {*}[ddc_box_middle $sinks]]
   ddc_move_loads $sinks $tap
-  ddc_report "taps [llength $sinks] ungated sinks" [$block findInst clock_tap_adc_$half]
+  ddc_report "taps [llength $sinks] ungated sinks" [$block findInst clock_tap_adc_${half}_buffer]
 }
 
 # Channel gates at the middle of their sinks
