@@ -11,5 +11,13 @@ set_global_routing_layer_adjustment met4 0.05
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
 # About 80 gcell edges in the bus gaps stayed over capacity through the router's extra iterations
-# (grt-5 and grt-6), so the global route is kept with them and detailed routing clears them
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# (grt-5 to grt-7), so the global route is kept with them and detailed routing clears them. The
+# step also reroutes incrementally after its repairs, with no arguments of ours, so every call
+# that finishes a route keeps its congestion.
+rename global_route ddc_stock_global_route
+proc global_route {args} {
+  if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  ddc_stock_global_route {*}$args
+}
