@@ -189,3 +189,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`route-1`
+   * - grt-7
+     - e14a3b4
+     - global route, stopped in the incremental reroute
+     - not read
+     - not read
+     - not read
+     - 97 (met2 74)
+     - not run
+     - not read
+     - :doc:`route-1`
+   * - cts-6
+     - 6ee3791
+     - clock tree (cts-5 with cell names fixed)
+     - not read
+     - not read
+     - met in the flow's constraints
+     - not run
+     - not run
+     - not read
+     - :doc:`route-1`
+   * - grt-8
+     - e13533b
+     - global route with congestion kept, antennas repaired
+     - not read
+     - not read
+     - not read
+     - 97 (met2 74)
+     - not run
+     - not read
+     - :doc:`route-1`

@@ -1,4 +1,4 @@
-grt-5 to grt-7: global route on the blocked outer rows
+grt-5 to grt-8: global route on the blocked outer rows
 ======================================================
 
 grt-5 took cts-5 (place-6, outer rows blocked, port 0 of every row macro
@@ -48,4 +48,24 @@ last overflow edges (``-allow_congestion`` in ``route_setup.tcl``), about
 80 of 1.2 million, and detailed routing is left to clear them. That breaks
 the rule of starting detailed routing only without overflow, and it is
 written down here for that reason.
+
+grt-7 passed its main route with congestion kept (97 overflow, 74 of them
+on met2) and then stopped in the step's incremental reroute after repair,
+which ORFS calls without our arguments:
+
+.. code-block:: text
+
+   Total          1294807        518982           40.08%             2 /  5 / 97
+   [WARNING GRT-0115] Global routing finished with congestion.
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+``route_setup.tcl`` now adds ``-allow_congestion`` to every call that
+finishes a route. Before grt-8 the clock structure was rebuilt (cts-6)
+with the cell-name fix, since cts-5's cells shared their names with their
+nets and the Verilog netlist would not build in Verilator. cts-6 repeated
+cts-5 exactly (651 delay cells, 696 hold buffers), and the scan shift
+simulation passed on it. grt-8 ended with the same 97 overflow edges. Its
+antenna repair, with a 30% margin on the ratio, found 1,191 violations,
+inserted 374 jumpers and 4,763 diodes.
 
