@@ -674,6 +674,14 @@ the 1 kB macros. The coefficient SRAM, centred in it, leaves a strip of
 about 63 um above and below. The 100 um gap between the delay lines and the
 east macros runs through both rows at the same x (1,029.6 to 1,129.6 um).
 
+The first global routes changed three of these figures (runs grt-2 to
+grt-8). The outer rows are 40 um wide and hold no logic, since logic placed
+there drew its nets across the macro beside it. The gap is 140 um, since
+at 100 um its met2 stayed over capacity with the 144 monitor nets and the
+outer nets of the macros on both sides (97 overflow edges, most of the
+remainder). With the core of run place-7 the gap runs from x = 1,069.96 to
+1,210.26 um.
+
 Logic placement
 ~~~~~~~~~~~~~~~
 
@@ -724,8 +732,9 @@ Pins
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` away from it
 
 The 144 monitor pins need 66 um at the minimum met2 pitch of 0.46 um, so
-they fit over the 100 um gap. Through the gap the bus has 217 met2 tracks and
-about 100 met4 tracks between the grid straps, for 144 nets.
+they fit over the gap. Through a 100 um gap the bus has 217 met2 tracks and
+about 100 met4 tracks between the grid straps, for 144 nets, but the macros'
+outer nets share them, which is why the gap is now 140 um.
 
 Signals route on met1 to met4. The power grid uses met4 and met5.
 

@@ -8,7 +8,7 @@ set ::ddc_plan_settings {
   edge_keepout 40.0
   macro_keepout 40.0
   table_channel 60.0
-  bus_gap 100.0
+  bus_gap 140.0
   die_margin_x 10.12
   die_margin_y 10.88
   sram_grid 6.9
