@@ -211,11 +211,21 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`route-1`
    * - grt-8
      - e13533b
-     - global route with congestion kept, antennas repaired
+     - global route with congestion kept, stopped in antenna repair (GRT-0232)
      - not read
      - not read
      - not read
      - 97 (met2 74)
      - not run
      - not read
+     - :doc:`route-1`
+   * - place-7
+     - b105acd
+     - detailed placement (140 um gaps, outer rows cut)
+     - +1.190 / +2.019
+     - 0
+     - +0.101
+     - not run
+     - not run
+     - 925,262 (with taps)
      - :doc:`route-1`

@@ -67,5 +67,21 @@ nets and the Verilog netlist would not build in Verilator. cts-6 repeated
 cts-5 exactly (651 delay cells, 696 hold buffers), and the scan shift
 simulation passed on it. grt-8 ended with the same 97 overflow edges. Its
 antenna repair, with a 30% margin on the ratio, found 1,191 violations,
-inserted 374 jumpers and 4,763 diodes.
+inserted 374 jumpers and 4,763 diodes, and then stopped in its own
+incremental route after 28 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1191 antenna violations.
+   [INFO GRT-0302] Inserted 374 jumpers for 330 nets.
+   [INFO GRT-0015] Inserted 4763 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the remaining overflow has to go, not be kept. place-7 widens the bus
+gaps from 100 to 140 um (the south row still fits, 1,923 um of 2,116 um),
+and cuts the rows of the outer regions before the taps go in, since
+``signoff --early`` on cts-5 had found 8.7% of the rows untapped and six
+cells beside them over 15 um from a tap. place-7 kept the outline, with
+clk_adc +1.190 ns, clk_pkt +2.019 ns and hold +0.101 ns at placement and
+45.8% utilization.
 
