@@ -49,7 +49,8 @@ floorplan script (run place-5):
      - 2116.460
      - 1629.280
 
-The core's aspect is 1.299. The free core area, outside the macros, is
-2,015,927 um2, and the cells of the scan netlist fill 44.9% of it at the
-floorplan. The outline is not in the locked limits, so the floorplan check
+The core's aspect is 1.299. The floorplan script sizes the core for 45%
+of the area outside the macros (2,015,927 um2 at synthesis). The floorplan
+check reads 44.9% at place-5 and place-6, and 44.7% at place-7, whose outer
+rows lost their taps with their rows; the outline stayed the same. The outline is not in the locked limits, so the floorplan check
 in CI (``scripts/check_floorplan.tcl``) holds the placed design to it.

@@ -14,29 +14,30 @@ clock, a root clock gate per channel and seven SRAM macros.
 The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
 1651.04 um, core 2116.46 x 1629.28 um. The full design is placed on the
-designed floorplan and has its first clock trees. Routing, the GDS and the
+designed floorplan and has its own clock structure. Routing, the GDS and the
 whole sign-off run are not done yet: the global routes of this pass
-overflowed and led to two floorplan changes (runs grt-2 and grt-3), and the
-clock trees, now our own structure, meet the skew target but miss the insertion delay target (run cts-5).
+overflowed and led to three floorplan changes (runs grt-2 to grt-8, the
+last one, 140 um bus gaps, in place-7), and the clock trees meet their skew
+target but miss the insertion delay target (runs cts-5 and cts-6).
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)); the
-figures of this table come from commits 44cf5df to d574a2c. Clock figures
+figures of this table come from commits 44cf5df to db1d42a. Clock figures
 rest on placement parasitics and are estimates until the routed database is
 extracted. "Not measured" means that the run which measures it has not been
 made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 | +1.131 ns | place-6 |
-| Setup slack at ss, clk_pkt (placed) | >= 0 | +2.145 ns | place-6 |
-| Hold slack at ff (placed) | >= 0 | +0.096 ns | place-6 |
+| Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 | +1.190 ns | place-7 |
+| Setup slack at ss, clk_pkt (placed) | >= 0 | +2.019 ns | place-7 |
+| Hold slack at ff (placed) | >= 0 | +0.101 ns | place-7 |
 | Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.157 ns at ff | cts-5 |
 | Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.261 and 0.292 ns, both modes | cts-5 |
 | Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 4.786 and 3.683 ns in func, 4.965 and 3.864 ns in shift (**miss**) | cts-5 |
-| Utilization at the floorplan | 45% | 44.9% | place-6 |
-| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-6 |
+| Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
+| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
 | Static IR drop per rail | <= 3% | not measured | |
 | Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,353 without buffers and ties | place-4 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
@@ -47,7 +48,7 @@ made.
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
 | Line and branch coverage | >= 90% | pass (3 of 3 items) | `signoff --only coverage`, d574a2c |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-6 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-6 and cts-6 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
 
 SRAM timing and power rest on the macros' typical-corner model alone and
@@ -65,7 +66,8 @@ the scan shift simulation, the four-state reset simulation, and the clock
 figures and reset timing scripts.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a
-miss: the clock trees' insertion delay, a global route without overflow, detailed routing, GDS, IR drop, the whole sign-off run and `make
+miss: the clock trees' insertion delay, a global route without overflow
+on place-7 (its first run was under way at this commit), detailed routing, GDS, IR drop, the whole sign-off run and `make
 signoff` from a clean checkout.
 
 ## Tools
