@@ -229,3 +229,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 925,262 (with taps)
      - :doc:`route-1`
+   * - grt-9
+     - b105acd
+     - clock tree, stopped reading an unfinished edit of the shift constraints (STA-2204)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`route-1`
+   * - grt-10
+     - db1d42a
+     - clock tree and global route on place-7, under way at the stop, no figures
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`route-1`

@@ -85,3 +85,8 @@ cells beside them over 15 um from a tap. place-7 kept the outline, with
 clk_adc +1.190 ns, clk_pkt +2.019 ns and hold +0.101 ns at placement and
 45.8% utilization.
 
+grt-9 stopped in its clock tree stage on an unfinished edit of the shift
+constraints (``get_full_name`` given a list, STA-2204), and grt-10 repeats
+it with the committed constraints. grt-10 was still balancing its clock
+tree at the end of this pass, so place-7 has no global route figures yet.
+
