@@ -240,7 +240,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - not read
      - :doc:`route-1`
    * - grt-10
-     - db1d42a
+     - b105acd
      - clock tree and global route on place-7, under way at the stop, no figures
      - not read
      - not read
