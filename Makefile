@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ddc.toml
 .PHONY: help cases model-test unit lint bench early ci signoff clean
 
 help:
-	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route finish flow-ci early ci signoff reset-sim scan-sim clock-figures clean"
+	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route eco finish handoff flow-ci early ci signoff reset-sim scan-sim clock-figures clean"
 
 # Reference model and test vectors
 cases:
@@ -45,6 +45,7 @@ scan-sim:
 	SCAN_DB=$(SCAN_DB) scripts/scan_shift.sh
 
 include flow/flow.mk
+include flow/handoff.mk
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb

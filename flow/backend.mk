@@ -2,9 +2,6 @@
 # reruns only the clock tree, routing and finishing.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
-# Routing takes most of the run: twelve threads, fixed so that runs repeat
-export NUM_CORES = 12
-
 # Clock tree: our own roots, trunks and taps (clock_tree.tcl), trees built below the named tap
 # and gate nets, then branch and leaf balancing (clock_balance.tcl)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl

@@ -41,7 +41,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: views synth floorplan place cts grt route finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
+.PHONY: views synth floorplan place cts grt route eco finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
 
 VIEWS_RUN = python3 scripts/make_flow_views.py --out $(FLOW_VIEWS)
 SYNTH_RUN = rm -f $(FLOW_RESULTS)/1_* && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
@@ -57,12 +57,24 @@ CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(BACKEND_
 GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,route_setup.tcl padding.tcl antennas.tcl)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk $(addprefix flow/scripts/,padding.tcl)
-FINISH_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk
+ECO_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
+  $(addprefix flow/scripts/,eco_report.tcl eco.tcl padding.tcl)
+FINISH_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk
 
 CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 GRT_RUN = rm -f $(FLOW_RESULTS)/5_* && $(ORFS_BACKEND) do-5_1_grt && cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
 ROUTE_RUN = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
   $(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
+# The timing ECO reads the routed database, writes 5_route.odb again for finishing, and reports
+# the shift-mode hold misses once more on its result
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
+  ECO_DB=$(abspath $(FLOW_BUILD)/routed.odb) ECO_OUT=$(abspath $(ECO_DIR))/routed \
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_routed && \
+  ECO_OUT=$(abspath $(ECO_DIR))/routed $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco && \
+  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
+  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/eco \
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_eco
 FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && $(ORFS_BACKEND) do-finish do-gds
 
 views:
@@ -86,7 +98,10 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/routed.odb,$(ROUTE_RUN))
 
-finish: route
+eco: route
+	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,$(ECO_RUN))
+
+finish: eco
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FINISH_RUN))
 
 # CI: the flow through placement, then the placed database held to its constraints and floorplan

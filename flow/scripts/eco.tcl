@@ -1,0 +1,103 @@
+# Timing ECO on the routed block: repair against extracted parasitics, then reroute what changed
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_OUT).spef
+set block [ord::get_db_block]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Cells as routed, so that only new and resized ones move later
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Shift-mode hold misses on data pins get a delay cell each. The flow's constraints cannot show
+# them (eco_report.tcl), so their delay comes from the fast-corner slack: the cell's fast delay
+# at a light load must cover the miss and 50 ps of margin.
+set delay_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1 0.10
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.14
+  sky130_fd_sc_hd__dlygate4sd3_1 0.35
+}
+set added 0
+set misses [open $::env(ECO_OUT).shift_hold]
+while {[gets $misses line] >= 0} {
+  lassign $line name slack
+  set need [expr {-$slack + 0.05}]
+  set choice ""
+  foreach {master delay} $delay_cells {
+    if {$delay >= $need} {
+      set choice $master
+      break
+    }
+  }
+  if {$choice eq ""} {
+    error "eco: $name misses hold by $slack ns in shift mode, more than one delay cell covers"
+  }
+  set pin [get_pins $name]
+  incr added
+  insert_buffer -buffer_cell $choice -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+    -buffer_name eco_shift_hold_$added -net_name eco_shift_hold_net_$added
+}
+close $misses
+utl::report "eco: $added delay cells for shift-mode hold"
+
+# Functional setup, then hold with a small margin over the extraction's error
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalise new and resized cells around the rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_SCRIPTS)/padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new or resized cell are routed again
+set changed 0
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "eco: $changed cells new or resized, $rerouted wires destroyed"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,28 @@
+# Extracted parasitics of a routed database and its shift-mode hold misses, read by the timing ECO
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extraction reads the wires alone and nothing is written back, so the router's patches stay
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_OUT).spef
+
+# Shift mode, as signed off. The flow's own constraints cut every clk_scan hold check on the
+# flops' data pins, the paths from the data inputs too, so only this mode shows those misses.
+set ::clock_tree_built 1
+read_sdc flow/constraints/ddc_shift.sdc
+read_sdc flow/constraints/ddc_shift_data.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_OUT).spef
+
+report_worst_slack -min -digits 3
+set misses [open $::env(ECO_OUT).shift_hold w]
+set count 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -corner fast] {
+  puts $misses "[get_full_name [[$path_end vertex] pin]] [format %.3f [$path_end slack]]"
+  incr count
+}
+close $misses
+utl::report "eco_report: $count shift-mode hold misses at the fast corner"
