@@ -241,7 +241,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`route-1`
    * - grt-10
      - b105acd
-     - clock tree and global route on place-7, under way at the stop, no figures
+     - clock tree on place-7, stopped with the session before any figures
      - not read
      - not read
      - not read
@@ -249,3 +249,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`route-1`
+   * - cts-7
+     - e8aa871, 8 threads
+     - clock tree on place-7: insertion 4.642 / 3.905 ns, skew 0.241 / 0.275 ns (func, ss)
+     - not read
+     - not read
+     - met in the flow's constraints
+     - not run
+     - not run
+     - not read
+     - :doc:`route-2`
+   * - grt-11
+     - e8aa871, 8 threads
+     - global route, then stopped in antenna repair (GRT-0232)
+     - not read
+     - not read
+     - not read
+     - 66
+     - not run
+     - not read
+     - :doc:`route-2`
+   * - grt-12
+     - 94c6275
+     - global route and antenna repair (9,002 diodes, 26 nets left)
+     - not read
+     - not read
+     - not read
+     - 66
+     - not run
+     - not read
+     - :doc:`route-2`
