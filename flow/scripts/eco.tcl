@@ -41,10 +41,13 @@ while {[gets $misses line] >= 0} {
   if {$choice eq ""} {
     error "eco: $name misses hold by $slack ns in shift mode, more than one delay cell covers"
   }
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    utl::warn FLW 9001 "eco: $name misses hold by $slack ns in shift mode and is no cell pin, so it is left"
+    continue
+  }
   incr added
-  insert_buffer -buffer_cell $choice -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-    -buffer_name eco_shift_hold_$added -net_name eco_shift_hold_net_$added
+  insert_buffer -buffer_cell $choice -load_pins $pin -buffer_name eco_shift_hold -net_name eco_shift_hold_net
 }
 close $misses
 utl::report "eco: $added delay cells for shift-mode hold"
@@ -89,10 +92,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "eco: $changed cells new or resized, $rerouted wires destroyed"
-global_route -end_incremental
+# The global route keeps the one-track overflow edges that it was left with (grt-12)
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+if {[repair_antennas -allow_congestion]} {
   detailed_route {*}$route_args
 }
 check_antennas

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 3
 set misses [open $::env(ECO_OUT).shift_hold w]
 set count 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -corner fast] {
-  puts $misses "[get_full_name [[$path_end vertex] pin]] [format %.3f [$path_end slack]]"
+  puts $misses "[get_full_name [[$path_end vertex] pin]] [format %.3f [sta::time_sta_ui [$path_end slack]]]"
   incr count
 }
 close $misses
