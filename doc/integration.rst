@@ -187,7 +187,8 @@ can only be loaded while its channel is stopped.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database.
+``make handoff`` builds the views from the finished database into
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +199,28 @@ Hand-off views
    * - GDS
      - the block's layout, SRAM macros included
    * - LEF
-     - abstract with pins, obstructions and the met5 power straps
+     - abstract with the signal pins, met1 to met4 obstructed over the whole
+       block, and the met5 power straps as the VDD and VSS pins, so that the
+       chip can route and strap over the block between them
    * - Liberty
-     - timing model at the slow, typical and fast corners, written one
-       corner at a time
+     - a timing model for each mode at the slow, typical and fast corners,
+       each written in a session of its own with one corner loaded
    * - netlist
      - the routed Verilog netlist with scan chains and clock gates
+       (``ddc.v``), and the same with supplies and physical cells
+       (``ddc.pg.v``) for the chip's LVS
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics at each corner, with maximum RC at the slow
+       corner and minimum RC at the fast one
    * - SDC
-     - one set of constraints for each mode, ``func`` and ``shift``
+     - the constraints of each mode at each corner, written out with the
+       port budgets resolved against that corner's clock tree
+   * - pin order
+     - ``pin_order.cfg``, the order of the pins along each edge
+
+The timing models are written without the ports' driving cells, because
+the model would otherwise add the clock port's driver to every arc. The
+SDC that goes with them keeps the drivers.
 
 The SRAM macros come with a Liberty view at the typical corner only. Timing
 at the slow and fast corners uses that view with a derate of 10%, and power
