@@ -279,3 +279,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`route-2`
+   * - cts-8
+     - 2027604
+     - own inverter trees on place-7: insertion 3.746 / 3.592 ns, skew 0.483 / 0.290 ns (func, ss)
+     - not read
+     - not read
+     - +0.095 (flow's constraints, placement parasitics)
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-8`
