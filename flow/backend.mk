@@ -2,12 +2,13 @@
 # reruns only the clock tree, routing and finishing.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
-# Clock tree: our own roots, trunks and taps (clock_tree.tcl), trees built below the named tap
-# and gate nets, then branch and leaf balancing (clock_balance.tcl)
+# Clock tree: our own roots, taps and gates (clock_tree.tcl). The tree builder serves clk_ref
+# alone, and the inverter trees below the gates and taps (clock_branches.tcl) and the balancing
+# (clock_balance.tcl) follow in post_cts.tcl.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -clk_nets {clock_tap_adc_north clock_tap_adc_south clock_tap_pkt clk_channel\[0\] clk_channel\[1\] clk_ref_root}
+  -clk_nets {clk_ref_root}
 
 # Global routing: antenna repair runs once, with margin, in POST_GLOBAL_ROUTE_TCL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl

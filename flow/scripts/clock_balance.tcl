@@ -1,5 +1,12 @@
-# Clock tree clean-up and latency balancing after the tree builder
+# Clock latency balancing of the branches and leaves
 set block [ord::get_db_block]
+set ::ddc_step_start [clock seconds]
+
+proc ddc_step_time {step} {
+  set now [clock seconds]
+  utl::report "clock_balance: $step took [expr {$now - $::ddc_step_start}] s"
+  set ::ddc_step_start $now
+}
 
 proc ddc_inputs {inst} {
   return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -36,42 +43,21 @@ proc ddc_tree_loads {net} {
   return [list $cells $sinks]
 }
 
-# Leaves of a branch, and the sinks that the tree builder left on the upper levels
+# Leaf cells of a branch: the tree cells with no tree cell below them
 proc ddc_branch {head} {
   set leaves {}
-  set strays {}
   set insts [list $head]
   while {[llength $insts]} {
     set insts [lassign $insts inst]
     set net [[lindex [ddc_outputs $inst] 0] getNet]
-    lassign [ddc_tree_loads $net] cells sinks
+    set cells [lindex [ddc_tree_loads $net] 0]
     if {[llength $cells]} {
       lappend insts {*}$cells
-      if {$inst ne $head} {
-        lappend strays {*}$sinks
-      }
     } elseif {$inst ne $head} {
       lappend leaves $inst
     }
   }
-  return [list $leaves $strays]
-}
-
-proc ddc_join_nearest {iterm leaves} {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  $iterm disconnect
-  $iterm connect [[lindex [ddc_outputs $nearest] 0] getNet]
+  return $leaves
 }
 
 set heads {}
@@ -87,44 +73,13 @@ if {[llength $heads] != 5 || "NULL" in $heads} {
   error "clock_balance: expected three taps and two channel gates"
 }
 
-# Macro pins held back before the tree builder, and sinks left on upper tree levels, move to
-# the nearest leaf net of their branch
-set parked {}
-foreach net [$block getNets] {
-  if {[string match clock_macro_* [$net getName]]} {
-    dict lappend parked [[odb::dbStringProperty_find $net clock_branch] getValue] $net
-  }
-}
-set moved 0
-foreach head $heads {
-  lassign [ddc_branch $head] leaves strays
-  if {![llength $leaves]} {
-    error "clock_balance: no leaf buffers below [$head getName]"
-  }
-  if {[dict exists $parked [$head getName]]} {
-    foreach parking [dict get $parked [$head getName]] {
-      ddc_join_nearest [lindex [$parking getITerms] 0] $leaves
-      odb::dbNet_destroy $parking
-      incr moved
-    }
-    dict unset parked [$head getName]
-  }
-  foreach iterm $strays {
-    ddc_join_nearest $iterm $leaves
-    incr moved
-  }
-}
-if {[dict size $parked]} {
-  error "clock_balance: macro clock pins held for unknown branches [dict keys $parked]"
-}
-utl::report "clock_balance: $moved macro and stray clock pins moved to leaf nets"
-
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 read_sdc $::env(FLOW_CONSTRAINTS)/ddc_shift_data.sdc
 estimate_parasitics -placement
 # Arrivals are taken in mission mode alone. Both modes share every cell after the root muxes.
 set_case_analysis 0 [get_ports test_mode]
+ddc_step_time "reading the SDC and parasitics"
 
 # Latest clock arrival at the register and macro clock pins below a tree cell
 proc ddc_latest {inst} {
@@ -158,6 +113,7 @@ set ::ddc_delays [dict create \
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.59 \
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.92]
 set ::ddc_added 0
+set ::ddc_removed 0
 
 # Each pass puts at most one delay cell in front of every early group, the cell whose delay is
 # nearest the shortfall, then times the tree again. Groups are aligned on their latest sink,
@@ -166,7 +122,8 @@ proc ddc_balance {groups label} {
   set block [ord::get_db_block]
   set target ""
   set new_cells {}
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  set passes 5
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set latest {}
     foreach group $groups {
       dict set latest $group [ddc_latest $group]
@@ -184,9 +141,30 @@ proc ddc_balance {groups label} {
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $latest]]
     }
+    # A cell that made its group more than 0.05 ns late comes out again. Its measured delay
+    # already counts, so the next pass picks a shorter one.
+    set removed 0
+    dict for {cell record} $new_cells {
+      lassign $record master group before
+      if {[dict get $latest $group] > $target + 0.05} {
+        set upstream [[$cell findITerm A] getNet]
+        set net [[$cell findITerm X] getNet]
+        set input [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        $input disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        dict set latest $group $before
+        incr removed
+        incr ::ddc_removed
+      }
+    }
     set early [lmap group $groups {expr {[dict get $latest $group] < $target - 0.1 ? $group : [continue]}}]
-    utl::report [format "clock_balance: %s pass %d, latest %.3f ns, %d of %d groups more than 0.1 ns early" \
-      $label $pass $target [llength $early] [llength $groups]]
+    utl::report [format "clock_balance: %s pass %d, latest %.3f ns, %d cells taken out, %d of %d groups more than 0.1 ns early, %d s" \
+      $label $pass $target $removed [llength $early] [llength $groups] [expr {[clock seconds] - $::ddc_step_start}]]
+    if {$pass == $passes} {
+      break
+    }
     set new_cells {}
     foreach group $early {
       set shortfall [expr {$target - [dict get $latest $group]}]
@@ -226,11 +204,14 @@ proc ddc_balance {groups label} {
 
 # clk_adc branches below the hub first, then the leaves of each domain
 ddc_balance [concat [lrange $heads 0 1] [lrange $heads 3 end]] {clk_adc branches}
+ddc_step_time "clk_adc branch balancing"
 set adc_leaves {}
 foreach head [concat [lrange $heads 0 1] [lrange $heads 3 end]] {
-  lappend adc_leaves {*}[lindex [ddc_branch $head] 0]
+  lappend adc_leaves {*}[ddc_branch $head]
 }
 ddc_balance $adc_leaves {clk_adc leaves}
-ddc_balance [lindex [ddc_branch [lindex $heads 2]] 0] {clk_pkt leaves}
+ddc_step_time "clk_adc leaf balancing"
+ddc_balance [ddc_branch [lindex $heads 2]] {clk_pkt leaves}
+ddc_step_time "clk_pkt leaf balancing"
 unset_case_analysis [get_ports test_mode]
-utl::report "clock_balance: $::ddc_added delay cells"
+utl::report "clock_balance: [expr {$::ddc_added - $::ddc_removed}] delay cells"

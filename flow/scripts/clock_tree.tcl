@@ -1,4 +1,4 @@
-# Clock structure ahead of the tree builder: root muxes, trunks, the clk_adc hub and taps
+# Clock structure ahead of the tree builder: root muxes, trunks, channel gates and taps
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
 set block [ord::get_db_block]
@@ -18,17 +18,20 @@ proc ddc_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set ::ddc_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::ddc_macro_boxes [$inst getBBox]
+  }
+}
+
 # A point inside the core and outside every macro with its margin
 proc ddc_legal_point {x y} {
   set core $::ddc_core
   set margin $::ddc_macro_margin
   set x [expr {max([$core xMin] + $margin, min($x, [$core xMax] - $margin))}]
   set y [expr {max([$core yMin] + $margin, min($y, [$core yMax] - $margin))}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
+  foreach box $::ddc_macro_boxes {
     set left [expr {[$box xMin] - $margin}]
     set right [expr {[$box xMax] + $margin}]
     set bottom [expr {[$box yMin] - $margin}]
@@ -50,14 +53,18 @@ proc ddc_place {inst x y} {
   lappend ::ddc_clock_cells $inst
 }
 
-proc ddc_buffer {name input_net x y} {
+proc ddc_buffer {name input_net x y {master ""}} {
   set block [ord::get_db_block]
+  if {$master eq ""} {
+    set master $::ddc_buffer_master
+  }
   # Verilog keeps cells and nets in one name space, so the cell takes a suffix
-  set buffer [odb::dbInst_create $block $::ddc_buffer_master ${name}_buffer]
+  set suffix [expr {[$master findMTerm Y] ne "NULL" ? "inverter" : "buffer"}]
+  set buffer [odb::dbInst_create $block $master ${name}_$suffix]
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $output_net
+  [$buffer findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] connect $output_net
   ddc_place $buffer $x $y
   return $output_net
 }
@@ -183,9 +190,9 @@ $ref_input disconnect
 $ref_input connect [ddc_repeaters clock_scan_ref $scan_net $scan_point [ddc_pin_centre $ref_input]]
 lappend ::ddc_clock_cells $ref_mux
 
-# clk_adc hub beside the mux, feeding the two channel gates and the two ungated taps
-set hub [ddc_buffer clock_hub_adc $adc_root {*}$adc_point]
-ddc_move_loads [lmap gate $gates {$gate findITerm CLK}] $hub
+# The clk_adc mux drives the two channel gates and the two ungated taps beside it, with no hub.
+# A mux2_8 there is 0.45 ns faster at ss than a mux2_4 and a clkbuf_16 hub in series.
+[dict get $muxes adc] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 lassign $adc_point x middle
 set north {}
 set south {}
@@ -198,41 +205,18 @@ foreach iterm $adc_sinks {
 }
 foreach half {north south} {
   set sinks [set $half]
-  set tap [ddc_buffer clock_tap_adc_$half $hub {*}[ddc_box_middle $sinks]]
-  ddc_move_loads $sinks $tap
+  ddc_move_loads $sinks [ddc_buffer clock_tap_adc_$half $adc_root {*}$adc_point]
   ddc_report "taps [llength $sinks] ungated sinks" [$block findInst clock_tap_adc_${half}_buffer]
 }
 
-# Channel gates at the middle of their sinks
+# Channel gates beside the mux too
 foreach gate $gates {
-  ddc_place $gate {*}[ddc_box_middle [dict get $gated_sinks $gate]]
+  ddc_place $gate {*}$adc_point
   ddc_report "gates [llength [dict get $gated_sinks $gate]] sinks" $gate
 }
 
 # clk_pkt tap beside its mux, so that the mux drives one short wire
-set tap [ddc_buffer clock_tap_pkt $pkt_root {*}$pkt_point]
-ddc_move_loads $pkt_sinks $tap
-
-# Macro clock pins wait outside the tree builder, which would give them a tree of their own
-# rooted far from the branch head. They join a leaf net of their branch once the trees exist.
-set branch_nets [list [$block findNet clock_tap_adc_north] [$block findNet clock_tap_adc_south] $tap]
-foreach gate $gates {
-  lappend branch_nets [[$gate findITerm GCLK] getNet]
-}
-set parked 0
-foreach net $branch_nets {
-  set head [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  foreach iterm [ddc_loads $net] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set parking [odb::dbNet_create $block clock_macro_[incr parked]]
-    $parking setSigType CLOCK
-    odb::dbStringProperty_create $parking clock_branch [$head getName]
-    ddc_move_loads [list $iterm] $parking
-  }
-}
-utl::report "clock_tree: $parked macro clock pins held back from the tree builder"
+ddc_move_loads $pkt_sinks [ddc_buffer clock_tap_pkt $pkt_root {*}$pkt_point]
 
 global_connect
 detailed_placement
