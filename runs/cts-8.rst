@@ -106,3 +106,10 @@ fanouts and an inverter pair at the pin were tried and gained nothing.
 The balancing session times about 4% faster than the clock figures (3.584
 against 3.746 ns on the same database, 4.530 against 4.643 on cts-7). It
 has both corners loaded, and the cause was not found.
+
+grt-13 took cts-8 through global routing at 4 threads. It ended with 96
+overflow edges (51 on met2), against 66 in grt-12, in the same rows along
+the band-facing macro edges, and its antenna repair inserted 466 jumpers
+and 8,720 diodes and left 21 nets. Detailed routing of cts-8 waits for the
+next pass.
+

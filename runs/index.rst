@@ -289,3 +289,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`cts-8`
+   * - grt-13
+     - 2027604
+     - global route and antenna repair on cts-8 (8,720 diodes, 21 nets left)
+     - not read
+     - not read
+     - not read
+     - 96
+     - not run
+     - not read
+     - :doc:`cts-8`
