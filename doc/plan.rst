@@ -831,9 +831,25 @@ first review was 3.4 to 3.5 ns, which is why the root gates and the Farrow
 filters sit near the middle and not at the pin. clk_pkt enters on the east
 edge. Its longest branch goes to the write ports of the two sine/cosine
 tables in the west corners, about 1.8 mm away, and that branch sets its
-insertion delay. The monitor stages take a branch to the middle. The measured
-skew and insertion delay come from the clock tree run and are not yet
-measured.
+insertion delay. The monitor stages take a branch to the middle.
+
+As built, the clk_adc root mux (a mux2_8) sits at the middle of the
+domain's sinks and is fed from the west pin by one clkbuf_16 repeater. It
+drives the two channel gates and the two ungated taps (north and south),
+which sit beside it. Below each gate and tap we build our own tree of four
+inverter levels: a clkinv_16 beside the head, one for each quarter of the
+sink clusters, one for every eight clusters, and a clkinv_8 for each
+cluster of at most 40 sinks within 150 um. clk_pkt has the same tree below
+its tap, and the tree builder serves only clk_ref. The SRAM clock pins sit
+in the leaf clusters with the registers. Delay cells then align every
+branch and leaf on the latest one.
+
+The measured gated branch (cts-8) takes 1.47 ns to the gate output and
+2.0 ns in its four levels, against 1.4 ns budgeted, because the upper
+levels each drive 0.4 to 0.6 pF to reach sinks 1,000 um either side of the
+root. clk_adc comes to 3.75 ns and clk_pkt to 3.59 ns in mission mode, and
+0.18 ns more in shift mode, so both miss the 3.5 ns target. The skew is
+0.48 ns on clk_adc and 0.29 ns on clk_pkt.
 
 Power grid
 ----------
