@@ -37,3 +37,40 @@ inserted 784 diodes and routed again:
 
    [INFO GRT-0012] Found 127 antenna violations.
    [INFO GRT-0015] Inserted 784 diodes.
+
+Three rounds of repair and rerouting followed, each clean of routing
+violations at its end, and took the stage to 3 h 17 min in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets over the antenna ratio
+     - Diodes inserted
+   * - after the main route
+     - 127
+     - 784
+   * - 2
+     - 46
+     - 436
+   * - 3
+     - 31
+     - 305
+   * - left at the end
+     - 22
+     -
+
+All 22 nets that are left end on an input of a sky130_sram_1kbyte macro
+(address, data and mask pins of the sine/cosine tables, delay lines and
+coefficient SRAM), where met4 reaches the pin. The run-time LEF copies give
+those inputs a gate area of 0.06 um2, so a met4 run next to the pin breaks
+the side-area ratio (18,723 against 18,258 on ``addr0[0]`` of the channel 1
+sine/cosine table) and the diodes that the repair adds are not enough. They
+stay for the ECO stage, which can hold those nets below met4 at the macro.
+
+The ECO stage did not run before finishing in this pass, for time: the
+route took 3 h 17 min, and finishing followed it directly on the routed
+database (run finish-1, 5 minutes, with the GDS). The timing ECO, the
+shift-mode hold repair and the antenna cleanup are the next work on this
+database.
+

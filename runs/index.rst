@@ -299,3 +299,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`cts-8`
+   * - route-1
+     - 815affd
+     - detailed route of grt-12 with three antenna rounds, 0 routing violations, 22 SRAM input nets over the antenna ratio
+     - see sign-off
+     - see sign-off
+     - see sign-off
+     - none left
+     - 0 (router)
+     - not read
+     - :doc:`drt-1`
+   * - finish-1
+     - 815affd
+     - fill, final database and GDS of route-1, without the ECO stage
+     - see sign-off
+     - see sign-off
+     - see sign-off
+     - none left
+     - see sign-off
+     - not read
+     - :doc:`drt-1`

@@ -9,7 +9,7 @@ the result as VITA 49.2 packets on a 32-bit AXI4-Stream. Control packets
 arrive on a second stream. It has four asynchronous clocks, a stoppable ADC
 clock, a root clock gate per channel and seven SRAM macros.
 
-![Placed block, run place-6](runs/images/placed.png)
+![Routed block, run route-1](runs/images/routed.png)
 
 The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
