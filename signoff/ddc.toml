@@ -55,5 +55,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# Clock-domain crossings, by the schemes of the plan's crossing table
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_monitor.activity_gray", "u_config_mirror.config_request", "u_ctrl_rx.config_ack",
+  "u_ctrl_rx.config_changed", "u_ctrl_rx.pps_seconds_request", "u_ctrl_rx.run_level", "u_ephemeris.bank",
+  "u_packet_fifo.committed_gray", "u_packet_fifo.read_gray", "u_sequencer.channel_running",
+  "u_sequencer.coefficient_bank_active", "u_timebase_ref.ref_toggle", "u_timebase_ref.u_request_sync.q"]
+reason = "Gray counts of committed packets, reads and clk_adc activity, handshake levels, run levels, bank selects and the reference toggle, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_reset_sync_adc.stage_1", "u_reset_sync_adc.stage_2", "u_reset_sync_adc_port.stage_1", "u_reset_sync_adc_port.stage_2"]
+modes = ["func"]
+reason = "rst_adc_n is asserted asynchronously and released through the clk_adc reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pkt_n"]
+to = ["u_reset_sync_fifo_adc.stage_1", "u_reset_sync_fifo_adc.stage_2", "u_reset_sync_pkt.stage_1", "u_reset_sync_pkt.stage_2"]
+modes = ["func"]
+reason = "rst_pkt_n is asserted asynchronously and released in clk_pkt and, for the FIFO's write side, in clk_adc"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ref_n"]
+to = ["u_reset_sync_ref.stage_1", "u_reset_sync_ref.stage_2"]
+modes = ["func"]
+reason = "rst_ref_n is asserted asynchronously and released through the clk_ref reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_monitor.loss_hold"]
+modes = ["func"]
+reason = "the loss of clk_adc, detected on clk_ref, holds the clk_adc domain in reset and is released through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_rx.cfg_*", "u_ctrl_rx.g_channel[*].freq_offset", "u_ctrl_rx.g_channel[*].carrier_factor"]
+to = ["u_config_mirror.mirror_*"]
+reason = "the configuration is held in clk_pkt while the mirror reloads it on the synchronised acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_timebase_ref.ref_seconds", "u_timebase_ref.ref_picoseconds"]
+to = ["u_timebase_adc.captured_seconds", "u_timebase_adc.captured_picoseconds"]
+reason = "the reference time is held for a clk_ref period and captured on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_rx.pps_seconds"]
+to = ["u_timebase_ref.pending_seconds"]
+reason = "the seconds for the next PPS are held in clk_pkt and taken on the synchronised request"
+
 [power]
 workload = "test=workload"

@@ -2,7 +2,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_OUT).$corner.spef
+}
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 3
@@ -19,41 +21,56 @@ remove_fillers
 global_route -start_incremental
 
 # Shift-mode hold misses on data pins get a delay cell each. The flow's constraints cannot show
-# them (eco_report.tcl), so their delay comes from the fast-corner slack: the cell's fast delay
-# at a light load must cover the miss and 50 ps of margin.
+# them (eco_report.tcl), so the cell is chosen from the worst miss of each pin: its delay at a
+# light load, at the corner of that miss, must cover the miss and 50 ps of margin.
 set delay_cells {
-  sky130_fd_sc_hd__dlygate4sd1_1 0.10
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.14
-  sky130_fd_sc_hd__dlygate4sd3_1 0.35
+  sky130_fd_sc_hd__dlygate4sd1_1 {slow 0.31 fast 0.10}
+  sky130_fd_sc_hd__clkdlybuf4s25_1 {slow 0.41 fast 0.14}
+  sky130_fd_sc_hd__dlygate4sd3_1 {slow 0.97 fast 0.35}
 }
-set added 0
+set worst {}
 set misses [open $::env(ECO_OUT).shift_hold]
 while {[gets $misses line] >= 0} {
-  lassign $line name slack
-  set need [expr {-$slack + 0.05}]
+  lassign $line name corner slack
+  dict lappend worst $name [list $corner $slack]
+}
+close $misses
+set added 0
+dict for {name records} $worst {
   set choice ""
-  foreach {master delay} $delay_cells {
-    if {$delay >= $need} {
+  foreach {master delays} $delay_cells {
+    set covers 1
+    foreach record $records {
+      lassign $record corner slack
+      if {[dict get $delays $corner] < -$slack + 0.05} {
+        set covers 0
+      }
+    }
+    if {$covers} {
       set choice $master
       break
     }
   }
   if {$choice eq ""} {
-    error "eco: $name misses hold by $slack ns in shift mode, more than one delay cell covers"
+    error "eco: $name misses hold in shift mode ($records) by more than one delay cell covers"
   }
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
-    utl::warn FLW 9001 "eco: $name misses hold by $slack ns in shift mode and is no cell pin, so it is left"
+    utl::warn FLW 9001 "eco: $name misses hold in shift mode ($records) and is no cell pin, so it is left"
     continue
   }
   incr added
   insert_buffer -buffer_cell $choice -load_pins $pin -buffer_name eco_shift_hold -net_name eco_shift_hold_net
 }
-close $misses
 utl::report "eco: $added delay cells for shift-mode hold"
 
-# Functional setup, then hold with a small margin over the extraction's error
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Slew and capacitance first: the global route's repair is skipped, and the antenna diodes
+# load their nets after it (1,880 slew misses at ss in finish-1)
+repair_design -verbose
+
+# Functional setup, then hold. Nets that repair changes lose their extracted parasitics and
+# fall back to estimates, so setup keeps 0.1 ns in hand.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalise new and resized cells around the rest

@@ -4,10 +4,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extraction reads the wires alone and nothing is written back, so the router's patches stay
+# Extraction reads the wires alone and nothing is written back, so the router's patches stay.
+# The slow corner takes the kit's maximum RC and the fast one its minimum, as the sign-off does;
+# the platform's own rules are a nominal set only.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_OUT).spef
+foreach {corner rc} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules.$rc.calibre
+  write_spef $::env(ECO_OUT).$corner.spef
+}
 
 # Shift mode, as signed off. The flow's own constraints cut every clk_scan hold check on the
 # flops' data pins, the paths from the data inputs too, so only this mode shows those misses.
@@ -15,14 +20,19 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/ddc_shift.sdc
 read_sdc flow/constraints/ddc_shift_data.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_OUT).$corner.spef
+}
 
-report_worst_slack -min -digits 3
+# Each miss with its corner, since the slow corner's longer clock tree makes it the worst there
 set misses [open $::env(ECO_OUT).shift_hold w]
 set count 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -corner fast] {
-  puts $misses "[get_full_name [[$path_end vertex] pin]] [format %.3f [sta::time_sta_ui [$path_end slack]]]"
-  incr count
+foreach corner {slow fast} {
+  report_worst_slack -min -corner $corner -digits 3
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -corner $corner] {
+    puts $misses "[get_full_name [[$path_end vertex] pin]] $corner [format %.3f [sta::time_sta_ui [$path_end slack]]]"
+    incr count
+  }
 }
 close $misses
-utl::report "eco_report: $count shift-mode hold misses at the fast corner"
+utl::report "eco_report: $count shift-mode hold misses over both corners"
