@@ -302,9 +302,9 @@ before the clock tree. Area is the standard-cell area without macros.
    * - route-1
      - 815affd
      - detailed route of grt-12 with three antenna rounds, 0 routing violations, 22 SRAM input nets over the antenna ratio
-     - see sign-off
-     - see sign-off
-     - see sign-off
+     - see finish-1
+     - see finish-1
+     - see finish-1
      - none left
      - 0 (router)
      - not read
@@ -312,10 +312,20 @@ before the clock tree. Area is the standard-cell area without macros.
    * - finish-1
      - 815affd
      - fill, final database and GDS of route-1, without the ECO stage
-     - see sign-off
-     - see sign-off
-     - see sign-off
+     - -0.790 / +1.272 (func, extracted)
+     - -16.51
+     - func met; shift -0.127 (input to port register)
      - none left
-     - see sign-off
+     - 0 (router markers); drc deck not finished
      - not read
-     - :doc:`drt-1`
+     - :doc:`signoff-1`
+   * - signoff-1
+     - 815affd
+     - sign-off checks on finish-1 in three parts; crossings again with the schemes written (pass)
+     - -0.790 / +1.272
+     - -16.51
+     - func met; shift -0.240 at ss, -0.127 at ff
+     - none left
+     - router 0; drc deck not finished
+     - not read
+     - :doc:`signoff-1`
