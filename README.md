@@ -13,33 +13,40 @@ clock, a root clock gate per channel and seven SRAM macros.
 
 The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
-1651.04 um, core 2116.46 x 1629.28 um. The full design is placed on the
-designed floorplan and has its own clock structure. Routing, the GDS and the
-whole sign-off run are not done yet: the global routes of this pass
-overflowed and led to three floorplan changes (runs grt-2 to grt-8, the
-last one, 140 um bus gaps, in place-7), and the clock trees meet their skew
-target but miss the insertion delay target (runs cts-5 and cts-6).
+1651.04 um, core 2116.46 x 1629.28 um. The full design is routed (route-1,
+no router violation) and streamed to GDS (finish-1), and the sign-off
+checks have run on that database in parts (signoff-1). Placement, the
+grid, the macros, routing, power, gate simulation, equivalence with the
+synthesized netlist, the crossings and every constraint check pass. Setup
+misses by 0.790 ns on one clk_adc path, shift-mode hold misses on the ADC
+and stream input registers, slew and capacitance are over on nets that
+the antenna diodes loaded after the last repair, 22 SRAM input nets break
+the antenna rule, and the rtl comparison fails. The timing ECO stage that
+addresses the first three has not yet run on a database that was then
+signed off. The clock trees miss their insertion delay target. The
+routed database carries the tree of cts-7, and the flow now builds the
+inverter trees of cts-8, which are 0.9 ns faster and still 0.25 ns over.
 
 ## Targets and results
 
-Each figure names its run (see [runs/index.rst](runs/index.rst)); the
-figures of this table come from commits 44cf5df to db1d42a. Clock figures
-rest on placement parasitics and are estimates until the routed database is
-extracted. "Not measured" means that the run which measures it has not been
-made.
+Each figure names its run (see [runs/index.rst](runs/index.rst)). The
+routed figures (route-1, finish-1, signoff-1) come from commit 815affd, the
+clock figures of cts-8 from 2027604, and the rest from commits 44cf5df to
+db1d42a. Clock figures of cts-8 rest on placement parasitics, and those of
+finish-1 on the flow's nominal extraction.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc (placed, ideal clocks) | >= 0 | +1.190 ns | place-7 |
-| Setup slack at ss, clk_pkt (placed) | >= 0 | +2.019 ns | place-7 |
-| Hold slack at ff (placed) | >= 0 | +0.101 ns | place-7 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.157 ns at ff | cts-5 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.261 and 0.292 ns, both modes | cts-5 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 4.786 and 3.683 ns in func, 4.965 and 3.864 ns in shift (**miss**) | cts-5 |
+| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -0.790 ns (**miss**, 44 endpoints) and +1.272 ns | signoff-1 |
+| Hold slack at ss, tt and ff (routed, extracted) | >= 0 | met in func; -0.240 ns in shift (**miss**, input to port register) | signoff-1 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.229 ns at ff | finish-1 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.383 and 0.271 ns (finish-1); 0.483 and 0.290 ns (cts-8) | finish-1, cts-8 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 4.750 and 3.864 ns (finish-1); 3.746 and 3.592 ns in func, 3.924 and 3.775 ns in shift (cts-8) (**miss**) | finish-1, cts-8 |
 | Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
-| Static IR drop per rail | <= 3% | not measured | |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,353 without buffers and ties | place-4 |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-1 |
+| Static IR drop per rail | <= 3% | not read yet | |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,344 logic cells | signoff-1 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
 | Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-1 |
 | Restart run: cycles | < 50,000 | 37,819 | function-1 |
@@ -48,7 +55,7 @@ made.
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
 | Line and branch coverage | >= 90% | pass (3 of 3 items) | `signoff --only coverage`, d574a2c |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on place-6 and cts-6 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on finish-1 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
 
 SRAM timing and power rest on the macros' typical-corner model alone and
@@ -60,15 +67,18 @@ Closed: the specification (the Coquimbo-DDC interface specification and
 design plan, under doc/), the review table, the reference model and its
 vectors, the full RTL (frozen), the self-checking testbench (12 runs, all
 passing through the sign-off command, with line and branch coverage and both
-mutant bars met), constraints for the `func` and `shift` modes, the flow
-through detailed placement with scan replacement and eight stitched chains,
-the scan shift simulation, the four-state reset simulation, and the clock
-figures and reset timing scripts.
+mutant bars met), constraints for the `func` and `shift` modes, the flow to
+GDS with scan replacement, eight stitched chains, our own clock structure,
+antenna repair and a timing ECO stage, the hand-off views target, the scan
+shift simulation, the four-state reset simulation, and the clock figures and
+reset timing scripts.
 
-Open, each listed in [signoff/pending](signoff/pending) where it is a
-miss: the clock trees' insertion delay, a global route without overflow
-on place-7 (its first run was under way at this commit), detailed routing, GDS, IR drop, the whole sign-off run and `make
-signoff` from a clean checkout.
+Open, each listed in [signoff/pending](signoff/pending): the setup, shift
+hold, slew, capacitance and antenna misses of signoff-1, which the ECO
+stage is to close; the rtl comparison; the clock slew and clk_scan port skew
+of the cts-7 tree; the insertion delay target; the IR drop, DRC and LVS
+results of the routed database; the whole sign-off run on one database;
+and `make signoff` from a clean checkout.
 
 ## Tools
 
