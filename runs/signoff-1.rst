@@ -24,7 +24,13 @@ sign-off needs, and the whole run on one database is still to be made.
      -
    * - power
      - pass
-     - an estimate: the SRAMs count at 3 mW each
+     - 123.9 mW at the workload, 39.6 mW of it the SRAMs at 3 mW each (an estimate), 23.6 mW clock
+   * - ir
+     - pass
+     - 0.034% (0.618 mV), with the block fed over all 59 VDD and 60 VSS pin shapes on met5
+   * - lvs
+     - pass
+     - 11 of 11 items, the SRAMs as the kit's black boxes
    * - antenna
      - fail
      - 22 nets, all at sky130_sram_1kbyte inputs on met4

@@ -45,7 +45,7 @@ finish-1 on the flow's nominal extraction.
 | Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-1 |
-| Static IR drop per rail | <= 3% | not read yet | |
+| Static IR drop per rail | <= 3% | 0.034% (0.618 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top | signoff-1 |
 | Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,344 logic cells | signoff-1 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
 | Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-1 |
@@ -76,8 +76,8 @@ reset timing scripts.
 Open, each listed in [signoff/pending](signoff/pending): the setup, shift
 hold, slew, capacitance and antenna misses of signoff-1, which the ECO
 stage is to close; the rtl comparison; the clock slew and clk_scan port skew
-of the cts-7 tree; the insertion delay target; the IR drop, DRC and LVS
-results of the routed database; the whole sign-off run on one database;
+of the cts-7 tree; the insertion delay target; the DRC result of the
+routed database (LVS passes); the whole sign-off run on one database;
 and `make signoff` from a clean checkout.
 
 ## Tools
