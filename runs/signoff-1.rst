@@ -98,3 +98,10 @@ between the RTL and the synthesized netlist as the command reads them.
 Among the unmatched registers are ``u_stream_tx.fifo_read_queue`` and the
 FIR products, and the FIFO read address depends on the first. It was not
 investigated in this pass.
+
+``make handoff`` then wrote every hand-off view of finish-1 in 15 minutes
+(912 s in its steps): the GDS, the abstract LEF, both netlists, SPEF from
+our own extraction at maximum, nominal and minimum RC, and a timing model
+and SDC for each mode at ss, tt and ff, each corner in a session of its
+own. Its check read every model and SDC back against the netlist at each
+corner without a warning.
