@@ -316,7 +316,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - -16.51
      - func met; shift -0.127 (input to port register)
      - none left
-     - 0 (router markers); drc deck not finished
+     - 0 (router markers and the kit's drc deck)
      - not read
      - :doc:`signoff-1`
    * - signoff-1
@@ -326,6 +326,6 @@ before the clock tree. Area is the standard-cell area without macros.
      - -16.51
      - func met; shift -0.240 at ss, -0.127 at ff
      - none left
-     - router 0; drc deck not finished
+     - 0 (drc deck); lvs passes
      - not read
      - :doc:`signoff-1`

@@ -30,7 +30,10 @@ sign-off needs, and the whole run on one database is still to be made.
      - 0.034% (0.618 mV), with the block fed over all 59 VDD and 60 VSS pin shapes on met5
    * - lvs
      - pass
-     - 11 of 11 items, the SRAMs as the kit's black boxes
+     - 11 of 11 items, the SRAMs as the kit's black boxes (24 minutes)
+   * - drc
+     - pass
+     - 3 of 3 items with the kit's KLayout deck, the SRAMs as black boxes, density not checked (42 minutes)
    * - antenna
      - fail
      - 22 nets, all at sky130_sram_1kbyte inputs on met4

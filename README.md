@@ -15,9 +15,10 @@ The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
 1651.04 um, core 2116.46 x 1629.28 um. The full design is routed (route-1,
 no router violation) and streamed to GDS (finish-1), and the sign-off
-checks have run on that database in parts (signoff-1). Placement, the
-grid, the macros, routing, power, gate simulation, equivalence with the
-synthesized netlist, the crossings and every constraint check pass. Setup
+checks have run on that database in parts (signoff-1). DRC, LVS,
+placement, the grid, the macros, routing, IR drop, power, gate simulation,
+equivalence with the synthesized netlist, the crossings and every
+constraint check pass. Setup
 misses by 0.790 ns on one clk_adc path, shift-mode hold misses on the ADC
 and stream input registers, slew and capacitance are over on nets that
 the antenna diodes loaded after the last repair, 22 SRAM input nets break
@@ -45,6 +46,7 @@ finish-1 on the flow's nominal extraction.
 | Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-1 |
+| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | signoff-1 |
 | Static IR drop per rail | <= 3% | 0.034% (0.618 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top | signoff-1 |
 | Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,344 logic cells | signoff-1 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
@@ -76,8 +78,8 @@ reset timing scripts.
 Open, each listed in [signoff/pending](signoff/pending): the setup, shift
 hold, slew, capacitance and antenna misses of signoff-1, which the ECO
 stage is to close; the rtl comparison; the clock slew and clk_scan port skew
-of the cts-7 tree; the insertion delay target; the DRC result of the
-routed database (LVS passes); the whole sign-off run on one database;
+of the cts-7 tree; the insertion delay target; the whole sign-off run on
+one database;
 and `make signoff` from a clean checkout.
 
 ## Tools
