@@ -329,3 +329,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (drc deck); lvs passes
      - not read
      - :doc:`signoff-1`
+   * - eco-1
+     - 815affd
+     - timing ECO on route-1 (64 shift hold delay cells, setup repair under estimates), still in its antenna reroute at the end of the pass
+     - -0.457 before (nominal RC)
+     - -7.293 before
+     - shift -0.203 at ff before
+     - none
+     - 0 after the first reroute
+     - not read
+     - :doc:`eco-1`
