@@ -99,8 +99,13 @@ The rtl check compares the final netlist with the RTL, and it fails where
 equiv (final netlist against synthesis) passes, so the difference lies
 between the RTL and the synthesized netlist as the command reads them.
 Among the unmatched registers are ``u_stream_tx.fifo_read_queue`` and the
-FIR products, and the FIFO read address depends on the first. It was not
-investigated in this pass.
+FIR products, and the FIFO read address depends on the first. The check
+names the RTL register ``fifo_read_queue``, after the top-level net that
+the output port drives, and finds ``u_stream_tx.fifo_read_queue`` and
+``u_stream_tx.last_served[1]`` only in the netlist. The two registers hold
+the same value after their first load and differ only at reset, so
+synthesis may have shared bits between them. That reading is not checked,
+and the unmatched CIC, FIR and Farrow registers were not looked at.
 
 ``make handoff`` then wrote every hand-off view of finish-1 in 15 minutes
 (912 s in its steps): the GDS, the abstract LEF, both netlists, SPEF from
