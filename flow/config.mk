@@ -50,8 +50,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
-# Placement
-export PLACE_DENSITY_LB_ADDON = 0.10
+# Placement. The hard-blocked outer rows leave 58% as the lowest feasible density, and the
+# placer's target sits just above it: with 0.10 over it (0.645 after timing-driven updates) the
+# clock tree, hold and antenna cells raised 365 bins of 20 um over 80% by the routed stage, where
+# detailed routing spent three iterations on met1 shorts (route-1).
+export PLACE_DENSITY_LB_ADDON = 0.03
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl

@@ -8,7 +8,7 @@ source scripts/steps.sh
 final=build/flow/results/sky130hd/ddc/base/6_final.odb
 start=$(date +%s)
 
-step signoff signoff run signoff/ddc.toml -j 8
+step signoff signoff run signoff/ddc.toml -j 8 --record
 step floorplan make --no-print-directory flow-check-floorplan
 step clock-figures make --no-print-directory clock-figures CLOCK_DB=$final
 step scan-sim make --no-print-directory scan-sim SCAN_DB=$final

@@ -2,8 +2,9 @@
 # the vertical straps of the grid. A reserve on met1 and met2 spreads pin access, and met3 and met4
 # keep most of their tracks for the long nets between the macro rows. The 100 um bus gaps carry the
 # 144 monitor nets and the macros' outer nets on met2 and met4, and with 0.35 on met2 they kept
-# 72 overflow edges there (grt-5).
-set_global_routing_layer_adjustment met1 0.45
+# 72 overflow edges there (grt-5). With 0.45 on met1 detailed routing began with 35,000 met1
+# shorts and spacing markers at the cells' pins (route-1), while met3 and met4 were a third used.
+set_global_routing_layer_adjustment met1 0.55
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
