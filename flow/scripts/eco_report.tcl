@@ -28,11 +28,16 @@ foreach corner {slow fast} {
 set misses [open $::env(ECO_OUT).shift_hold w]
 set count 0
 foreach corner {slow fast} {
-  report_worst_slack -min -corner $corner -digits 3
+  set worst ""
   foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -corner $corner] {
-    puts $misses "[get_full_name [[$path_end vertex] pin]] $corner [format %.3f [sta::time_sta_ui [$path_end slack]]]"
+    set slack [sta::time_sta_ui [$path_end slack]]
+    puts $misses "[get_full_name [[$path_end vertex] pin]] $corner [format %.3f $slack]"
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
     incr count
   }
+  utl::report "eco_report: worst shift-mode hold slack at $corner [expr {$worst eq "" ? "none below 0" : [format %.3f $worst]}]"
 }
 close $misses
 utl::report "eco_report: $count shift-mode hold misses over both corners"

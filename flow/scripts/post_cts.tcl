@@ -1,4 +1,6 @@
 # Own clock trees and their balancing, which reads the SDC again for the tree, then timing repair
+source $::env(FLOW_SCRIPTS)/sram_inputs.tcl
+
 set start [clock seconds]
 source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
