@@ -1,6 +1,8 @@
 # Timing ECO on the routed block: repair against extracted parasitics, then reroute what changed
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# Each ORFS stage sets these itself; the probe cells have pins on every layer
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_OUT).$corner.spef
@@ -112,6 +114,10 @@ utl::report "eco: $changed cells new or resized, $rerouted wires destroyed"
 # The global route keeps the one-track overflow edges that it was left with (grt-12)
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$route_args
 if {[repair_antennas -allow_congestion]} {
   detailed_route {*}$route_args
