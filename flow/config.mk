@@ -37,6 +37,9 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12207
 
+# Registers that Yosys must not merge, so that the rtl check can pair them by name
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_registers.tcl
+
 # Yosys keeps its generic abc pass: with SYNTH_ARGS = -noabc this design had a third more cells
 # (136,000 against 103,000, over the size limit) and 0.6 ns less slack on clk_adc after placement
 export SYNTH_ARGS =

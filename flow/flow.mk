@@ -21,7 +21,8 @@ VIEWS_INPUTS := scripts/make_flow_views.py \
   $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
-SYNTH_INPUTS := $(FLOW_STAMPS)/views.sha flow/config.mk $(sort $(wildcard rtl/*.sv)) $(FLOW_SDC_FILES)
+SYNTH_INPUTS := $(FLOW_STAMPS)/views.sha flow/config.mk flow/scripts/synth_registers.tcl $(sort $(wildcard rtl/*.sv)) \
+  $(FLOW_SDC_FILES)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth.sha flow/config.mk flow/pin_order.cfg $(FLOW_SDC_FILES) \
   $(addprefix flow/scripts/,floorplan.tcl plan.tcl scan_cells.tcl pins.tcl pin_order.tcl \
     scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl)
