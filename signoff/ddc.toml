@@ -3,9 +3,13 @@ include = "signoff/ddc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The logic checks can be pointed at another database (-D odb=build/flow/synth.odb)
+[vars]
+odb = "build/flow/results/sky130hd/ddc/base/6_final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/results/sky130hd/ddc/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/sky130hd/ddc/base/6_final.gds"
 
 [[mode]]
