@@ -339,3 +339,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 after the first reroute
      - not read
      - :doc:`eco-1`
+   * - rtl-1
+     - 71f1bb3
+     - synthesis with the stream registers kept apart; rtl check on the synthesized netlist passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not read
+     - :doc:`rtl-1`

@@ -22,7 +22,9 @@ constraint check pass. Setup
 misses by 0.790 ns on one clk_adc path, shift-mode hold misses on the ADC
 and stream input registers, slew and capacitance are over on nets that
 the antenna diodes loaded after the last repair, 22 SRAM input nets break
-the antenna rule, and the rtl comparison fails. The timing ECO stage that
+the antenna rule, and the rtl comparison fails on a register pair that
+synthesis merged (synthesis now keeps it apart, and the comparison passes
+on the new synthesized netlist, see [runs/rtl-1.rst](runs/rtl-1.rst)). The timing ECO stage that
 addresses the first three has not yet run on a database that was then
 signed off. The clock trees miss their insertion delay target. The
 routed database carries the tree of cts-7, and the flow now builds the
