@@ -710,6 +710,21 @@ both ends of the coefficient SRAM. At the first placement we check the cell
 density of the west band, the strips and the east band. The west band is
 expected to be the fullest, since it holds all the full-rate arithmetic.
 
+The placer aims only a little above the lowest feasible density, which is
+58% of the rows that the blockages leave. With a target 0.10 of the
+remaining range above it, the clock tree, hold and antenna cells later
+raised 365 bins of 20 um over 80% (route-1), and detailed routing spent its
+first iterations on met1 shorts at the cell pins there. The target is now
+0.03 above it.
+
+Every SRAM input gets a buf_6 beside its pin once the clock tree is built.
+The macro views give each input 0.06 um2 of gate area, so a long wire that
+ends on a macro pin needs dozens of antenna diodes, and route-1 carried
+41,000 of them on 341 macro nets. With the buffer, the long wire ends on
+0.495 um2 of gate and the macro's own net is a few microns long. Pins on
+the west edges of the sine/cosine tables face the blocked side columns, so
+their buffers land up to 190 um away.
+
 Pins
 ~~~~
 
