@@ -6,6 +6,10 @@ source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 utl::report "post_cts: clock trees and balancing took [expr {[clock seconds] - $start}] s"
 
+# The last balancing pass removes delay cells after its estimate, and repair refuses to start
+# with parasitics left invalid (EST-0104)
+estimate_parasitics -placement
+
 set start [clock seconds]
 repair_timing_helper
 utl::report "post_cts: timing repair took [expr {[clock seconds] - $start}] s"
