@@ -122,6 +122,7 @@ proc ddc_balance {groups label} {
   set block [ord::get_db_block]
   set target ""
   set new_cells {}
+  set group_cells {}
   set passes 5
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set latest {}
@@ -155,6 +156,7 @@ proc ddc_balance {groups label} {
         odb::dbNet_destroy $net
         $input connect $upstream
         dict set latest $group $before
+        dict set group_cells $group [lsearch -all -inline -not -exact [dict get $group_cells $group] $cell]
         incr removed
         incr ::ddc_removed
       }
@@ -192,6 +194,7 @@ proc ddc_balance {groups label} {
       $cell setLocation $x [expr {$y + [[$group getMaster] getHeight]}]
       $cell setPlacementStatus PLACED
       dict set new_cells $cell [list $choice $group [dict get $latest $group]]
+      dict lappend group_cells $group $cell
     }
     if {![dict size $new_cells]} {
       break
@@ -200,6 +203,46 @@ proc ddc_balance {groups label} {
     detailed_placement
     estimate_parasitics -placement
   }
+  ddc_settle $groups $group_cells $target $label
+}
+
+# A pass checks only the cells of the pass before, while a group's arrival still moves as cells
+# are put in or taken out beside it: cts-8 ended at 3.746 ns against its target of 3.584 ns, on a
+# leaf behind a clkbuf_1. So the groups are timed again once the passes are over, and a group more
+# than 0.05 ns late loses its last delay cell, until none is late. The parasitics are estimated
+# after the last change, which the timing repair that follows needs (EST-0104 otherwise).
+proc ddc_settle {groups group_cells target label} {
+  set removed 0
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set late {}
+    set latest 0
+    foreach group $groups {
+      set time [ddc_latest $group]
+      set latest [expr {max($latest, $time)}]
+      if {$time > $target + 0.05 && [dict exists $group_cells $group] && [llength [dict get $group_cells $group]]} {
+        lappend late $group
+      }
+    }
+    if {![llength $late] || $round == 6} {
+      break
+    }
+    foreach group $late {
+      set cell [lindex [dict get $group_cells $group] end]
+      dict set group_cells $group [lrange [dict get $group_cells $group] 0 end-1]
+      set upstream [[$cell findITerm A] getNet]
+      set net [[$cell findITerm X] getNet]
+      set input [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      $input disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $input connect $upstream
+      incr removed
+      incr ::ddc_removed
+    }
+  }
+  utl::report [format "clock_balance: %s settled, latest %.3f ns against the target %.3f ns, %d cells taken out, %d s" \
+    $label $latest $target $removed [expr {[clock seconds] - $::ddc_step_start}]]
 }
 
 # clk_adc branches below the hub first, then the leaves of each domain
