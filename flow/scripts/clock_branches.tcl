@@ -3,7 +3,12 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set start [clock seconds]
+# The rising clock edge leaves the first and third inverters falling. There an inv_16 takes 0.334
+# ns at 0.51 pF with a 0.34 ns edge, where a clkinv_16 took 0.525 ns with a 0.54 ns edge (ss), and
+# the next level gains from the sharper edge too. Its rise is slower, which only the falling clock
+# edge sees; no register here takes that edge.
 set ::ddc_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set ::ddc_fall_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
 set ::ddc_leaf_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set ::ddc_leaf_size 40
 set ::ddc_leaf_span [expr {150 * $micron}]
@@ -58,7 +63,7 @@ proc ddc_tree {name net} {
   set sinks [ddc_loads $net]
   set clusters [ddc_clusters [ddc_points $sinks]]
   set items [lmap cluster $clusters {list $cluster {*}[ddc_point_centroid $cluster]}]
-  set root [ddc_buffer ${name}_1 $net {*}[ddc_pin_centre $head] $::ddc_inverter]
+  set root [ddc_buffer ${name}_1 $net {*}[ddc_pin_centre $head] $::ddc_fall_inverter]
   set quarter_index 0
   foreach quarter [ddc_split $items 4] {
     set quarter_name ${name}_1_[incr quarter_index]
@@ -66,7 +71,7 @@ proc ddc_tree {name net} {
     set branch_index 0
     foreach branch [ddc_split $quarter [expr {int(ceil([llength $quarter] / 8.0))}]] {
       set branch_name ${quarter_name}_[incr branch_index]
-      set branch_net [ddc_buffer $branch_name $quarter_net {*}[ddc_point_centroid $branch] $::ddc_inverter]
+      set branch_net [ddc_buffer $branch_name $quarter_net {*}[ddc_point_centroid $branch] $::ddc_fall_inverter]
       set leaf_index 0
       foreach item $branch {
         set cluster [lindex $item 0]
