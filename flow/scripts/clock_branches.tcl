@@ -9,9 +9,15 @@ set start [clock seconds]
 # edge sees; no register here takes that edge.
 set ::ddc_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ::ddc_fall_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
-set ::ddc_leaf_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
-set ::ddc_leaf_size 40
-set ::ddc_leaf_span [expr {150 * $micron}]
+# Sign-off holds clock pins to 150 ps at tt. A leaf's falling edge follows the slow rise of the
+# inv_16 before it, and a clkinv_16 leaf keeps it under 140 ps up to about 0.08 pF, which 24 sinks
+# within 110 um give. cts-8's clkinv_8 leaves of up to 40 sinks left 1,268 pins over at tt.
+set ::ddc_leaf_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set ::ddc_leaf_size 24
+set ::ddc_leaf_span [expr {110 * $micron}]
+# Each second-level inverter serves about five branches of eight clusters, and there are at least
+# four: with the smaller leaves a channel quarter had ten branches, 0.74 pF, and took 0.73 ns.
+set ::ddc_part_clusters 40
 
 proc ddc_points {iterms} {
   return [lmap iterm $iterms {list $iterm {*}[ddc_pin_centre $iterm]}]
@@ -57,7 +63,7 @@ proc ddc_clusters {points} {
 }
 
 # Four inverters from the head to every sink, so the edge arrives unchanged: a root beside the
-# head, one per quarter of the sinks, one for every eight clusters, and one per cluster
+# head, one per part of the sinks, one for every eight clusters, and one per cluster
 proc ddc_tree {name net} {
   set head [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set sinks [ddc_loads $net]
@@ -65,7 +71,7 @@ proc ddc_tree {name net} {
   set items [lmap cluster $clusters {list $cluster {*}[ddc_point_centroid $cluster]}]
   set root [ddc_buffer ${name}_1 $net {*}[ddc_pin_centre $head] $::ddc_fall_inverter]
   set quarter_index 0
-  foreach quarter [ddc_split $items 4] {
+  foreach quarter [ddc_split $items [expr {max(4, int(ceil([llength $items] / double($::ddc_part_clusters))))}]] {
     set quarter_name ${name}_1_[incr quarter_index]
     set quarter_net [ddc_buffer $quarter_name $root {*}[ddc_point_centroid $quarter] $::ddc_inverter]
     set branch_index 0
