@@ -105,13 +105,15 @@ proc ddc_latest {inst} {
   return $latest
 }
 
-# Delay cells with their slow-corner delay in ns at a light load, replaced by the delay measured
-# in place once a cell has been used
+# Delay cells with their slow-corner delay in ns in front of a clkinv_16 leaf (about 0.045 pF),
+# replaced by the delay measured in place once a cell has been used. The single-drive cells took
+# 0.7 ns and more there, with edges near 0.9 ns that broke the tt clock slew at the leaf behind.
 set ::ddc_delays [dict create \
-  sky130_fd_sc_hd__clkbuf_1 0.27 \
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 \
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.59 \
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.92]
+  sky130_fd_sc_hd__clkbuf_4 0.40 \
+  sky130_fd_sc_hd__clkbuf_2 0.46 \
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.66 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.78 \
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.20]
 set ::ddc_added 0
 set ::ddc_removed 0
 

@@ -62,27 +62,35 @@ proc ddc_clusters {points} {
   return $clusters
 }
 
-# Four inverters from the head to every sink, so the edge arrives unchanged: a root beside the
-# head, one per part of the sinks, one for every eight clusters, and one per cluster
+# Four inverters from the head to every sink, so the edge arrives unchanged: roots beside the
+# head, one per part of the sinks, one for every eight clusters, and one per cluster. A root serves
+# at most four parts. With eight parts below one channel gate a single root drove 0.85 pF in 0.46
+# ns with a 0.55 ns edge; two take 0.35 ns each, and the gate 0.12 ns more for its second load.
 proc ddc_tree {name net} {
   set head [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set sinks [ddc_loads $net]
   set clusters [ddc_clusters [ddc_points $sinks]]
   set items [lmap cluster $clusters {list $cluster {*}[ddc_point_centroid $cluster]}]
-  set root [ddc_buffer ${name}_1 $net {*}[ddc_pin_centre $head] $::ddc_fall_inverter]
-  set quarter_index 0
-  foreach quarter [ddc_split $items [expr {max(4, int(ceil([llength $items] / double($::ddc_part_clusters))))}]] {
-    set quarter_name ${name}_1_[incr quarter_index]
-    set quarter_net [ddc_buffer $quarter_name $root {*}[ddc_point_centroid $quarter] $::ddc_inverter]
-    set branch_index 0
-    foreach branch [ddc_split $quarter [expr {int(ceil([llength $quarter] / 8.0))}]] {
-      set branch_name ${quarter_name}_[incr branch_index]
-      set branch_net [ddc_buffer $branch_name $quarter_net {*}[ddc_point_centroid $branch] $::ddc_fall_inverter]
-      set leaf_index 0
-      foreach item $branch {
-        set cluster [lindex $item 0]
-        set leaf_net [ddc_buffer ${branch_name}_[incr leaf_index] $branch_net {*}[ddc_point_centroid $cluster] $::ddc_leaf_inverter]
-        ddc_move_loads [lmap point $cluster {lindex $point 0}] $leaf_net
+  set parts [expr {max(4, int(ceil([llength $items] / double($::ddc_part_clusters))))}]
+  set roots [expr {int(ceil($parts / 4.0))}]
+  set root_index 0
+  foreach root_items [ddc_split $items $roots] {
+    set root_name ${name}_[incr root_index]
+    set root [ddc_buffer $root_name $net {*}[ddc_pin_centre $head] $::ddc_fall_inverter]
+    set quarter_index 0
+    foreach quarter [ddc_split $root_items [expr {int(ceil($parts / double($roots)))}]] {
+      set quarter_name ${root_name}_[incr quarter_index]
+      set quarter_net [ddc_buffer $quarter_name $root {*}[ddc_point_centroid $quarter] $::ddc_inverter]
+      set branch_index 0
+      foreach branch [ddc_split $quarter [expr {int(ceil([llength $quarter] / 8.0))}]] {
+        set branch_name ${quarter_name}_[incr branch_index]
+        set branch_net [ddc_buffer $branch_name $quarter_net {*}[ddc_point_centroid $branch] $::ddc_fall_inverter]
+        set leaf_index 0
+        foreach item $branch {
+          set cluster [lindex $item 0]
+          set leaf_net [ddc_buffer ${branch_name}_[incr leaf_index] $branch_net {*}[ddc_point_centroid $cluster] $::ddc_leaf_inverter]
+          ddc_move_loads [lmap point $cluster {lindex $point 0}] $leaf_net
+        }
       }
     }
   }
