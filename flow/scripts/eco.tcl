@@ -70,9 +70,12 @@ utl::report "eco: $added delay cells for shift-mode hold"
 # load their nets after it (1,880 slew misses at ss in finish-1)
 repair_design -verbose
 
-# Functional setup, then hold. Nets that repair changes lose their extracted parasitics and
-# fall back to estimates, so setup keeps 0.1 ns in hand.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# Functional setup, then hold. Nets that repair makes have no extracted parasitics and fall
+# back to wire-load estimates, which know nothing of distance: in eco-2 a gate cloned 415 um
+# away from its driver left a 560 fF input net and -23.6 ns at sign-off. Setup is therefore
+# repaired by sizing and pin swaps alone, which keep every routed net, with 0.1 ns in hand.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalise new and resized cells around the rest
