@@ -1,0 +1,32 @@
+name,figure,value
+ddc,bench_carrier_loop_rotation_after,-0.0003
+ddc,bench_carrier_loop_rotation_before,-0.2
+ddc,bench_carrier_loop_settle_outputs,115
+ddc,bench_cycles,9262
+ddc,bench_delay_shift_outputs,-19
+ddc,bench_fifo_dropped_packets_ch0,13
+ddc,bench_fifo_dropped_packets_ch1,13
+ddc,bench_restart_cycles,37819
+ddc,bench_restart_duplicate_packets,0
+ddc,bench_restart_events,16
+ddc,bench_restart_gate_events,8
+ddc,bench_restart_loss_events,8
+ddc,bench_restart_lost_packets,0
+ddc,bench_restart_slip_events,1
+ddc,bench_restart_stamp_error_periods,0.473
+ddc,bench_samples_per_r_cycles,1
+ddc,bench_workload_end_ns,113045
+ddc,bench_workload_start_ns,68793
+ddc,cell_area_um2,960611
+ddc,core_area_um2,3.44831e+06
+ddc,die_area_um2,3.52778e+06
+ddc,excepted_endpoints,24211
+ddc,exceptions,25
+ddc,hold_slack_ns,0.058493
+ddc,max_delays_ns,165.54
+ddc,period_ns,12.207
+ddc,power_mw,124.878
+ddc,setup_slack_ns,-23.5919
+ddc,synth_cells,106508
+ddc,timed_endpoints,70237
+ddc,wire_length_um,3.72664e+06
