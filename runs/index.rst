@@ -349,3 +349,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - not read
      - :doc:`rtl-1`
+   * - cts-9
+     - c394338
+     - clock tree on place-7 with inv_16 on falling levels, clkinv_16 leaves of 24 sinks, balancing that checks itself
+     - +0.862 (flow constraints, placement RC)
+     - 0
+     - +0.146
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-9`
+   * - eco-2
+     - 815affd, ECO scripts of 2ee7059
+     - timing ECO on route-1: 64 shift hold delay cells, repair_design, setup repair with 4 clones under wire-load estimates, reroute clean, 20 antenna nets
+     - +0.398 under estimates; -23.59 at sign-off
+     - see signoff-2
+     - shift met
+     - none
+     - 0 (router)
+     - not read
+     - :doc:`eco-2`
+   * - signoff-2
+     - b80efde (configuration)
+     - whole sign-off run on finish-2 (route-1 with eco-2): 24 checks pass, slack and clocks fail, electrical, antenna and rtl open
+     - -23.59 / met (func, extracted)
+     - -4,331
+     - met in both modes
+     - none left
+     - 0 (drc deck); lvs passes
+     - not read
+     - :doc:`signoff-2`
