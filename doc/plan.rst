@@ -852,19 +852,25 @@ As built, the clk_adc root mux (a mux2_8) sits at the middle of the
 domain's sinks and is fed from the west pin by one clkbuf_16 repeater. It
 drives the two channel gates and the two ungated taps (north and south),
 which sit beside it. Below each gate and tap we build our own tree of four
-inverter levels: a clkinv_16 beside the head, one for each quarter of the
-sink clusters, one for every eight clusters, and a clkinv_8 for each
-cluster of at most 40 sinks within 150 um. clk_pkt has the same tree below
-its tap, and the tree builder serves only clk_ref. The SRAM clock pins sit
-in the leaf clusters with the registers. Delay cells then align every
-branch and leaf on the latest one.
+inverter levels: one or two roots beside the head, an inverter for each
+part of about 40 sink clusters (at least four parts), one for every eight
+clusters, and a leaf inverter for each cluster of at most 24 sinks within
+110 um. The two levels whose output falls on the rising clock edge (the
+roots and the third level) are inv_16, which falls at 0.51 pF in 0.33 ns
+where a clkinv_16 takes 0.53 ns. Their slower rise only shapes the falling
+clock edge, which no register here uses, and the clkinv_16 leaves keep that
+edge under 150 ps at tt. clk_pkt has the same tree below its tap, and the
+tree builder serves only clk_ref. The SRAM clock pins sit in the leaf
+clusters with the registers. Delay cells (clkbuf_2, clkbuf_4 and the
+two-drive clkdlybuf4s cells) then align every branch and leaf on the latest
+one, and a last pass times every group again and takes out the delay cell
+of any group left more than 0.05 ns late.
 
-The measured gated branch (cts-8) takes 1.47 ns to the gate output and
-2.0 ns in its four levels, against 1.4 ns budgeted, because the upper
-levels each drive 0.4 to 0.6 pF to reach sinks 1,000 um either side of the
-root. clk_adc comes to 3.75 ns and clk_pkt to 3.59 ns in mission mode, and
-0.18 ns more in shift mode, so both miss the 3.5 ns target. The skew is
-0.48 ns on clk_adc and 0.29 ns on clk_pkt.
+The latest gated branch (cts-9) takes 1.59 ns to the gate output and
+1.41 ns in its four levels. With placement parasitics on the full design
+(cts-10), clk_adc comes to 3.11 ns and clk_pkt to 2.94 ns in mission mode,
+and 0.18 ns more in shift mode, where the clk_scan repeater stands 216 um
+from its pin. The skew is 0.26 ns on clk_adc and 0.22 ns on clk_pkt.
 
 Power grid
 ----------
