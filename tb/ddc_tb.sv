@@ -895,6 +895,9 @@ module ddc_tb;
     real error;
     int window;
     bit predicted;
+    bit slip_cut;
+
+    slip_cut = run_active[c] && stop_kind[c] == STOP_SLIP && run_data_ok[c] && data_check[c] == CHECK_MODEL;
 
     // Old run's committed packets
     if (run_active[c] && stop_kind[c] != STOP_NONE && stop_kind[c] != STOP_SLIP) begin
@@ -965,6 +968,36 @@ module ddc_tb;
     if (n < 0) n = nearest;
     restart_edge = n - span;
     model_set_restart(c, restart_edge);
+
+    // Old run's packets around a slip
+    // A packet open at the slip is sent if its last sample comes before the restart, and none opens
+    // after the slip. The margins cover the channel's latency and the slip's detection.
+    if (slip_cut && run_data_ok[c]) begin
+      longint old_r;
+      longint margin;
+      int sent;
+      int finished;
+      int possible;
+      old_r = longint'(1) << run_decim_log2[c];
+      margin = 2 * old_r + 160;
+      sent = run_packets[c] + run_skipped[c];
+      note($sformatf("channel %0d slip at edge %0d, restart at edge %0d, %0d packets of the run sent or dropped",
+                     c, stop_edge[c], restart_edge, sent));
+      finished = 0;
+      possible = 0;
+      for (longint first = run_first_n[c]; first <= stop_edge[c] + 64; first += 32 * old_r) begin
+        if (first + margin <= stop_edge[c] && first + 31 * old_r + margin <= restart_edge) finished += 1;
+        if (first + 31 * old_r <= restart_edge + 16) possible += 1;
+      end
+      check("slip_finishes_open_packet", sent >= finished,
+            $sformatf("channel %0d sent or dropped %0d packets of its run, %0d were complete before the restart at edge %0d",
+                      c, sent, finished, restart_edge));
+      check("slip_discards_unfinished_packet", sent <= possible,
+            $sformatf("channel %0d sent or dropped %0d packets of its run, at most %0d could finish before edge %0d",
+                      c, sent, possible, restart_edge));
+      if (sent < finished) lost_packets += finished - sent;
+      if (sent > possible) duplicate_packets += sent - possible;
+    end
 
     // Restart at a load cycle
     if (!predicted) begin
@@ -1666,6 +1699,14 @@ module ddc_tb;
           gate_events += 1;
         end
         default: begin
+          // Slip 150 cycles before the open packet's last sample, so that the packet ends well before
+          // the restart, which waits for the extra evaluation
+          longint r;
+          longint last;
+          r = longint'(1) << run_decim_log2[0];
+          last = run_first_n[0] + (32 * (run_packets[0] + 1) - 1) * r;
+          while (last < adc_edges + 160) last += 32 * r;
+          while (adc_edges < last - 150) @(posedge clk_adc);
           @(negedge clk_adc);
           note_stop(3, STOP_SLIP, adc_edges - 1);
           adc_skip = 8;
