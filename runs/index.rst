@@ -379,3 +379,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (drc deck); lvs passes
      - not read
      - :doc:`signoff-2`
+   * - eco-3
+     - 815affd, ECO scripts of 22e5dff
+     - timing ECO on route-1 with setup repair by sizing and pin swaps only; 23 antenna nets left
+     - +0.391 under estimates; -1.01 at sign-off
+     - see signoff-3
+     - shift met
+     - none
+     - 0 (router)
+     - not read
+     - :doc:`eco-3`
+   * - signoff-3
+     - 22e5dff (configuration)
+     - whole sign-off run on finish-3 (route-1 with eco-3): 24 checks pass; slack, clocks, electrical, antenna and rtl open
+     - -1.01 / met (func, extracted)
+     - -2.241
+     - met in both modes
+     - none left
+     - 0 (drc deck); lvs passes
+     - not read
+     - :doc:`eco-3`
+   * - function-3
+     - d40dff0
+     - bench check for packets cut by a slip; mutants 27 of 30 and 17 of 20
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - :doc:`function-3`
