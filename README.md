@@ -13,52 +13,58 @@ clock, a root clock gate per channel and seven SRAM macros.
 
 The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
-1651.04 um, core 2116.46 x 1629.28 um. The full design is routed (route-1,
-no router violation) and streamed to GDS (finish-1), and the sign-off
-checks have run on that database in parts (signoff-1). DRC, LVS,
-placement, the grid, the macros, routing, IR drop, power, gate simulation,
-equivalence with the synthesized netlist, the crossings and every
-constraint check pass. Setup
-misses by 0.790 ns on one clk_adc path, shift-mode hold misses on the ADC
-and stream input registers, slew and capacitance are over on nets that
-the antenna diodes loaded after the last repair, 22 SRAM input nets break
-the antenna rule, and the rtl comparison fails on a register pair that
-synthesis merged (synthesis now keeps it apart, and the comparison passes
-on the new synthesized netlist, see [runs/rtl-1.rst](runs/rtl-1.rst)). The timing ECO stage that
-addresses the first three has not yet run on a database that was then
-signed off. The clock trees miss their insertion delay target. The
-routed database carries the tree of cts-7, and the flow now builds the
-inverter trees of cts-8, which are 0.9 ns faster and still 0.25 ns over.
+1651.04 um, core 2116.46 x 1629.28 um. The full design is routed and
+streamed to GDS, and the whole sign-off run has been made on one database
+(signoff-3, on finish-3, which is route-1 after the timing ECO). It ends
+SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, hold in both modes at
+every corner, IR drop, power, equivalence, gate simulation, the crossings,
+the testbench, coverage and mutants. Five checks fail, each under a row of
+[signoff/pending](signoff/pending): setup misses by 1.01 ns on four SRAM
+read endpoints at ss, slew and capacitance are over on nets loaded by
+antenna diodes, the cts-7 clock tree of that database breaks the clock slew
+limit at tt, 23 nets break the antenna rule, and the rtl comparison fails
+on a register pair that synthesis merged.
+
+The flow has moved on since route-1: a buffer now sits beside every SRAM
+input, which cut the antenna diodes at global routing by a third and the
+nets left for detailed routing from 26 to 3 (grt-14), the clock trees of
+cts-9 meet the insertion delay target at placement (3.11 ns on clk_adc,
+3.29 ns in shift mode, in cts-10), synthesis keeps the merged register pair
+apart, and the ECO repairs setup by sizing alone. `make signoff` from a
+clean checkout with all of this was still in detailed routing at the end
+of this pass (make-signoff-1), so none of it has a signed-off figure yet.
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The
-routed figures (route-1, finish-1, signoff-1) come from commit 815affd, the
-clock figures of cts-8 from 2027604, and the rest from commits 44cf5df to
-db1d42a. Clock figures of cts-8 rest on placement parasitics, and those of
-finish-1 on the flow's nominal extraction.
+routed figures (route-1, finish-1, signoff-3) come from the database of
+commit 815affd, with the ECO scripts of commit 22e5dff for finish-3. The
+figures of cts-10 and grt-14 come from commit c394338, and the rest from
+commits 44cf5df to db1d42a. Clock figures of cts-10 rest on placement
+parasitics, and those of finish-1 on the flow's nominal extraction.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -0.790 ns (**miss**, 44 endpoints) and +1.272 ns | signoff-1 |
-| Hold slack at ss, tt and ff (routed, extracted) | >= 0 | met in func; -0.240 ns in shift (**miss**, input to port register) | signoff-1 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.229 ns at ff | finish-1 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.383 and 0.271 ns (finish-1); 0.483 and 0.290 ns (cts-8) | finish-1, cts-8 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 4.750 and 3.864 ns (finish-1); 3.746 and 3.592 ns in func, 3.924 and 3.775 ns in shift (cts-8) (**miss**) | finish-1, cts-8 |
+| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -1.01 ns (**miss**, 4 SRAM read endpoints) and met | signoff-3 |
+| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met | signoff-3 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.229 ns at ff (finish-1); met in cts-10 | finish-1, cts-10 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.257 and 0.221 ns (cts-10); 0.383 and 0.271 ns routed (finish-1, cts-7 tree) | cts-10, finish-1 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.112 and 2.944 ns in func, 3.290 and 3.132 ns in shift (cts-10, placement parasitics); 4.750 and 3.864 ns routed (finish-1, cts-7 tree, **miss**) | cts-10, finish-1 |
+| Clock pin slew at tt | <= 150 ps | 372.1 ps on the cts-7 tree (**miss**); 129 ps on the cts-9 trees at placement | signoff-3, cts-9 |
 | Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-1 |
-| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | signoff-1 |
-| Static IR drop per rail | <= 3% | 0.034% (0.618 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top | signoff-1 |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 103,344 logic cells | signoff-1 |
-| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-1 |
-| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-1 |
-| Restart run: cycles | < 50,000 | 37,819 | function-1 |
-| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-1 |
-| Restart run: stamp error of the first sample | <= 2 periods | 0.473 | function-1 |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-3 |
+| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | signoff-3 |
+| Static IR drop per rail | <= 3% | 0.03% on VDD (0.595 mV) and 0.618 mV on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top | signoff-3 |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,508 | signoff-3 |
+| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-3 |
+| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-3 |
+| Restart run: cycles | < 50,000 | 37,819 | function-3 |
+| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-3 |
+| Restart run: stamp error of the first sample | <= 2 periods | 0.473 | function-3 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | pass (3 of 3 items) | `signoff --only coverage`, d574a2c |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 and 17 | function-2 |
+| Line and branch coverage | >= 90% | pass (3 of 3 items) | signoff-3 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | function-3 |
 | Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on finish-1 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
 
@@ -72,17 +78,18 @@ design plan, under doc/), the review table, the reference model and its
 vectors, the full RTL (frozen), the self-checking testbench (12 runs, all
 passing through the sign-off command, with line and branch coverage and both
 mutant bars met), constraints for the `func` and `shift` modes, the flow to
-GDS with scan replacement, eight stitched chains, our own clock structure,
-antenna repair and a timing ECO stage, the hand-off views target, the scan
-shift simulation, the four-state reset simulation, and the clock figures and
-reset timing scripts.
+GDS with scan replacement, eight stitched chains, our own clock trees,
+buffers beside the SRAM inputs, antenna repair and a timing ECO stage, the
+hand-off views target, the whole sign-off run on one routed database, the
+scan shift simulation, the four-state reset simulation, and the clock
+figures and reset timing scripts.
 
-Open, each listed in [signoff/pending](signoff/pending): the setup, shift
-hold, slew, capacitance and antenna misses of signoff-1, which the ECO
-stage is to close; the rtl comparison; the clock slew and clk_scan port skew
-of the cts-7 tree; the insertion delay target; the whole sign-off run on
-one database;
-and `make signoff` from a clean checkout.
+Open, each listed in [signoff/pending](signoff/pending): the setup, slew,
+capacitance, clock slew, antenna and rtl items of signoff-3, which the
+present flow addresses but which have no routed figure from it yet; the
+insertion delay after routing; a reload of FIR_TAPS alone, which does not
+restart a running channel as the specification says (the RTL is frozen);
+and `make signoff` from a clean checkout to the end.
 
 ## Tools
 
