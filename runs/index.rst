@@ -409,3 +409,43 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - none
      - :doc:`function-3`
+   * - place-8
+     - c394338
+     - placement of the clean build, target density 0.03 over the feasible 0.58
+     - +1.269 / +2.160 (ideal clocks)
+     - 0
+     - +0.078
+     - not run
+     - not run
+     - 926,078
+     - :doc:`make-signoff-1`
+   * - cts-10
+     - c394338
+     - clock trees of cts-9 with the SRAM input buffers on place-8; insertion and skew met at placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`make-signoff-1`
+   * - grt-14
+     - c394338
+     - global route and antenna repair on cts-10 (6,023 diodes, 3 nets left)
+     - not read
+     - not read
+     - not read
+     - 150
+     - not run
+     - not read
+     - :doc:`make-signoff-1`
+   * - route-2
+     - c394338 (22e5dff for the ECO)
+     - detailed route of grt-14, 0 violations, 0 antenna nets; sign-off checks on it before the ECO
+     - -0.081 / met (func, extracted)
+     - -1.176
+     - shift -0.047 at ff
+     - none left
+     - 0 (router)
+     - not read
+     - :doc:`make-signoff-1`

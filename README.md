@@ -18,39 +18,42 @@ streamed to GDS, and the whole sign-off run has been made on one database
 (signoff-3, on finish-3, which is route-1 after the timing ECO). It ends
 SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, hold in both modes at
 every corner, IR drop, power, equivalence, gate simulation, the crossings,
-the testbench, coverage and mutants. Five checks fail, each under a row of
-[signoff/pending](signoff/pending): setup misses by 1.01 ns on four SRAM
+the testbench, coverage and mutants. Five checks fail there: setup misses by 1.01 ns on four SRAM
 read endpoints at ss, slew and capacitance are over on nets loaded by
 antenna diodes, the cts-7 clock tree of that database breaks the clock slew
 limit at tt, 23 nets break the antenna rule, and the rtl comparison fails
-on a register pair that synthesis merged.
+on a register pair that synthesis merged. The misses that the present flow
+still has are listed in [signoff/pending](signoff/pending).
 
-The flow has moved on since route-1: a buffer now sits beside every SRAM
-input, which cut the antenna diodes at global routing by a third and the
-nets left for detailed routing from 26 to 3 (grt-14), the clock trees of
-cts-9 meet the insertion delay target at placement (3.11 ns on clk_adc,
-3.29 ns in shift mode, in cts-10), synthesis keeps the merged register pair
-apart, and the ECO repairs setup by sizing alone. `make signoff` from a
-clean checkout with all of this was still in detailed routing at the end
-of this pass (make-signoff-1), so none of it has a signed-off figure yet.
+The flow has moved on since route-1. A buffer now sits beside every SRAM
+input, the clock trees of cts-9 replace the cts-7 tree, synthesis keeps the
+merged register pair apart, and the ECO repairs setup by sizing alone.
+`make signoff` from a clean checkout with all of this routed the block in
+2 h 26 min with no antenna net left (route-2), and stopped in its ECO stage
+at the end of this pass (make-signoff-1). The sign-off checks that judge a
+routed database ran on route-2 before its ECO: antenna, clock slew, port
+skew, routing and parasitics pass there, setup misses by 0.081 ns, hold in
+shift mode by 0.047 ns on the ADC input registers (which the ECO's delay
+cells cover), and slew and capacitance are still over on diode-loaded nets
+and on some SRAM read data outputs.
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The
 routed figures (route-1, finish-1, signoff-3) come from the database of
 commit 815affd, with the ECO scripts of commit 22e5dff for finish-3. The
-figures of cts-10 and grt-14 come from commit c394338, and the rest from
+figures of cts-10, grt-14 and route-2 come from commit c394338, and the rest from
 commits 44cf5df to db1d42a. Clock figures of cts-10 rest on placement
 parasitics, and those of finish-1 on the flow's nominal extraction.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -1.01 ns (**miss**, 4 SRAM read endpoints) and met | signoff-3 |
+| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -1.01 ns (**miss**, 4 SRAM read endpoints) and met (signoff-3); -0.081 ns (**miss**, 19 endpoints) before the ECO (route-2) | signoff-3, route-2 |
 | Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met | signoff-3 |
 | Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.229 ns at ff (finish-1); met in cts-10 | finish-1, cts-10 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.257 and 0.221 ns (cts-10); 0.383 and 0.271 ns routed (finish-1, cts-7 tree) | cts-10, finish-1 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.112 and 2.944 ns in func, 3.290 and 3.132 ns in shift (cts-10, placement parasitics); 4.750 and 3.864 ns routed (finish-1, cts-7 tree, **miss**) | cts-10, finish-1 |
-| Clock pin slew at tt | <= 150 ps | 372.1 ps on the cts-7 tree (**miss**); 129 ps on the cts-9 trees at placement | signoff-3, cts-9 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.341 and 0.491 ns routed (route-2, same caveat); 0.257 and 0.221 ns at placement (cts-10) | route-2, cts-10 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.409 and 3.125 ns in func, 3.434 and 3.357 ns in shift, routed and extracted (route-2), but the script fails there on 209 drivers without parasitics (**not a pass**); 3.112 and 2.944 ns at placement (cts-10) | route-2, cts-10 |
+| Clock pin slew at tt | <= 150 ps | met on the cts-9 trees (route-2); 372.1 ps on the cts-7 tree (**miss**, signoff-3) | route-2, signoff-3 |
 | Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
 | Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-3 |
@@ -84,10 +87,10 @@ hand-off views target, the whole sign-off run on one routed database, the
 scan shift simulation, the four-state reset simulation, and the clock
 figures and reset timing scripts.
 
-Open, each listed in [signoff/pending](signoff/pending): the setup, slew,
-capacitance, clock slew, antenna and rtl items of signoff-3, which the
-present flow addresses but which have no routed figure from it yet; the
-insertion delay after routing; a reload of FIR_TAPS alone, which does not
+Open, each listed in [signoff/pending](signoff/pending): setup, slew and
+capacitance, which miss on route-2 and on finish-3; the rtl comparison on a
+routed database of the present synthesis; the insertion delay after
+routing, whose script fails on route-2; a reload of FIR_TAPS alone, which does not
 restart a running channel as the specification says (the RTL is frozen);
 and `make signoff` from a clean checkout to the end.
 
