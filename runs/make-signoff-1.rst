@@ -33,9 +33,9 @@ finished database, no GDS and no whole sign-off run.
    * - detailed route (route-2)
      - 2 h 26 min
      - main route 1 h 22 min (route-1: 2 h 03 min), 47,903 markers in the first iteration and 0 in the twelfth; three antenna rounds (62, 6 and 1 nets; 114, 14 and 3 diodes), 0 nets left
-   * - ECO
+   * - ECO (eco-4)
      - stopped
-     - running at the end of the pass
+     - 41 shift hold delay cells, setup -0.087 ns to +0.102 ns under its own estimates with 4 resizes, reroute clean, 128 antenna nets rerouting at the end of the pass
 
 Clock figures of cts-10 (``make clock-figures`` on its database, ss,
 placement parasitics) meet the targets in both modes: clk_adc 3.112 ns and
@@ -89,6 +89,16 @@ with 0.491 ns. It fails all the same, because 209 loaded drivers, such as
 ``clkload0/Y``, have no parasitics in that SPEF, so these figures are not a
 pass. Whether those nets are missing from the extraction or left out as
 unloaded was not checked.
+
+The ECO stage (eco-4) read route-2 at maximum and minimum RC and found 69
+shift-mode hold misses over both corners (worst -0.057 ns at ss and
+-0.066 ns at ff) and setup at -0.087 ns on 32 endpoints, in line with the
+sign-off checks above. It put 41 delay cells on the hold pins,
+``repair_design`` resized 95 cells and added 447 buffers in 285 nets, and
+setup repair resized 4 cells. Detailed routing of the 586 new or resized
+cells ended clean, but 128 nets then broke the antenna rule, twice as many
+as after the main route, and the stage was rerouting after 247 diodes when
+the pass ended.
 
 Left for the next pass: the ECO and the whole run on route-2, the slew and
 capacitance on diode-loaded nets and on the SRAM read data outputs (the
