@@ -15,7 +15,7 @@ front of a clkinv_16.
 
 The 4% by which balancing seemed faster than the clock figures was its
 target, taken before any delay cell, never its result. cts-8's database
-times at 3.746 ns in both sessions, and a leaf behind a clkbuf_1 ended
+times at 3.746 ns in both the balancing run and the clock figures, and a leaf behind a clkbuf_1 ended
 0.162 ns after the target. Balancing now times every group after its
 passes, removes the last delay cell of any group more than 0.05 ns late, and
 estimates the parasitics afterwards. Without that estimate, repair_timing

@@ -241,7 +241,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`route-1`
    * - grt-10
      - b105acd
-     - clock tree on place-7, stopped with the session before any figures
+     - clock tree on place-7, stopped before any figures, when the pass ended
      - not read
      - not read
      - not read
