@@ -26,16 +26,22 @@ if {$spef ne ""} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set unannotated {}
+  set unconnected 0
   foreach line [split [sta::redirect_string_end] "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
       set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
-      if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      # An output without a net (unused SRAM read data, the tree builder's dummy loads) has
+      # nothing to annotate
+      if {$net in {"" NULL}} {
+        incr unconnected
+      } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated $name
       }
     } elseif {![regexp {^(Found \d+ (partially )?unannotated drivers\.)?$} $line]} {
       error "unparsed line '$line' from report_parasitic_annotation"
     }
   }
+  puts "unannotated drivers without a net: $unconnected"
   if {[llength $unannotated]} {
     lappend problems "[llength $unannotated] loaded drivers without parasitics in $spef, such as [join [lrange $unannotated 0 4] {, }]"
   }
