@@ -676,7 +676,10 @@ east macros runs through both rows at the same x (1,029.6 to 1,129.6 um).
 
 The first global routes changed three of these figures (runs grt-2 to
 grt-8). The outer rows are 40 um wide and hold no logic, since logic placed
-there drew its nets across the macro beside it. The gap is 140 um, since
+there drew its nets across the macro beside it. The 13 um next to each
+macro keep their rows (three rows after the 2 um halo) under a soft
+blockage. The placer leaves them empty, and they take the buffers beside
+the macros' outer pins. The gap is 140 um, since
 at 100 um its met2 stayed over capacity with the 144 monitor nets and the
 outer nets of the macros on both sides (97 overflow edges, most of the
 remainder). With the core of run place-7 the gap runs from x = 1,069.96 to
@@ -717,13 +720,17 @@ raised 365 bins of 20 um over 80% (route-1), and detailed routing spent its
 first iterations on met1 shorts at the cell pins there. The target is now
 0.03 above it.
 
-Every SRAM input gets a buf_6 beside its pin once the clock tree is built.
-The macro views give each input 0.06 um2 of gate area, so a long wire that
-ends on a macro pin needs dozens of antenna diodes, and route-1 carried
-41,000 of them on 341 macro nets. With the buffer, the long wire ends on
-0.495 um2 of gate and the macro's own net is a few microns long. Pins on
-the west edges of the sine/cosine tables face the blocked side columns, so
-their buffers land up to 190 um away.
+Every SRAM input and every used read data output gets a buf_6 beside its
+pin once the clock tree is built. The macro views give each input 0.06 um2
+of gate area, so a long wire that ends on a macro pin needs dozens of
+antenna diodes, and route-1 carried 41,000 of them on 341 macro nets. With
+the buffer, the long wire ends on 0.495 um2 of gate and the macro's own net
+is a few microns long. The read data outputs are rated for 27.6 fF, and port
+1 faces the outer rows, so every read register sits at least one macro
+height away by wire. Without a buffer 193 of the 208 used dout1 pins broke
+that limit (up to 230 fF on route-2), and the slew on those nets reached
+4.8 ns. The buffers of the outer pins sit in the pin strips, within 30 um of
+their pins (sram-1).
 
 Pins
 ~~~~

@@ -54,7 +54,7 @@ ORFS_BACKEND := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/backend.mk) WORK_HOME=$(abspath $(FLOW_BUILD))
 
 CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
-  $(addprefix flow/scripts/,clock_tree.tcl clock_branches.tcl clock_balance.tcl padding.tcl post_cts.tcl sram_inputs.tcl)
+  $(addprefix flow/scripts/,clock_tree.tcl clock_branches.tcl clock_balance.tcl padding.tcl post_cts.tcl sram_buffers.tcl)
 GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,route_setup.tcl padding.tcl antennas.tcl)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk $(addprefix flow/scripts/,padding.tcl)

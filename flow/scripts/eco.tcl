@@ -122,7 +122,11 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$route_args
-if {[repair_antennas -allow_congestion]} {
+# As many antenna rounds as the detailed route stage takes (eco-4 left 128 nets after its reroute)
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {![repair_antennas -allow_congestion]} {
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas

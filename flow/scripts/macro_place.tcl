@@ -1,5 +1,5 @@
 # Macro placement from the plan, fixed, with soft blockages over the channels between row macros
-# and hard ones over the rows outside them
+# and the pin strips beside them, and hard ones over the rows outside them
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
 set block [ord::get_db_block]
@@ -27,4 +27,7 @@ foreach channel [dict get $plan channels] {
 # so those rows hold only taps and the routes to the macros' outer pins
 foreach row [dict get $plan outer_rows] {
   create_blockage -region $row
+}
+foreach strip [dict get $plan pin_strips] {
+  create_blockage -region $strip -soft
 }

@@ -14,6 +14,7 @@ set ::ddc_plan_settings {
   sram_grid 6.9
   sram_top_offset 0.8
   tap_distance 14.0
+  pin_strip 13.0
   site_width 0.46
 }
 
@@ -151,14 +152,23 @@ proc ddc_plan {block} {
     [list $gap_x0 $north_y $gap_x1 $north_top] \
     [list $gap_x0 [expr {min($south_y, $fifo_y)}] $gap_x1 [expr {max($south_y + $table_height, $fifo_y + $fifo_height)}]]]
 
-  # Outer rows and side columns of the macro rows, kept free of logic by hard blockages
+  # Outer rows and side columns of the macro rows, kept free of logic by hard blockages. The strip
+  # of each next to the macro keeps its rows under a soft blockage, for the buffers beside the
+  # macros' outer pins (sram_buffers.tcl), which the placer otherwise leaves empty.
   set north_end [expr {$gap_x1 + $table_width + $keepout}]
   set south_end [expr {$gap_x1 + $fifo_width + $keepout}]
+  set south_bottom [expr {min($south_y, $fifo_y)}]
+  set strip [ddc_setting pin_strip]
   dict set plan outer_rows [list \
-    [list $core_x0 $north_top $north_end $core_y1] \
-    [list $core_x0 $north_y $table_x $north_top] \
-    [list $core_x0 $core_y0 $south_end [expr {min($south_y, $fifo_y)}]] \
-    [list $core_x0 $south_y $table_x [expr {$south_y + $table_height}]]]
+    [list $core_x0 [expr {$north_top + $strip}] $north_end $core_y1] \
+    [list $core_x0 $north_y [expr {$table_x - $strip}] $north_top] \
+    [list $core_x0 $core_y0 $south_end [expr {$south_bottom - $strip}]] \
+    [list $core_x0 $south_y [expr {$table_x - $strip}] [expr {$south_y + $table_height}]]]
+  dict set plan pin_strips [list \
+    [list $core_x0 $north_top $north_end [expr {$north_top + $strip}]] \
+    [list [expr {$table_x - $strip}] $north_y $table_x $north_top] \
+    [list $core_x0 [expr {$south_bottom - $strip}] $south_end $south_bottom] \
+    [list [expr {$table_x - $strip}] $south_y $table_x [expr {$south_y + $table_height}]]]
 
   # Pin spans along the die edges
   dict set plan span west_band [list [expr {$south_y + $table_height}] $north_y]

@@ -1,5 +1,5 @@
 # Own clock trees and their balancing, which reads the SDC again for the tree, then timing repair
-source $::env(FLOW_SCRIPTS)/sram_inputs.tcl
+source $::env(FLOW_SCRIPTS)/sram_buffers.tcl
 
 set start [clock seconds]
 source $::env(FLOW_SCRIPTS)/clock_branches.tcl
