@@ -61,3 +61,37 @@ utl::report "tapcell: $cut rows cut around the outer rows"
 tapcell -distance [ddc_setting tap_distance] -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2 -halo_width_y 2
 
+
+# The row pieces in the pin strips beside the tables are 10.6 um long and fall between the
+# points of the tap pattern, so each piece without a tap gets one in its middle
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    set box [$inst getBBox]
+    dict lappend tapped [$box yMin] [$box xMin]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach x [dict get $tapped [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    continue
+  }
+  set pitch [$row getSpacing]
+  set x [expr {[$box xMin] + ([$box xMax] - [$box xMin]) / 2 / $pitch * $pitch}]
+  set tap [odb::dbInst_create $block $tap_master TAP_PIN_STRIP_[incr added]]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+}
+utl::report "tapcell: $added taps in short row pieces"
