@@ -449,3 +449,73 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - not read
      - :doc:`make-signoff-1`
+   * - make-signoff-2
+     - 89d506a (clone of 0dabfda, fast-forwarded during placement)
+     - make signoff from a clean checkout to the end: GDS, whole sign-off run (SIGNOFF FAIL, 25 pass), project checks
+     - -3.311 / met (func, ss, extracted)
+     - -21.18
+     - +0.018 (shift, ff)
+     - 150 at global route, none left
+     - 0
+     - 965,751
+     - :doc:`make-signoff-2`
+   * - cts-11
+     - 38d2417 (first form)
+     - clock tree of place-8 with buffers beside the SRAM read data outputs, no rows outside the macros; 192 of 208 output buffers 100 um or more away
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`sram-1`
+   * - place-9
+     - 38d2417
+     - placement with rows kept in 13 um pin strips beside the row macros
+     - +1.452 / +2.399 (ideal clocks)
+     - 0
+     - +0.112
+     - not run
+     - not run
+     - 926,959
+     - :doc:`sram-1`
+   * - cts-12
+     - 38d2417
+     - clock tree of place-9; every SRAM output and input buffer within 30 um of its pin; 18 slew and capacitance misses under placement parasitics, none on dout1
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`sram-1`
+   * - grt-15
+     - 38d2417
+     - global route and antenna repair on cts-12 (5,626 diodes, 1 net left)
+     - not read
+     - not read
+     - not read
+     - 163
+     - not run
+     - not read
+     - :doc:`sram-1`
+   * - route-3
+     - 38d2417
+     - detailed route of grt-15 at 6 threads, 0 violations after 8 iterations, 0 antenna nets; its ECO (eco-5) stopped on DRT-1231
+     - not read
+     - not read
+     - not read
+     - none left
+     - 0 (router)
+     - not read
+     - :doc:`sram-1`
+   * - place-10
+     - cc0d0f5
+     - place-9 with taps in the short row pieces beside the tables; early sign-off, placed and floorplan checks pass
+     - +1.205 / +2.346 (ideal clocks)
+     - 0
+     - +0.033
+     - not run
+     - not run
+     - 927,117
+     - :doc:`sram-1`

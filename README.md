@@ -9,70 +9,68 @@ the result as VITA 49.2 packets on a 32-bit AXI4-Stream. Control packets
 arrive on a second stream. It has four asynchronous clocks, a stoppable ADC
 clock, a root clock gate per channel and seven SRAM macros.
 
-![Routed block, run route-1](runs/images/routed.png)
+![Routed block, run make-signoff-2](runs/images/routed.png)
 
 The block is **not signed off**. The RTL is frozen (commit ee716f9, see
 [runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
-1651.04 um, core 2116.46 x 1629.28 um. The full design is routed and
-streamed to GDS, and the whole sign-off run has been made on one database
-(signoff-3, on finish-3, which is route-1 after the timing ECO). It ends
-SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, hold in both modes at
-every corner, IR drop, power, equivalence, gate simulation, the crossings,
-the testbench, coverage and mutants. Five checks fail there: setup misses by 1.01 ns on four SRAM
-read endpoints at ss, slew and capacitance are over on nets loaded by
-antenna diodes, the cts-7 clock tree of that database breaks the clock slew
-limit at tt, 23 nets break the antenna rule, and the rtl comparison fails
-on a register pair that synthesis merged. The misses that the present flow
-still has are listed in [signoff/pending](signoff/pending).
+1651.04 um, core 2116.46 x 1629.28 um. `make signoff` has run from a clean
+checkout of commit 89d506a to the end (make-signoff-2, 4 h 31 min): the
+flow to GDS, the whole sign-off run and the project's checks. The sign-off
+run ends SIGNOFF FAIL with 25 checks passing, among them DRC, LVS, hold and
+recovery and removal in both modes at every corner, clock pin slew and port
+skew, IR drop, power, equivalence, gate simulation, the crossings, the
+testbench, coverage and mutants. Setup misses by 3.31 ns at ss on 13
+endpoints, SRAM read data registers at the worst of them, slew and capacitance are over on 661 and 238 pins, 9
+nets break the antenna rule after the ECO's reroute, and the rtl check
+failed only a pending row that nothing fails any more. The project's own
+checks pass: floorplan, clock figures with reset timing, scan shift and
+four-state reset. The misses are listed in [signoff/pending](signoff/pending).
 
-The flow has moved on since route-1. A buffer now sits beside every SRAM
-input, the clock trees of cts-9 replace the cts-7 tree, synthesis keeps the
-merged register pair apart, and the ECO repairs setup by sizing alone.
-`make signoff` from a clean checkout with all of this routed the block in
-2 h 26 min with no antenna net left (route-2), and stopped in its ECO stage
-at the end of this pass (make-signoff-1). The sign-off checks that judge a
-routed database ran on route-2 before its ECO: antenna, clock slew, port
-skew, routing and parasitics pass there, setup misses by 0.081 ns, hold in
-shift mode by 0.047 ns on the ADC input registers (which the ECO's delay
-cells cover), and slew and capacitance are still over on diode-loaded nets
-and on some SRAM read data outputs.
+The setup, slew and capacitance misses come mostly from the SRAM read data
+outputs, which face the outer rows and which the ECO buffered under
+wire-load estimates. The flow has moved on since make-signoff-2 (sram-1):
+a buffer now sits beside every used read data output, the 13 um of each
+outer row next to its macro keep their rows for these buffers, and the ECO
+takes up to three antenna rounds. A trial of that flow placed and routed
+the block clean (route-3, no capacitance miss on the read data outputs at
+the clock tree stage), but its ECO stopped on a pin access error
+(DRT-1231) whose cause is not found, so the present flow has not been
+through the ECO and sign-off.
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The
-routed figures (route-1, finish-1, signoff-3) come from the database of
-commit 815affd, with the ECO scripts of commit 22e5dff for finish-3. The
-figures of cts-10, grt-14 and route-2 come from commit c394338, and the rest from
-commits 44cf5df to db1d42a. Clock figures of cts-10 rest on placement
-parasitics, and those of finish-1 on the flow's nominal extraction.
+figures of make-signoff-2 come from commit 89d506a and those of place-10
+from commit cc0d0f5. SRAM timing and power rest on the macros'
+typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, clk_adc and clk_pkt (routed, extracted) | >= 0 | -1.01 ns (**miss**, 4 SRAM read endpoints) and met (signoff-3); -0.081 ns (**miss**, 19 endpoints) before the ECO (route-2) | signoff-3, route-2 |
-| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met | signoff-3 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,264 asynchronous pins, worst removal +0.229 ns at ff (finish-1); met in cts-10 | finish-1, cts-10 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.341 and 0.491 ns routed (route-2, same caveat); 0.257 and 0.221 ns at placement (cts-10) | route-2, cts-10 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.409 and 3.125 ns in func, 3.434 and 3.357 ns in shift, routed and extracted (route-2), but the script fails there on 209 drivers without parasitics (**not a pass**); 3.112 and 2.944 ns at placement (cts-10) | route-2, cts-10 |
-| Clock pin slew at tt | <= 150 ps | met on the cts-9 trees (route-2); 372.1 ps on the cts-7 tree (**miss**, signoff-3) | route-2, signoff-3 |
-| Utilization at the floorplan | 45% | 44.7% (outer-row taps gone) | place-7 |
-| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | place-7 |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | signoff-3 |
-| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | signoff-3 |
-| Static IR drop per rail | <= 3% | 0.03% on VDD (0.595 mV) and 0.618 mV on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top | signoff-3 |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,508 | signoff-3 |
-| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-3 |
-| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-3 |
-| Restart run: cycles | < 50,000 | 37,819 | function-3 |
-| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-3 |
-| Restart run: stamp error of the first sample | <= 2 periods | 0.473 | function-3 |
+| Setup slack at ss, func (routed, extracted) | >= 0 | -3.311 ns (**miss**, 13 endpoints, SRAM read data at the worst) | make-signoff-2 |
+| Setup slack at tt and ff, func, and shift at every corner | >= 0 | +0.487 ns at tt, met elsewhere | make-signoff-2 |
+| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, worst +0.018 ns (shift, ff) | make-signoff-2 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,265 asynchronous pins, worst removal +0.230 ns at ff | make-signoff-2 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.352 and 0.489 ns (both modes), routed and extracted | make-signoff-2 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.415 and 3.118 ns in func, 3.438 and 3.349 ns in shift, routed and extracted | make-signoff-2 |
+| Clock pin slew at tt | <= 150 ps | 117.4 ps | make-signoff-2 |
+| Slew and capacitance at ss | within limits | 661 and 238 pins over (**miss**) | make-signoff-2 |
+| Antenna rule | no net | 9 nets (**miss**) | make-signoff-2 |
+| Utilization at the floorplan | 45% | 44.8% | place-10 |
+| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | make-signoff-2 |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | make-signoff-2 |
+| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | make-signoff-2 |
+| Static IR drop per rail | <= 3% | 0.037% on VDD (0.667 mV) and 0.038% on VSS (0.692 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top | make-signoff-2 |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,526 | make-signoff-2 |
+| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | make-signoff-2 |
+| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | make-signoff-2 |
+| Restart run: cycles | < 50,000 | 37,819 | make-signoff-2 |
+| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | make-signoff-2 |
+| Restart run: stamp error of the first sample | <= 2 periods | 0.473 | make-signoff-2 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | pass (3 of 3 items) | signoff-3 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | function-3 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,329 flops, 0 errors | `make scan-sim` on finish-1 |
-| No control output unknown after reset | none | none, RTL and synthesized netlist | `make reset-sim` |
-
-SRAM timing and power rest on the macros' typical-corner model alone and
-are estimates.
+| Line and branch coverage | >= 90% | 97.3% and 96.6% | make-signoff-2 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | make-signoff-2 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,330 flops, 0 errors on the routed netlist | make-signoff-2 |
+| No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-2 |
 
 ## What is closed and what is open
 
@@ -82,17 +80,17 @@ vectors, the full RTL (frozen), the self-checking testbench (12 runs, all
 passing through the sign-off command, with line and branch coverage and both
 mutant bars met), constraints for the `func` and `shift` modes, the flow to
 GDS with scan replacement, eight stitched chains, our own clock trees,
-buffers beside the SRAM inputs, antenna repair and a timing ECO stage, the
-hand-off views target, the whole sign-off run on one routed database, the
-scan shift simulation, the four-state reset simulation, and the clock
-figures and reset timing scripts.
+buffers beside the SRAM pins, antenna repair and a timing ECO stage, the
+hand-off views target, `make signoff` from a clean checkout to the end with
+the whole sign-off run, the clock tree targets after routing, the rtl
+comparison, the scan shift simulation, the four-state reset simulation, and
+the clock figures and reset timing scripts.
 
-Open, each listed in [signoff/pending](signoff/pending): setup, slew and
-capacitance, which miss on route-2 and on finish-3; the rtl comparison on a
-routed database of the present synthesis; the insertion delay after
-routing, whose script fails on route-2; a reload of FIR_TAPS alone, which does not
-restart a running channel as the specification says (the RTL is frozen);
-and `make signoff` from a clean checkout to the end.
+Open, each listed in [signoff/pending](signoff/pending): setup at ss, slew
+and capacitance, and antenna on make-signoff-2; the ECO of the present
+flow, which stopped on a pin access error in its trial (sram-1); and a
+reload of FIR_TAPS alone, which does not restart a running channel as the
+specification says (the RTL is frozen).
 
 ## Tools
 
