@@ -108,8 +108,11 @@ routing:
 
 A rerun of the ECO up to its legalisation showed that none of the four
 flops named, and none of the cells within 3 um of them, had been moved,
-resized or added, so the stop does not come from the ECO's placement. The
-cause is not found yet. The same script routed make-signoff-2's ECO, which
+resized or added, so the stop does not come from their own placement. The
+cause is not found yet. One possible cause, not checked: the router works
+out access points once for each class of cells with the same master,
+orientation and track offset, on one member of the class, so a new
+neighbour of that member could leave the whole class without access. The same script routed make-signoff-2's ECO, which
 changed 586 cells. So route-3 has no ECO, no finished database and no
 sign-off run, and ``make signoff`` at this commit may stop in the same
 place until the cause is found.
