@@ -116,3 +116,9 @@ max = 0
 [[goal]]
 figure = "bench_restart_stamp_error_periods"
 max = 2.0
+
+# Outline frozen at RTL freeze: die 2136.70 x 1651.04 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 3527778
