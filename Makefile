@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ddc.toml
 .PHONY: help cases model-test unit lint bench early ci signoff clean
 
 help:
-	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route eco finish handoff flow-ci early ci signoff reset-sim scan-sim clock-figures clean"
+	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route eco finish handoff flow-ci early ci signoff reset-sim scan-sim clock-figures reset-report clean"
 
 # Reference model and test vectors
 cases:
@@ -50,38 +50,49 @@ include flow/handoff.mk
 early:
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb
 
-# Clock tree figures and reset timing of a database, both modes at both corners. The final
-# database takes the sign-off SPEF of each corner, else the flow's own, else placement estimates.
+# Clock tree figures of a database, both modes at both corners, and the reset timing report. The
+# final database takes the sign-off SPEF of each corner, else the flow's own, else placement
+# estimates.
 CLOCK_DB ?= build/flow/results/sky130hd/ddc/base/4_cts.odb
 CLOCK_BUILD := build/clock
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 CLOCK_RUN := openroad -exit -no_splash -threads 4
 
-.PHONY: clock-figures clock-figures-fault
+.PHONY: clock-figures clock-figures-fault reset-report
 
-clock-figures:
-	test -f $(CLOCK_DB) || { echo "clock-figures: $(CLOCK_DB) does not exist"; exit 1; }
-	mkdir -p $(CLOCK_BUILD)
+# $(call clock_runs,SCRIPT,DB,OUT): SCRIPT for each mode and corner of DB, reports and logs in OUT
+define clock_runs
+	test -f $(2) || { echo "$(1): $(2) does not exist"; exit 1; }
+	mkdir -p $(3)
 	failed=0
 	for corner in $(CLOCK_CORNERS); do
 	  spef=""
-	  if [[ $(CLOCK_DB) == *6_final.odb ]]; then
-	    for candidate in build/signoff/ddc/parasitics/$$corner.spef $(dir $(CLOCK_DB))6_final.spef; do
+	  if [[ $(2) == *6_final.odb ]]; then
+	    for candidate in build/signoff/ddc/parasitics/$$corner.spef $(dir $(2))6_final.spef; do
 	      if [ -f $$candidate ]; then spef=$$candidate; break; fi
 	    done
 	  fi
 	  for mode in func shift; do
-	    for script in clock_figures reset_timing; do
-	      stem=$(CLOCK_BUILD)/$${script}_$${mode}_$$corner
-	      rm -f $$stem.rpt
-	      echo "== $$script $$mode $$corner"
-	      TIMING_DB=$(CLOCK_DB) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SPEF=$$spef TIMING_REPORT=$$stem.rpt \
-	        $(CLOCK_RUN) scripts/$$script.tcl > $$stem.log 2>&1 || failed=$$((failed + 1))
-	      awk '/^(tree|reset source) / { on = 1 } on && shown++ < 24 { print } END { if (!on) print "no table: see the log" }' $$stem.log
-	    done
+	    stem=$(3)/$(1)_$${mode}_$$corner
+	    rm -f $$stem.rpt
+	    echo "== $(1) $$mode $$corner"
+	    TIMING_DB=$(2) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SPEF=$$spef TIMING_REPORT=$$stem.rpt \
+	      $(CLOCK_RUN) scripts/$(1).tcl > $$stem.log 2>&1 || failed=$$((failed + 1))
+	    awk '/^(tree|reset source) / { on = 1 } on && shown++ < 24 { print } END { if (!on) print "no table: see the log" }' $$stem.log
 	  done
 	done
-	if [ $$failed -gt 0 ]; then echo "clock-figures: $$failed of 8 runs failed, logs in $(CLOCK_BUILD)"; exit 1; fi
+	if [ $$failed -gt 0 ]; then echo "$(1): $$failed of 4 runs failed, logs in $(3)"; exit 1; fi
+endef
+
+clock-figures:
+	$(call clock_runs,clock_figures,$(CLOCK_DB),$(CLOCK_BUILD))
+
+# Recovery and removal for every reset endpoint group, for the hand-off; the sign-off command
+# judges them
+RESET_DB ?= build/flow/results/sky130hd/ddc/base/6_final.odb
+RESET_OUT ?= build/handoff/reports
+reset-report:
+	$(call clock_runs,reset_timing,$(RESET_DB),$(RESET_OUT))
 
 # The clock figures must fail on a copy with delay cells in front of one register's clock pin
 clock-figures-fault:

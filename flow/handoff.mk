@@ -90,6 +90,7 @@ handoff:
 	@test -f $(HANDOFF_DB) || { echo "handoff: the database $(HANDOFF_DB) does not exist"; exit 1; }
 	test -f $(HANDOFF_GDS) || { echo "handoff: the layout $(HANDOFF_GDS) does not exist"; exit 1; }
 	$(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory reset-report RESET_DB=$(HANDOFF_DB) RESET_OUT=$(HANDOFF_OUT)/reports
 	mkdir -p $(HANDOFF_OUT)/gds
 	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/gds/ddc.gds
 	$(call HANDOFF_LIST,gds/ddc.gds $(HANDOFF_FILES))

@@ -1,4 +1,6 @@
-# Recovery and removal on the asynchronous reset and set pins for one mode and corner
+# Recovery and removal report on the asynchronous reset and set pins for one mode and corner. The
+# sign-off command judges both checks at every corner, so this report gives no verdict; it fails
+# only when it cannot be made.
 
 # Design, constraints and parasitics, read by the first part of the clock figures script
 set load_only 1
@@ -13,7 +15,7 @@ puts $report "Database $::env(TIMING_DB)"
 # rather than the asynchronous one, so the paths are found by endpoint.
 set endpoints [all_registers -async_pins]
 if {![llength $endpoints]} {
-  puts $report "FAIL no asynchronous endpoint in the design"
+  puts $report "ERROR no asynchronous endpoint in the design"
   close $report
   error "no asynchronous endpoint in the design"
 }
@@ -95,7 +97,7 @@ if {$waived} {
 }
 lappend lines "" "Asynchronous pins: [llength $endpoints]. Failing checks: [llength $failing]."
 foreach problem $problems {
-  lappend lines "FAIL $problem"
+  lappend lines "ERROR $problem"
 }
 foreach line $lines {
   puts $line
@@ -105,10 +107,10 @@ foreach line $lines {
 # Failing endpoints, worst first: all in the report, the first ten on the console
 set failing [lsort -real -index 0 $failing]
 foreach item $failing {
-  puts $report [format "FAIL %-8s %9.3f  %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+  puts $report [format "VIOLATED %-8s %9.3f  %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
 }
 foreach item [lrange $failing 0 9] {
-  puts [format "FAIL %-8s %9.3f  %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+  puts [format "VIOLATED %-8s %9.3f  %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
 }
 if {[llength $failing] > 10} {
   puts "... [expr {[llength $failing] - 10}] more in $::env(TIMING_REPORT)"
@@ -119,9 +121,12 @@ close $report
 report_checks -to $endpoints -path_delay max -format full_clock_expanded >> $::env(TIMING_REPORT)
 report_checks -to $endpoints -path_delay min -format full_clock_expanded >> $::env(TIMING_REPORT)
 
-set verdict [expr {[llength $problems] || [llength $failing] ? "FAIL" : "PASS"}]
 set report [open $::env(TIMING_REPORT) a]
-puts $report "reset_timing: $verdict"
+if {[llength $problems]} {
+  puts $report "reset_timing: incomplete, [llength $problems] problems"
+  close $report
+  error "reset_timing: the report is incomplete: [join $problems {; }]"
+}
+puts $report "reset_timing: written, [llength $failing] violated checks"
 close $report
-puts "reset_timing: $verdict"
-exit [expr {$verdict eq "FAIL"}]
+puts "reset_timing: written, [llength $failing] violated checks"
