@@ -732,6 +732,19 @@ that limit (up to 230 fF on route-2), and the slew on those nets reached
 4.8 ns. The buffers of the outer pins sit in the pin strips, within 30 um of
 their pins (sram-1).
 
+The SRAM views limit the slew on the address and mask inputs to 0.04 ns,
+the last point of their tables, which no cell of the library drives at ss.
+The macro latches these inputs at the clock edge just like its data, chip
+select and write enable inputs, for which the same views allow 0.5 ns (their
+default limit). The flow therefore holds the address and mask pins to 0.5 ns
+through its run-time copy of the views, and the buffer beside each pin keeps
+them well below that. Sign-off reads the kit's views unchanged and lists these
+pins as macro pins whose limit no cell meets. It then holds them to the SDC's
+design limit of 1.5 ns, the standard cells' own limit at ss, because an SDC
+cannot put a slew limit on a single pin. Note that the macro's delays at any
+slew above 0.04 ns are extrapolated from its tables, which adds to the reasons
+why every SRAM timing figure is an estimate.
+
 Pins
 ~~~~
 
