@@ -726,7 +726,7 @@ module ddc_tb;
 
   // Stream checker
   typedef enum int {CHECK_NONE, CHECK_FILE, CHECK_MODEL} data_check_t;
-  typedef enum int {STOP_NONE, STOP_LOSS, STOP_GATE, STOP_SLIP} stop_t;
+  typedef enum int {STOP_NONE, STOP_LOSS, STOP_GATE, STOP_SLIP, STOP_RELOAD} stop_t;
 
   data_check_t data_check [CHANNELS];
   logic [31:0] stream_base_new = '0;
@@ -785,6 +785,21 @@ module ddc_tb;
   int          packets_before_jump [CHANNELS] = '{-1, -1};
   real         phase_last = 0.0;
   real         phase_steps [$];
+
+  // Reloads of R or N while running
+  // The fate of the packet open at the reload is 1 when it must be finished, 0 when it must be
+  // discarded and -1 when the reload's timing leaves it open.
+  string       reload_name [CHANNELS];
+  string       reload_change [CHANNELS];
+  longint      reload_restart_edge [CHANNELS];
+  longint      reload_open_first [CHANNELS];
+  longint      reload_open_last [CHANNELS];
+  int          reload_open_fate [CHANNELS];
+  int          reload_packets_due [CHANNELS];
+  int          reload_contexts_before [CHANNELS];
+  bit          reload_restarted [CHANNELS];
+  longint      reload_found_edge [CHANNELS];
+  bit          reload_outputs_ok [CHANNELS];
 
   function automatic void checker_reset();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -896,11 +911,13 @@ module ddc_tb;
     int window;
     bit predicted;
     bit slip_cut;
+    bit reload_cut;
 
     slip_cut = run_active[c] && stop_kind[c] == STOP_SLIP && run_data_ok[c] && data_check[c] == CHECK_MODEL;
+    reload_cut = run_active[c] && stop_kind[c] == STOP_RELOAD;
 
     // Old run's committed packets
-    if (run_active[c] && stop_kind[c] != STOP_NONE && stop_kind[c] != STOP_SLIP) begin
+    if (run_active[c] && stop_kind[c] != STOP_NONE && stop_kind[c] != STOP_SLIP && !reload_cut) begin
       longint old_r;
       longint margin;
       longint low;
@@ -997,6 +1014,31 @@ module ddc_tb;
                       c, sent, possible, restart_edge));
       if (sent < finished) lost_packets += finished - sent;
       if (sent > possible) duplicate_packets += sent - possible;
+    end
+
+    // Old run's packets around a reload
+    if (reload_cut) begin
+      int sent;
+      int gap;
+      sent = run_packets[c] + run_skipped[c];
+      gap = (int'(words[0][19:16]) - count_last[2 * c] - 1) & 15;
+      note($sformatf("channel %0d restarted at edge %0d after %0s, %0d packets of the run sent or dropped, %0d due",
+                     c, restart_edge, reload_change[c], sent, reload_packets_due[c]));
+      if (reload_open_fate[c] == 1)
+        check({reload_name[c], "_reload_finishes_open_packet"}, sent >= reload_packets_due[c],
+              $sformatf("channel %0d sent or dropped %0d packets of its run, %0d were due, the open one ending at edge %0d",
+                        c, sent, reload_packets_due[c], reload_open_last[c]));
+      if (reload_open_fate[c] == 0) begin
+        check({reload_name[c], "_reload_discards_unfinished_packet"}, sent <= reload_packets_due[c],
+              $sformatf("channel %0d sent or dropped %0d packets of its run, at most %0d could finish before edge %0d",
+                        c, sent, reload_packets_due[c], restart_edge));
+        check({reload_name[c], "_reload_discards_unfinished_packet"}, count_state[2 * c] != 2 || gap == 0,
+              $sformatf("channel %0d new run starts at count %0d after %0d, so the discarded packet was counted",
+                        c, words[0][19:16], count_last[2 * c]));
+      end
+      reload_restarted[c] = 1'b1;
+      reload_found_edge[c] = restart_edge;
+      reload_outputs_ok[c] = run_data_ok[c];
     end
 
     // Restart at a load cycle
@@ -1103,6 +1145,22 @@ module ddc_tb;
       start_run(c, total_ps, claim_ps, exact, words);
     end else begin
       longint delta;
+      if (stop_kind[c] == STOP_RELOAD) begin
+        longint opened;
+        opened = exact ? nearest_edge(claim_ps) : run_next_n[c];
+        check({reload_name[c], "_reload_opens_no_packet"}, opened <= stop_edge[c] + 32,
+              $sformatf("channel %0d opened a data packet at edge %0d, %0d cycles after %0s, before any restart",
+                        c, opened, opened - stop_edge[c], reload_change[c]));
+        if (reload_open_fate[c] == 0 && opened >= reload_open_first[c] - 4 && opened <= reload_open_first[c] + 4)
+          check({reload_name[c], "_reload_discards_unfinished_packet"}, 1'b0,
+                $sformatf("channel %0d sent the packet open at the reload, which ends at edge %0d, after the restart at %0d",
+                          c, reload_open_last[c], reload_restart_edge[c]));
+        // A packet that should not exist sets the stamp that the next one follows
+        if (opened > stop_edge[c] + 32) begin
+          run_next_stamp[c] = total_ps;
+          run_next_n[c] = opened;
+        end
+      end
       r = longint'(1) << run_decim_log2[c];
       step_ps = r * SAMPLE_PERIOD_PS32;
       delta = total_ps - run_next_stamp[c];
@@ -1146,6 +1204,8 @@ module ddc_tb;
       fir_cache[c].delete();
       for (int j = 0; j < PACKET_SAMPLES; j++) begin
         logic [31:0] expected;
+        // Outputs that the reload may reach are not modelled
+        if (stop_kind[c] == STOP_RELOAD && run_next_n[c] + j * r + 2 * r + 160 > stop_edge[c]) continue;
         expected = model_output(c, run_next_n[c] + j * r);
         if (run_packets[c] == 0)
           check("R3 restart_clears_filters", words[5 + j] == expected,
@@ -1455,6 +1515,158 @@ module ddc_tb;
     end
   endfunction
 
+  // Reload of R or N while running
+  function automatic longint next_load_cycle(input longint edge_index);
+    return cycle_base + 1024 * ((edge_index - cycle_base) / 1024 + 1);
+  endfunction
+
+  // Fate of channel c's open packet for a reload at one edge and a restart at another
+  // The samples after the reload come at the new R, so the packet counts as finished only when its
+  // last sample comes before the restart at both the old and the new R, and as discarded only when it
+  // comes after at both. A reload within 64 cycles of a packet's first sample decides nothing. Room
+  // says that a packet wrongly opened after a finished one would be finished too, and so be seen.
+  function automatic int open_packet_fate(input int c, input longint reload, input longint restart,
+                                          input int new_decim_log2, output longint first, output longint last,
+                                          output int due, output bit room);
+    longint old_r;
+    longint new_r;
+    longint index;
+    longint taken;
+    longint last_old;
+    longint last_new;
+    longint margin;
+    old_r = longint'(1) << run_decim_log2[c];
+    new_r = longint'(1) << new_decim_log2;
+    index = (reload - run_first_n[c]) / (PACKET_SAMPLES * old_r);
+    first = run_first_n[c] + index * PACKET_SAMPLES * old_r;
+    taken = (reload - first) / old_r + 1;
+    last_old = first + (PACKET_SAMPLES - 1) * old_r;
+    last_new = (taken >= PACKET_SAMPLES) ? last_old : reload + (PACKET_SAMPLES - taken) * new_r;
+    margin = 2 * ((old_r > new_r) ? old_r : new_r) + 160;
+    due = int'(index);
+    last = (last_old > last_new) ? last_old : last_new;
+    room = (last + PACKET_SAMPLES * new_r + margin <= restart);
+    if (reload - first < 64 || first + PACKET_SAMPLES * old_r - reload < 64) return -1;
+    if (last + margin <= restart) begin
+      due += 1;
+      return 1;
+    end
+    last = (last_old < last_new) ? last_old : last_new;
+    if (last > restart + 16) return 0;
+    return -1;
+  endfunction
+
+  // Write one setting while every channel runs
+  // The write lands after the given number of samples of an open packet of channel 0, on the first
+  // packet where the open packets of all channels get the wanted fate, with room after a finished one.
+  // The fate must hold 16 cycles either side, because the control packet's arrival moves a little.
+  task automatic reload_running(input string name, input logic [15:0] address, input logic [31:0] value,
+                                input int samples_in, input int fate);
+    longint old_r;
+    longint first;
+    longint target;
+    longint reload;
+    longint restart;
+    int old_decim_log2;
+    int old_taps;
+    int new_decim_log2;
+    int new_taps;
+    string change;
+    wait_runs(3, 1);
+    old_decim_log2 = effective_decim_log2();
+    old_taps = effective_taps();
+    write(address, value);
+    new_decim_log2 = effective_decim_log2();
+    new_taps = effective_taps();
+    if (new_decim_log2 != old_decim_log2)
+      change = $sformatf("R went from %0d to %0d", 1 << old_decim_log2, 1 << new_decim_log2);
+    else
+      change = $sformatf("FIR_TAPS went from %0d to %0d", old_taps, new_taps);
+
+    // Write moment
+    old_r = longint'(1) << run_decim_log2[0];
+    first = run_first_n[0]
+            + PACKET_SAMPLES * old_r * ((adc_edges + 200 - run_first_n[0]) / (PACKET_SAMPLES * old_r) + 1);
+    target = -1;
+    for (int attempt = 0; attempt < 8 && target < 0; attempt++) begin
+      longint candidate;
+      bit wanted;
+      candidate = first + attempt * PACKET_SAMPLES * old_r + samples_in * old_r;
+      wanted = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (longint shift = -16; shift <= 16; shift += 16) begin
+          longint open_first;
+          longint open_last;
+          int due;
+          bit room;
+          if (open_packet_fate(c, candidate + shift, next_load_cycle(candidate + shift), new_decim_log2, open_first,
+                               open_last, due, room) != fate || (fate == 1 && !room))
+            wanted = 1'b0;
+        end
+      end
+      if (wanted) target = candidate;
+    end
+    if (target < 0) target = first + samples_in * old_r;
+
+    // A control packet of one write takes about eight clk_adc cycles to arrive
+    while (adc_edges < target - 8) @(posedge clk_adc);
+    flush_writes();
+    reload = control_last_edge;
+    restart = next_load_cycle(reload);
+    change = $sformatf("%0s at edge %0d", change, reload);
+    note($sformatf("%0s, restart due at edge %0d", change, restart));
+    note_stop(3, STOP_RELOAD, reload);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit room;
+      reload_name[c] = name;
+      reload_change[c] = change;
+      reload_restart_edge[c] = restart;
+      reload_open_fate[c] = open_packet_fate(c, reload, restart, new_decim_log2, reload_open_first[c],
+                                             reload_open_last[c], reload_packets_due[c], room);
+      reload_contexts_before[c] = restart_contexts[c];
+      reload_restarted[c] = 1'b0;
+      expect_first_n[c] = restart + (new_taps + 7) * (1 << new_decim_log2) - 1;
+      check({name, "_reload_placed"}, reload_open_fate[c] == fate && (fate != 1 || room),
+            $sformatf("channel %0d: the packet open at the reload has fate %0d (room %0d), %0d was wanted", c,
+                      reload_open_fate[c], room, fate));
+    end
+  endtask
+
+  // New run after a reload, at the load cycle that follows it and with the new settings
+  // The wait allows one load cycle more, so that a late restart is told from a missing one.
+  task automatic wait_reload_restart();
+    longint deadline;
+    deadline = reload_restart_edge[0] + (effective_taps() + 7 + PACKET_SAMPLES) * (1 << effective_decim_log2())
+               + 2048;
+    while (adc_edges < deadline) begin
+      bit done;
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (run_count[c] < runs_expected[c] || run_packets[c] < 1) done = 1'b0;
+      if (done) break;
+      @(negedge clk_pkt);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      string name;
+      name = {reload_name[c], "_reload_restarts_channels"};
+      if (!reload_restarted[c]) begin
+        check(name, 1'b0,
+              $sformatf("channel %0d did not restart after %0s: %0s by edge %0d, the restart was due at edge %0d",
+                        c, reload_change[c],
+                        (restart_contexts[c] > reload_contexts_before[c]) ? "a restart context but no new run"
+                                                                           : "no restart context and no new run",
+                        deadline, reload_restart_edge[c]));
+      end else begin
+        check(name, reload_found_edge[c] == reload_restart_edge[c],
+              $sformatf("channel %0d restarted at edge %0d after %0s, the next load cycle is at edge %0d", c,
+                        reload_found_edge[c], reload_change[c], reload_restart_edge[c]));
+        check(name, reload_outputs_ok[c],
+              $sformatf("channel %0d first packet after %0s differs from the model with R = %0d and %0d taps", c,
+                        reload_change[c], 1 << effective_decim_log2(), effective_taps()));
+      end
+    end
+  endtask
+
   // Configuration for the bench's own stimulus
   int formula_coefficients [8] = '{12000, 14000, 6768, -2100, 1500, 700, -300, 200};
 
@@ -1729,6 +1941,16 @@ module ddc_tb;
     $display("FIGURE restart_lost_packets %0d", lost_packets);
     $display("FIGURE restart_duplicate_packets %0d", duplicate_packets);
     $display("FIGURE restart_stamp_error_periods %0.3f", restart_error_max);
+
+    // R changed while running
+    // The first reload comes early in a packet that spans the load cycle, the second late in one that
+    // ends soon after it, with time for a whole packet at R = 16 before the restart.
+    note("R from 16 to 32 while running, open packet discarded");
+    reload_running("decimation", ADDRESS_DECIM_LOG2, 5, 6, 0);
+    wait_reload_restart();
+    note("R from 32 to 16 while running, open packet finished");
+    reload_running("decimation", ADDRESS_DECIM_LOG2, 4, 26, 1);
+    wait_reload_restart();
   endtask
 
   task automatic test_decim256();
@@ -2196,6 +2418,20 @@ module ddc_tb;
     for (int c = 0; c < CHANNELS; c++)
       check("restarts_seen", run_count[c] == runs_expected[c],
             $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
+
+    // Tap count changed while running
+    // R = 16 leaves room for a whole packet between the open packet's end and the restart. The extra
+    // wait lets the last packet at R = 32, which is 1,024 cycles long, end before R changes.
+    note("FIR_TAPS from 8 to 5 while running at R = 16");
+    stop_channels(3);
+    wait_adc(1200);
+    write(ADDRESS_DECIM_LOG2, 4);
+    write(ADDRESS_FIR_TAPS, 8);
+    flush_writes();
+    wait_adc(2200);
+    start_channels(3);
+    reload_running("fir_taps", ADDRESS_FIR_TAPS, 5, 24, 1);
+    wait_reload_restart();
   endtask
 
   // Carrier loop on the beacon channel
