@@ -4,9 +4,10 @@
 // output instants, and start an ephemeris evaluation in every load cycle, once
 // after reset and once at every slip. The next load cycle loads a finished
 // evaluation into the channels and restarts those that start, those running
-// through a slip and those running through a change of R. Every pulse that
-// belongs to a load cycle is registered at the edge that begins it, so the
-// channel clock gate is already open for the edge that ends the load cycle.
+// through a slip and those running through a change of R or of the tap count.
+// Every pulse that belongs to a load cycle is registered at the edge that
+// begins it, so the channel clock gate is already open for the edge that ends
+// the load cycle.
 module ddc_sequencer
   import ddc_pkg::*;
 (
@@ -130,19 +131,25 @@ module ddc_sequencer
     end
   end
 
-  // Restart of every running channel after a slip or a change of R
+  // Restart of every running channel after a slip or a change of R or taps
   logic [3:0] decim_log2_seen;
+  logic [7:0] fir_taps_seen;
+  logic       settings_changed;
   logic       restart_all_pending;
+
+  assign settings_changed = (decim_log2_seen != mirror_decim_log2) | (fir_taps_seen != mirror_fir_taps);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decim_log2_seen <= 4'd4;
+      fir_taps_seen <= 8'd1;
       restart_all_pending <= 1'b0;
       restart_slip <= 1'b0;
     end else begin
       decim_log2_seen <= mirror_decim_log2;
+      fir_taps_seen <= mirror_fir_taps;
 
-      if (slip | (decim_log2_seen != mirror_decim_log2)) begin
+      if (slip | settings_changed) begin
         restart_all_pending <= 1'b1;
       end else if (load_next) begin
         restart_all_pending <= 1'b0;
