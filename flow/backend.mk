@@ -19,6 +19,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # outer pin could not be placed with the default search in cts-4
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing
+# Detailed routing. The antenna rounds run in our own hook, which first releases the nets that the
+# router cannot take up again (eco-6).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl

@@ -121,14 +121,11 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+source $::env(FLOW_SCRIPTS)/worker_edges.tcl
+release_worker_edge_nets $block
 detailed_route {*}$route_args
 # As many antenna rounds as the detailed route stage takes (eco-4 left 128 nets after its reroute)
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![repair_antennas -allow_congestion]} {
-    break
-  }
-  detailed_route {*}$route_args
-}
+antenna_rounds $block $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) $route_args
 check_antennas
 
 filler_placement $::env(FILL_CELLS)
