@@ -5,8 +5,65 @@ The DDC is a flat sky130hd hard block with seven SRAM macros inside. It
 takes the ADC samples on its west edge, sends VITA 49.2 packets and takes
 control packets on its east edge, and passes the spectrum monitor bus from
 its north edge to its south edge. The behaviour at the ports is given in the
-interface specification (Coquimbo-DDC interface specification). These notes
-cover what the chip must provide and what it receives.
+interface specification (Coquimbo-DDC interface specification), and the
+design plan (Coquimbo-DDC design plan) explains how the block is built.
+These notes cover what the chip must provide and what it receives.
+
+The block is not yet signed off (see Not signed off below). Every measured
+figure here comes from the run make-signoff-2, which is named beside it, and
+will be replaced by the figure of the final run. A figure that rests on the
+SRAMs' typical-only timing model is marked as an estimate (see SRAM
+estimates).
+
+Outline and pins
+----------------
+
+The die is 2136.70 x 1651.04 um and the core 2116.46 x 1629.28 um
+(make-signoff-2). The outline was frozen with the RTL.
+
+Signal pins are 1.2 um deep, on met3 on the west and east edges and on met2
+on the north and south edges. Each group of pins is spread evenly over a
+span of its edge, which the macro rows set (design plan, section "Pins").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Span
+     - Edge
+     - Place
+     - Pins lie within (make-signoff-2)
+   * - ``west_band``
+     - west
+     - between the two sine/cosine tables
+     - y = 469.39 to 1176.89 um
+   * - ``east_band``
+     - east
+     - the band's east end, above the packet FIFO
+     - y = 480.95 to 1185.73 um
+   * - ``bus_gap``
+     - north and south
+     - over the gap between the delay lines and the east macros
+     - x = 1106.92 to 1172.84 um
+   * - ``test``
+     - south
+     - under channel 1's FIR delay line, west of the gap
+     - x = 598.16 to 1061.98 um
+
+The table below gives every port group in its order along the edge. The west
+and east edges count from the south and the north and south edges from the
+west. A bus range runs in the order written, so ``adc_q[31]`` is the
+southernmost pin of the west edge. The table is generated from the pin order
+that the flow places, and ``make handoff`` fails when the two differ.
+
+.. include:: pin_table.inc
+
+The supply pins are the block's horizontal met5 straps, 59 for VDD and 60
+for VSS (make-signoff-2). Each is 1.6 um wide and runs from x = 10.12 to
+2126.58 um, with 13.6 um from a VDD strap to the next VSS strap. Nothing
+else in the block uses met5, so the abstract leaves met5 open between the
+straps and obstructs met1 to met4 over the whole block. The chip must feed
+every strap, because the drop figures below assume it.
 
 Clocks
 ------
@@ -47,77 +104,196 @@ When clk_adc stops, the block detects the loss from clk_ref within about
 FIFO still go out. After clk_adc returns, the first packets of each running
 channel leave about 26 us later at R = 16 and N = 16.
 
-Port timing counts from the mean clock arrival at the block's registers, not
-from its clock pins. The chip's clock tree must therefore allow for the
-block's own insertion delay (at most 3.5 ns on clk_adc and clk_pkt at the
-slow corner) when it times the paths to and from the block. The measured
-insertion delay is given by the Liberty view.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+To balance its clock tree against the block, the chip needs the delay from
+each clock pin to the block's registers. The table gives it for the rising
+edge, with the sign-off's 5% on-chip variation: the earliest sink on early
+delays, the mean over the registers, which the port budgets count from, and
+the latest sink on late delays. In shift mode clk_scan drives
+every domain's tree through its clock mux, so its spread covers all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 24 24 24
+
+   * - Clock
+     - Mode
+     - ss, earliest / mean / latest (ns, make-signoff-2)
+     - tt (ns, make-signoff-2)
+     - ff (ns, make-signoff-2)
+   * - ``clk_adc``
+     - func
+     - 2.768 / 3.113 / 3.415
+     - 1.546 / 1.748 / 1.918
+     - 1.034 / 1.167 / 1.281
+   * - ``clk_pkt``
+     - func
+     - 2.375 / 2.686 / 3.118
+     - 1.322 / 1.496 / 1.760
+     - 0.882 / 0.993 / 1.181
+   * - ``clk_ref``
+     - func
+     - 1.730 / 1.871 / 1.997
+     - 0.943 / 1.022 / 1.094
+     - 0.623 / 0.677 / 0.725
+   * - ``clk_scan``
+     - shift
+     - 2.584 / 3.115 / 3.438
+     - 1.439 / 1.744 / 1.925
+     - 0.960 / 1.161 / 1.284
+
+The timing models measure their arcs from the block's ports, so they
+already hold these delays. A chip that times the block through its models
+needs no further allowance for them.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from its clock pins. For example, the ADC inputs have a maximum input delay
+of 5.5 ns on clk_adc. At ss the registers see clk_adc 3.113 ns after its pin
+on average (make-signoff-2), so the samples must be at the ``adc_i`` and
+``adc_q`` pins within 3.113 + 5.5 = 8.61 ns of the clk_adc edge at its pin.
+The design plan shows how each period is shared between the outside and
+the block (section "Port budgets"). In the SDC written for each corner, the
+register whose clock arrives nearest the mean serves as the reference pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 16 16 16
+
+   * - Ports, func mode
+     - Dir
+     - Clock
+     - Min (ns)
+     - Max (ns)
+   * - ``adc_i``, ``adc_q``
+     - in
+     - clk_adc
+     - 0.4
+     - 5.5
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``
+     - in
+     - clk_pkt
+     - 0.0
+     - 5.3
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``s_axis_tready``
+     - out
+     - clk_pkt
+     - 0.0
+     - 5.3
+   * - ``mon_in``
+     - in
+     - clk_pkt
+     - 0.0
+     - 7.3
+   * - ``mon_out``
+     - out
+     - clk_pkt
+     - 0.0
+     - 7.3
+   * - ``ref_pps``
+     - in
+     - clk_ref
+     - 0.0
+     - 40.0
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - in, out
+     - clock of chain i (see Scan)
+     - 0.0
+     - 2.0
+
+The minimum and maximum are the outside delays of the SDC, so an output's
+maximum is the time that the chip needs after the pin before the next edge.
+The reset ports have no clock. Each is bounded by a maximum delay from the
+port to its synchronizers, 12.207 ns for ``rst_adc_n`` and ``rst_pkt_n``
+and 100 ns for ``rst_ref_n``, and has no hold check. ``test_mode`` and
+``scan_en`` are held at 0 in func mode.
+
+In shift mode every data input and output, the scan ports included, is
+timed against clk_scan with 0.0 ns minimum and 10.0 ns maximum, the reset
+ports are bounded by 40 ns, and ``test_mode`` and ``scan_en`` are held at 1.
+
+The block was timed with a ``sky130_fd_sc_hd__buf_4`` driving every input,
+the clocks included, and 10 fF on every output, with a transition limit of
+1.5 ns on every net. A port that the chip drives more weakly, or an output
+that it loads more, must be timed with the chip's own driver and load, which
+the timing models allow.
+
+Slack
+~~~~~
+
+The hand-off timing reports give the block's own slack against these
+budgets. The worst setup path of every mode at every corner is an SRAM read
+path, so every setup figure is an estimate. The worst hold paths run from
+``mon_in`` (func) or ``adc_i`` (shift) to the registers beside the pins, so
+the hold figures rely on the chip keeping the minimum input delays above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup (ns, make-signoff-2, estimate)
+     - Hold (ns, make-signoff-2)
+   * - func
+     - ss
+     - -3.310, 13 endpoints
+     - +0.398
+   * - func
+     - tt
+     - +0.487
+     - +0.187
+   * - func
+     - ff
+     - +2.145
+     - +0.074
+   * - shift
+     - ss
+     - +9.827
+     - +0.178
+   * - shift
+     - tt
+     - +13.597
+     - +0.052
+   * - shift
+     - ff
+     - +15.236
+     - +0.018
 
 Resets
 ------
 
-Each reset port is active low, asserted asynchronously and released
-synchronously inside the block. The minimum lengths, and what each reset
-alone does, are in the interface specification, section "Resets". The block
-needs no particular order of release, but we recommend this one at power-up.
+Each reset port is active low. Its minimum length, and what it does, are
+given in the interface specification, section "Resets". The block needs no
+particular order of release, but we recommend this one at power-up.
 
-#. Start clk_ref and clk_pkt, and clk_adc if the ADC is ready. Assert all
-   three resets.
-#. Release ``rst_ref_n`` after at least 4 clk_ref cycles.
-#. Release ``rst_pkt_n`` once clk_pkt and clk_adc have both run for at least
-   8 cycles. If clk_adc is not yet available, keep ``rst_pkt_n`` asserted
-   until it has run for 8 cycles.
+#. Start clk_ref and clk_pkt, and clk_adc if the ADC is ready, with all
+   three resets asserted.
+#. Release ``rst_ref_n`` after its minimum length.
+#. Release ``rst_pkt_n`` after its minimum length.
 #. Configure the block over ``s_axis`` (see Configuration at start).
-#. Release ``rst_adc_n`` after at least 8 clk_adc cycles.
+#. Release ``rst_adc_n`` last, with clk_adc running.
 
-While ``rst_ref_n`` is asserted, and until clk_adc has been seen running
-after it, the clk_adc domain stays in reset. ``rst_pkt_n`` clears every
-register, so the configuration must be written again after it.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 50 36
-
-   * - Side
-     - Pins
-     - Timing (func mode)
-   * - west
-     - ``clk_adc``, ``rst_adc_n``, ``adc_i[31:0]``, ``adc_q[31:0]``
-     - ADC inputs 0.4 ns min, 5.5 ns max on clk_adc
-   * - east
-     - ``m_axis_*``, ``s_axis_*``, ``clk_pkt``, ``rst_pkt_n``
-     - 0 ns min, 5.3 ns max in and out on clk_pkt
-   * - east
-     - ``clk_ref``, ``rst_ref_n``, ``ref_pps``
-     - ``ref_pps`` 0 ns min, 40 ns max on clk_ref
-   * - north
-     - ``mon_in[143:0]``, over the gap between the north macros
-     - 0 ns min, 7.3 ns max on clk_pkt
-   * - south
-     - ``mon_out[143:0]``, under the same gap
-     - 0 ns min, 7.3 ns max on clk_pkt
-   * - south
-     - ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, away from the monitor pins
-     - shift mode only
-
-The exact pin order is the one that the flow places, and the LEF view gives
-it. ``test_mode`` and ``scan_en`` must be tied or driven low in functional
-operation.
+``rst_ref_n`` goes first because the clk_adc domain stays in reset while it
+is asserted, and because seconds written to ``PPS_SECONDS`` before it can be
+lost. ``rst_pkt_n`` clears every register, so the configuration follows it.
+Since ``rst_adc_n`` is then held for longer than the loss threshold, the
+clk_adc domain leaves reset when the loss hold ends, about 1.9 us after
+``rst_adc_n`` rises (interface specification, section "Resets").
 
 Monitor bus
 -----------
 
-``mon_out`` is ``mon_in`` delayed by exactly two clk_pkt cycles, through two
-register stages placed in the middle of the block. Both stages are cleared
-to 0 by ``rst_pkt_n``. The chip must deliver ``mon_in`` at the north pins no
-later than 7.3 ns after the clk_pkt edge, and it receives ``mon_out`` at the
-south pins no later than 7.3 ns before the next edge. The bus passes only
-through the block, so the monitor's source and sink must sit north and south
-of it.
+The monitor bus passes only through the block, so the monitor's source must
+sit north of it and its sink south of it. The two register stages sit in the
+middle of the block, so that ``mon_in`` and ``mon_out`` each cross half of it
+within the budgets above (design plan, section "Port budgets").
 
 Group delay and stamps
 ----------------------
@@ -174,8 +350,8 @@ ignored without notice.
    * - 6
      - ``RUN``, last
 
-The channels start at the next load cycle, which is 1,024 cycles after
-``rst_adc_n`` is released when ``RUN`` was written before it. At R = 16 and
+The channels start at the next load cycle, which is 1,024 cycles after the
+clk_adc domain leaves reset when ``RUN`` was written before it. At R = 16 and
 N = 16 each channel's first data packet then leaves about 920 cycles after
 its start, plus the channel's pipeline latency. For the next pass, the
 coefficients and segments are loaded into the bank that is not selected, and
@@ -184,51 +360,226 @@ few cycles of both clocks while clk_adc runs. After a swap and until that
 report, both banks are busy and every load is ignored. A sine/cosine table
 can only be loaded while its channel is stopped.
 
+Power and IR drop
+-----------------
+
+The block draws 130.1 mW at the typical corner on the workload run of the
+testbench (make-signoff-2, an estimate). That run has both channels running
+at R = 16 and N = 16 with every clock at its sign-off period. The activity
+comes from a simulation of the routed netlist without cell delays, so
+glitches are left out. The figure is the average over the whole run of
+113.1 us, in which the channels deliver data only from 68.8 us on, so the
+power while both channels run is higher. That figure has not been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Share
+     - mW (make-signoff-2)
+   * - clock network
+     - 29.39
+   * - registers
+     - 40.80
+   * - other logic
+     - 20.33
+   * - SRAM macros, of which 21.0 assumed (estimate)
+     - 39.59
+   * - total, of which 0.075 leakage
+     - 130.11
+
+At that power the static drop is 0.667 mV (0.037%) on VDD and 0.692 mV
+(0.038%) on VSS at 1.80 V (make-signoff-2, an estimate). The analysis feeds
+each rail ideally at every one of its met5 straps, so it covers only
+the block's own grid below them. The limit of 3% on each rail, 54 mV at
+1.80 V, holds for the block and the chip together. The chip's grid may
+therefore drop up to 53.3 mV on each rail between the supply and the
+block's straps.
+
+SRAM estimates
+--------------
+
+The SRAM macros come with a Liberty view at the typical corner only (1.8 V,
+25 C). The sign-off and the hand-off views use that view at every corner
+with a derate of 10% on the macros' delays, and power adds an assumed 3 mW
+for each macro to what the view gives. Every figure that includes an SRAM
+is therefore an estimate:
+
+* the slack of every path that starts or ends at a macro, among them the
+  worst setup path of every mode and corner (-3.310 ns at ss in func,
+  make-signoff-2),
+* the macros' share of the power (39.59 mW, make-signoff-2) and so the total,
+* the IR drop, which follows from that power.
+
+The read paths are the tightest of them, because a macro drives its read
+data after the falling edge and leaves half a period to the next register
+(design plan, section "SRAM read timing").
+
+Scan
+----
+
+The block has eight scan chains of muxed flops, each in one clock domain,
+so no lockup latches are needed. A chain is not inverted, and ``scan_out[i]``
+gives back the bit shifted into ``scan_in[i]`` after exactly the chain's
+length in clk_scan cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Domain
+     - Flops (make-signoff-2)
+   * - 0 to 5
+     - clk_adc
+     - 2,027 each
+   * - 6
+     - clk_pkt
+     - 1,041
+   * - 7
+     - clk_ref
+     - 127
+
+The 13,330 flops were shifted through every chain of the routed netlist
+without a wrong bit (make-signoff-2). What the block does in test mode is
+given in the interface specification, section "Test mode".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port
+     - Functional
+     - Shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``rst_adc_n``, ``rst_pkt_n``, ``rst_ref_n``
+     - as in Resets
+     - 1
+   * - ``clk_scan``
+     - unused, may be tied low
+     - 25 MHz at most
+
+In shift mode each reset port stands in for its synchronized reset, so a
+reset asserted while shifting clears the flops of its domain. The three
+reset ports must therefore stay high while the chains shift. Capture
+(``test_mode`` at 1 and ``scan_en`` at 0) is not a sign-off mode, and its
+timing has not been checked.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the finished database into
-``build/handoff/``.
+``build/handoff/``. The present views come from the database of
+make-signoff-2, and ``make handoff`` took 29 minutes to build them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 30 36 16
 
    * - View
+     - Files
      - Content
+     - Run
    * - GDS
+     - ``gds/ddc.gds``
      - the block's layout, SRAM macros included
+     - make-signoff-2
    * - LEF
-     - abstract with the signal pins, met1 to met4 obstructed over the whole
-       block, and the met5 power straps as the VDD and VSS pins, so that the
-       chip can route and strap over the block between them
-   * - Liberty
-     - a timing model for each mode at the slow, typical and fast corners,
-       each written in a session of its own with one corner loaded
+     - ``lef/ddc.lef``
+     - abstract with the signal pins and the met5 straps as the supply
+       pins (see Outline and pins)
+     - make-signoff-2
    * - netlist
-     - the routed Verilog netlist with scan chains and clock gates
-       (``ddc.v``), and the same with supplies and physical cells
-       (``ddc.pg.v``) for the chip's LVS
+     - ``netlist/ddc.v``, ``netlist/ddc.pg.v``
+     - the routed Verilog netlist with scan chains and clock gates, and
+       the same with supplies and physical cells for the chip's LVS
+     - make-signoff-2
    * - SPEF
-     - extracted parasitics at each corner, with maximum RC at the slow
-       corner and minimum RC at the fast one
+     - ``spef/CORNER.spef``
+     - parasitics at each corner, with maximum RC at the slow corner and
+       minimum RC at the fast one
+     - make-signoff-2, the sign-off command's extraction
+   * - Liberty
+     - ``lib/ddc_MODE_CORNER.lib``
+     - a timing model for each mode at each corner
+     - make-signoff-2
    * - SDC
-     - the constraints of each mode at each corner, written out with the
-       port budgets resolved against that corner's clock tree
+     - ``sdc/ddc_MODE_CORNER.sdc``
+     - the constraints of each mode at each corner, with the port budgets
+       resolved against that corner's clock tree
+     - make-signoff-2
+   * - timing reports
+     - ``reports/timing_MODE_CORNER.rpt``
+     - setup and hold of each mode at each corner: a summary, the clock
+       latencies, the 20 worst endpoints and the 5 worst paths of each
+       path group with the clocks expanded
+     - make-signoff-2
+   * - reset reports
+     - ``reports/reset_timing_MODE_CORNER.rpt``
+     - recovery and removal by reset source, at ss and ff
+     - make-signoff-2
    * - pin order
-     - ``pin_order.cfg``, the order of the pins along each edge
+     - ``pin_order.cfg``
+     - the order of the pins along each edge
+     - make-signoff-2
 
-The timing models are written without the ports' driving cells, because
-the model would otherwise add the clock port's driver to every arc. The
-SDC that goes with them keeps the drivers.
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``,
+and the modes ``func`` and ``shift``. Each timing model is written in a
+session with one corner loaded, and without the ports' driving cells,
+because the model would otherwise add the clock port's driver to every arc.
+The SDC that goes with it keeps the drivers. The SPEF is the sign-off
+command's own when its run read this very database, and otherwise our own
+extraction with the same RC corners. The sign-off's SPEF names ``|`` as its
+hierarchy divider, because the flat netlist's instance names contain ``/``.
 
-The SRAM macros come with a Liberty view at the typical corner only. Timing
-at the slow and fast corners uses that view with a derate of 10%, and power
-uses an assumed 3 mW for each macro. Every timing, power and IR figure that
-includes an SRAM is therefore an estimate. This holds for the read paths of
-all seven memories, for the block's Liberty arcs through them, and for the
-power and drop figures.
+Each timing report comes from an OpenROAD session of its own that reads the
+mode's constraints as the sign-off reads them, with that corner's SPEF and
+the clocks propagated. Its figures agree with those of the sign-off run
+(make-signoff-2). ``make handoff`` fails when a report cannot be made, for
+example when the SPEF leaves a loaded net without parasitics or the
+constraints name an object that does not exist.
 
-The block meets a static IR drop of 3% on each rail from its own met5
-straps. That is the block's own share, and the chip's grid drop up to those
-straps adds to it.
+Not signed off
+--------------
+
+make-signoff-2 ended with SIGNOFF FAIL. Hold, recovery and removal are met
+in both modes at every corner, and so are DRC, LVS, the clock targets and
+the IR drop. The following are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State (make-signoff-2)
+   * - setup at ss, func
+     - -3.310 ns on 13 endpoints, -21.18 ns in all, at SRAM read data
+       registers (an estimate)
+   * - slew and capacitance at ss
+     - 661 pins over the 1.5 ns slew limit and 238 pins over their
+       capacitance limit, on SRAM read data nets, long nets driven by
+       placement buffers and the antenna diodes on them
+   * - antenna
+     - 9 nets on met3 at buffers of the ECO break the antenna rule
+   * - capture mode
+     - not timed
+   * - SRAM timing and power
+     - estimates only (see SRAM estimates)
+   * - DRC and LVS inside the SRAMs
+     - not checked, because both treat the macros as black boxes. DRC
+       does not check density either.
+   * - ``FIR_TAPS`` reload
+     - a reload that changes only ``FIR_TAPS`` does not restart a running
+       channel as the interface specification requires (section "Channel
+       stop and restart")
+
+The flow has moved on since make-signoff-2, with a buffer beside every used
+SRAM read data output, but that flow has not yet been through its ECO and
+the sign-off. The final run will therefore change the timing, power and
+drop figures above. The outline is frozen, and the pin table follows the
+flow's pin order, but the exact pin positions are those of the final LEF.

@@ -16,15 +16,15 @@ HANDOFF_RUN := openroad -exit -no_splash -threads 4
 # nominal set only
 HANDOFF_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# Abstract, netlists, SPEF, then a timing model and SDC for each mode and corner, each in an
-# OpenROAD session of its own, and last the views read back together in OpenSTA
+# Abstract, netlists, SPEF, then a timing model, SDC and timing report for each mode and corner,
+# each in an OpenROAD session of its own, and last the views read back together in OpenSTA
 define HANDOFF_VIEWS
 	$(if $(strip $(HANDOFF_OUT)),,$(error handoff: HANDOFF_OUT is empty))
 	test -f $(HANDOFF_DB) || { echo "handoff: the database $(HANDOFF_DB) does not exist"; exit 1; }
 	case "$(HANDOFF_PARASITICS)" in extract|estimate) ;; *) echo "handoff: HANDOFF_PARASITICS is extract or estimate"; exit 1;; esac
 	ls build/flow/views/*.lib > /dev/null || { echo "handoff: no SRAM views in build/flow/views"; exit 1; }
-	rm -rf $(addprefix $(HANDOFF_OUT)/,lef netlist spef lib sdc gds logs pin_order.cfg)
-	mkdir -p $(addprefix $(HANDOFF_OUT)/,lef netlist spef lib sdc logs)
+	rm -rf $(addprefix $(HANDOFF_OUT)/,lef netlist spef lib sdc reports gds logs pin_order.cfg)
+	mkdir -p $(addprefix $(HANDOFF_OUT)/,lef netlist spef lib sdc reports logs)
 	export HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) HANDOFF_MODES="$(HANDOFF_MODES)"
 	run() {
 	  local step=$$1 start=$$SECONDS
@@ -65,6 +65,9 @@ define HANDOFF_VIEWS
 	    sdc=sdc_$$mode
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SPEF=$(HANDOFF_OUT)/spef/$$corner.spef HANDOFF_SDC="$${!sdc}" \
 	      run timing_$${mode}_$$corner $(HANDOFF_RUN) flow/scripts/handoff_timing.tcl
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SPEF=$(HANDOFF_OUT)/spef/$$corner.spef HANDOFF_SDC="$${!sdc}" \
+	      HANDOFF_REPORT=$(HANDOFF_OUT)/reports/timing_$${mode}_$$corner.rpt \
+	      run report_$${mode}_$$corner $(HANDOFF_RUN) flow/scripts/handoff_report.tcl
 	  done
 	  HANDOFF_CORNER=$$corner run check_$$corner sta -no_splash -exit -threads 4 flow/scripts/handoff_check.tcl
 	done
@@ -82,18 +85,21 @@ define HANDOFF_LIST
 endef
 HANDOFF_FILES := lef/ddc.lef netlist/ddc.v netlist/ddc.pg.v pin_order.cfg \
   $(foreach corner,$(HANDOFF_CORNERS),spef/$(corner).spef \
-    $(foreach mode,$(HANDOFF_MODES),lib/ddc_$(mode)_$(corner).lib sdc/ddc_$(mode)_$(corner).sdc))
+    $(foreach mode,$(HANDOFF_MODES),lib/ddc_$(mode)_$(corner).lib sdc/ddc_$(mode)_$(corner).sdc \
+      reports/timing_$(mode)_$(corner).rpt))
 
 .PHONY: handoff handoff-test
 
 handoff:
 	@test -f $(HANDOFF_DB) || { echo "handoff: the database $(HANDOFF_DB) does not exist"; exit 1; }
 	test -f $(HANDOFF_GDS) || { echo "handoff: the layout $(HANDOFF_GDS) does not exist"; exit 1; }
+	$(PYTHON) scripts/pin_table.py --check
 	$(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory reset-report RESET_DB=$(HANDOFF_DB) RESET_OUT=$(HANDOFF_OUT)/reports
 	mkdir -p $(HANDOFF_OUT)/gds
 	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/gds/ddc.gds
-	$(call HANDOFF_LIST,gds/ddc.gds $(HANDOFF_FILES))
+	$(call HANDOFF_LIST,gds/ddc.gds $(HANDOFF_FILES) \
+	  $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(HANDOFF_MODES),reports/reset_timing_$(mode)_$(corner).rpt)))
 
 # Test run of every view but the GDS on the clock-tree database, which has no routing, so its
 # SPEF holds placement estimates. Not for hand-off.
