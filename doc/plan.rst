@@ -398,27 +398,12 @@ at 1). Capture is not a sign-off mode.
 Scan uses muxed flops in 8 chains, and no chain mixes clock domains, so no
 lockup latches are needed. In shift all domains run on clk_scan, each
 through its own tree, and the trees are not balanced against each other.
-The plan assigns the chains as follows, with the lengths balanced inside
-each group by the scan netlist's flop counts (run place-2: six clk_adc
-chains of 2,032 or 2,033 flops, one clk_pkt chain of 1,040 and one clk_ref
-chain of 128).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Chains
-     - Flops
-   * - 0, 1
-     - channel 0 behind its root gate, carrier loop included
-   * - 2, 3
-     - channel 1 behind its root gate
-   * - 4, 5
-     - ungated clk_adc logic
-   * - 6
-     - clk_pkt logic, monitor stages included
-   * - 7
-     - clk_ref logic
+Chains 0 to 5 take the clk_adc flops, gated and ungated alike, in six
+strips of equal flop count by x, chain 6 the clk_pkt flops (monitor stages
+included) and chain 7 the clk_ref flops. Inside each strip a chain runs up
+the west half and back down the east half, so that both of its ends lie near
+the test pins on the south edge. make-signoff-2 has six clk_adc chains of
+2,027 flops, one clk_pkt chain of 1,040 and one clk_ref chain of 128.
 
 Flops are swapped for scan flops after the floorplan and stitched by
 location after global placement. No chain ends on the first stage of a
