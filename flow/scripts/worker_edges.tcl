@@ -143,12 +143,12 @@ proc release_worker_edge_nets {block} {
   utl::report "worker_edges: [llength $nets] nets over a tile edge to be routed afresh: [join [lmap net [lrange $nets 0 9] {$net getName}] {, }]"
 }
 
-# Antenna repair rounds after a detailed route, each followed by another detailed route
+# Antenna repair rounds after a detailed route, each followed by another detailed route. The
+# checker decides whether a round is needed, because repair_antennas also answers 1 when it finds
+# nothing to repair (eco-6).
 proc antenna_rounds {block rounds route_args} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    if {![repair_antennas -allow_congestion]} {
-      return
-    }
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+    repair_antennas -allow_congestion
     release_worker_edge_nets $block
     detailed_route {*}$route_args
   }
