@@ -519,3 +519,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 927,117
      - :doc:`sram-1`
+   * - eco-6
+     - 456eead
+     - ECO of route-3 with the nets over tile edges released before each detailed route; routed to the end
+     - not read
+     - not read
+     - not read
+     - none left
+     - 0 (router), 0 antenna nets
+     - not read
+     - :doc:`eco-6`

@@ -97,8 +97,8 @@ Detailed routing cleared them.
 
 The ECO on route-3 (eco-5) put 66 delay cells on the shift-mode hold pins,
 and ``repair_design`` found 120 slew and 23 capacitance misses, resized 99
-cells and added 10 buffers. Its first detailed route then stopped before
-routing:
+cells and added 10 buffers. Its first detailed route then stopped at 70%
+of its first iteration:
 
 .. code-block:: text
 
@@ -106,16 +106,11 @@ routing:
    [ERROR DRT-1231] Pin u_ephemeris/divide_count\[3\]$_DFFE_PN0P_/RESET_B does not have access point
    Error: eco.tcl, 124 DRT-1231
 
-A rerun of the ECO up to its legalisation showed that none of the four
+A rerun of the ECO up to its legalisation showed that none of the three
 flops named, and none of the cells within 3 um of them, had been moved,
-resized or added, so the stop does not come from their own placement. The
-cause is not found yet. One possible cause, not checked: the router works
-out access points once for each class of cells with the same master,
-orientation and track offset, on one member of the class, so a new
-neighbour of that member could leave the whole class without access. The same script routed make-signoff-2's ECO, which
-changed 586 cells. So route-3 has no ECO, no finished database and no
-sign-off run, and ``make signoff`` at this commit may stop in the same
-place until the cause is found.
+resized or added. The cause lies in the router's tiles, not in the ECO's
+edits, and eco-6 gives it with the fix. So route-3 has no ECO, no finished
+database and no sign-off run.
 
 place-10 (commit cc0d0f5, 4 threads) adds the 294 taps. Its early sign-off
 run passes the tap check, and the placed-design and floorplan checks of CI
