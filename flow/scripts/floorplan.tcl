@@ -1,4 +1,5 @@
-# Die and core from the synthesized cell area, with room for scan flops and taps
+# Die and core of the outline frozen with the RTL, and the utilization that the synthesized cells
+# give it once scan flops and taps are added
 source $::env(FLOW_SCRIPTS)/plan.tcl
 source $::env(FLOW_SCRIPTS)/scan_cells.tcl
 
@@ -28,24 +29,13 @@ foreach inst [$block getInsts] {
 
 # Taps stand one site wide every two tap distances along each row
 set tap_share [expr {[ddc_setting site_width] / (2.0 * [ddc_setting tap_distance])}]
-set utilization [ddc_setting utilization]
-set free_area [expr {($cell_area + $scan_growth) / ($utilization - $tap_share)}]
-set core_area [expr {$free_area + $macro_area}]
 
-# Aspect 1.3 unless the south row needs a wider core
-set table [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
-set fifo [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set row_width [expr {2 * [ddc_setting edge_keepout] + 2 * [$table getWidth] / double($micron) \
-  + [ddc_setting macro_keepout] + [ddc_setting bus_gap] + [$fifo getWidth] / double($micron) + 2.0}]
-set aspect [expr {max([ddc_setting aspect], $row_width * $row_width / $core_area)}]
-if {$aspect > [ddc_setting aspect_max]} {
-  error "floorplan: the south row needs an aspect of [format %.3f $aspect], above [ddc_setting aspect_max]"
-}
-
-set site [ddc_setting site_width]
-set row_height 2.72
-set core_width [ddc_snap_up [expr {sqrt($core_area * $aspect)}] $site]
-set core_height [ddc_snap_up [expr {$core_area / $core_width}] $row_height]
+# The outline was sized at RTL freeze from the cell area at 45% and then frozen, so later netlists
+# keep it (a change of 24 cells after the freeze moved a recomputed core by one site)
+set core_width [ddc_setting core_width]
+set core_height [ddc_setting core_height]
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {($cell_area + $scan_growth) / $free_area + $tap_share}]
 set margin_x [ddc_setting die_margin_x]
 set margin_y [ddc_setting die_margin_y]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
@@ -58,7 +48,7 @@ utl::report [format "  standard cells      %10.0f um2" $cell_area]
 utl::report [format "  scan growth         %10.0f um2 (%d flops)" $scan_growth $flops]
 utl::report [format "  taps (estimate)     %10.0f um2" [expr {$tap_share * $free_area}]]
 utl::report [format "  macros              %10.0f um2" $macro_area]
-utl::report [format "  free core area      %10.0f um2 at %.0f%%" $free_area [expr {100 * $utilization}]]
+utl::report [format "  free core area      %10.0f um2, utilization %.1f%%" $free_area [expr {100 * $utilization}]]
 utl::report [format "  core                %10.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 utl::report "  die area            $::env(DIE_AREA)"
 utl::report "  core area           $::env(CORE_AREA)"

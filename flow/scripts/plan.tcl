@@ -1,10 +1,8 @@
 # Floorplan geometry, shared by pin and macro placement and by the floorplan check
 
 set ::ddc_plan_settings {
-  utilization 0.45
-  aspect 1.30
-  aspect_min 1.25
-  aspect_max 1.35
+  core_width 2116.46
+  core_height 1629.28
   edge_keepout 40.0
   macro_keepout 40.0
   table_channel 60.0
