@@ -575,10 +575,11 @@ another 30 um side row. That is 1,842.66 um of core width at least. A core of
 allowed 1.25 to 1.35. At an aspect of 1.25 the core would be only 1,782 um
 wide and the south row would not fit. The aspect stays inside 1.35 only
 while the core is at least 1,842.66^2 / 1.35 = 2.515 mm2, that is with at
-least 0.489 mm2 of cells at 45%. The outline is computed by the floorplan
-script from the synthesized cell area, and its final figures come from the
-first synthesis and are recorded in the runs table. It is frozen at RTL
-freeze.
+least 0.489 mm2 of cells at 45%. The outline was computed from the
+synthesized cell area until RTL freeze and has been fixed since then: the
+floorplan script now sets the frozen die and core (2,136.70 x 1,651.04 um
+and 2,116.46 x 1,629.28 um) and reports the utilization that the netlist
+gives them.
 
 The first synthesis gave about 0.91 mm2 of cells, not 0.5, with 13,364
 scan flops, so the core grew to 2200.18 x 1694.56 um (aspect 1.298) at
