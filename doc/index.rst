@@ -11,3 +11,4 @@ down-converter of the ground-station digitizer, built as one sky130hd block.
    interface
    integration
    design_review
+   restart_results

@@ -395,9 +395,9 @@ Context packets
      - state and event indicators: ``[0]`` restart, ``[1]`` slip, ``[2]``
        drop, ``[3]`` repeat, other bits 0
 
-A channel sends a context packet (a) after every restart, before its first
-data packet and with that packet's stamp, with bit 0 set and bit 1 set if
-the restart came from a slip; (b) at the first evaluation load after a drop
+A channel sends a context packet (a) after every restart, with the stamp of
+the run's first data packet, with bit 0 set and bit 1 set if the restart
+came from a slip; (b) at the first evaluation load after a drop
 or repeat, with bit 2 or 3 set and the time of the load; and (c) at every
 ``CONTEXT_INTERVAL``-th evaluation load (never when it is 0). One packet
 covers any number of these reasons that fall on the same load.
@@ -425,6 +425,20 @@ first word is written, when its queue has less free space than the packet's
 length. The order of packets is kept within each queue. Between queues the
 order is free: the transmitter takes the queues in turn, one packet at a
 time, starting after the queue it last served, and skips empty queues.
+
+A restart context packet and the data packets of its run are in different
+queues, so under back-pressure on ``m_axis`` the data packets can leave
+first. A receiver can see up to 11 data packets of the new run before the
+restart context packet (the context queue holds 11 packets), and the last
+data packets of the old run can come after it. The receiver pairs them by
+stream ID and time. The restart context packet of channel c has stream ID
+``STREAM_ID_BASE + 2c + 1`` and the stamp of the run's first data packet,
+whose stream ID is ``STREAM_ID_BASE + 2c``. If the first data packets of the
+run were dropped, the first one to arrive is later than the context packet's
+time by whole packets of 32R sample periods, and the data count shows them
+as dropped. For example, at R = 16 a restart context packet with the time
+77 s 153,078,466 ps pairs with the data packet of that stamp, or with the
+one stamped 77 s 159,328,466 ps if the data count skips one.
 
 Control packets
 ---------------
@@ -570,8 +584,14 @@ The clk_adc side works from a copy of the registers. It reloads the whole
 copy in one handshake after every clk_adc reset, before it takes its first
 sample, and whenever a register has been written since its last reload.
 While a reload is in progress (a few clk_pkt and clk_adc cycles),
-``s_axis_tready`` is low. Note that two writes to one register while clk_adc
-is stopped leave only the second, which is then loaded in full.
+``s_axis_tready`` is low. Two writes to one register that arrive before the
+clk_adc side has reloaded its copy leave only the second, and the copy never
+holds the first. This is always so while clk_adc is stopped, and for two
+writes at most four clk_pkt cycles apart, such as two address-data pairs
+next to each other in one control packet, because a reload stalls
+``s_axis`` no sooner than that. A ``DECIM_LOG2`` written away and back in
+one control packet therefore restarts nothing. Writes further apart can
+each be loaded, in order.
 
 Channel stop and restart
 ------------------------
@@ -585,16 +605,27 @@ its gate opens, so that the first sample it takes is the one of cycle number
 0. Its acknowledge then goes to 1. A channel whose run level is 1 when the
 clk_adc domain leaves reset restarts in the load cycle 1,024 cycles after the
 release (count 0 of the second evaluation period), once the first evaluation
-is ready. A run level that changes again before the acknowledge follows is
-acted on after the acknowledge. A reload that changes ``DECIM_LOG2`` or
-``FIR_TAPS`` while a channel runs restarts every running channel at the next
-load cycle, because the filters' state means nothing at the new setting.
-Until that restart the channels open no new data packet. A data packet
-that is open at a slip or at such a reload is finished if its last sample
-comes before the restart, and it is discarded, and never counted, if not.
-Note that after a change of R the samples of a packet so finished come
-from the old filter state at the new R, so a receiver that changes R while
-running must discard the packets up to the restart's context packet.
+is ready.
+
+Control packets are accepted as usual while a channel stops or starts. A run
+level that changes again before the acknowledge follows is acted on after
+the acknowledge. A channel started again while it stops therefore finishes
+its data packet, closes its gate and restarts at the first load cycle after
+that. A channel stopped again while it starts still restarts at its load
+cycle and then stops at once, sending nothing, so its sine/cosine table is
+written only after that load cycle.
+
+A reload that changes ``DECIM_LOG2`` or ``FIR_TAPS`` while a channel runs
+restarts every running channel at the next load cycle, because the filters'
+state means nothing at the new setting. Until that restart the channels open
+no new data packet. A data packet that is open at a slip or at such a reload
+is finished if its last sample comes before the restart, and it is
+discarded, and never counted, if not. A channel that is stopping at the load
+cycle of such a restart is not restarted. It finishes its data packet, with
+the samples after the reload at the new setting, and stops. Note that after
+a change of R the samples of a packet so finished come from the old filter
+state at the new R, so a receiver that changes R while running must discard
+the data packets stamped before the time of the restart's context packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, and at every slip for each running channel.
@@ -604,8 +635,8 @@ and the resampler delay are loaded from the latest evaluation, which after a
 clk_adc reset or a slip is the evaluation made at once. The first output
 sample sent after a restart is the one at the (N + 7)-th output instant
 after it, the first whose whole filter span lies after the restart; earlier
-outputs are not sent. It opens a new data packet, which is preceded by the
-context packet of the restart.
+outputs are not sent. It opens a new data packet, whose stamp the context
+packet of the restart carries.
 
 Resets
 ------

@@ -768,6 +768,16 @@ module ddc_tb;
   int          lost_packets = 0;
   int          duplicate_packets = 0;
   real         restart_error_max = 0.0;
+  real         run_stamp_error [CHANNELS];
+  longint      run_restart_edge [CHANNELS];
+  longint      unmodelled_from [CHANNELS] = '{-1, -1};
+
+  // Data packets that came before the restart context of their run
+  logic [31:0] held_words [CHANNELS][$];
+  int          replaying = 0;
+  int          late_restart_contexts = 0;
+  int          runs_with_dropped_start = 0;
+  longint      late_offset = 0;
   int          data_packets_total [CHANNELS];
   int          context_packets_total [CHANNELS];
   int          window_start = 32;
@@ -875,7 +885,7 @@ module ddc_tb;
   function automatic bit run_matches(input int c, input longint n, input logic [31:0] words [$]);
     longint r;
     r = longint'(1) << model_decim_log2[c];
-    model_set_restart(c, n - (model_taps[c] + 7) * r + 1);
+    model_set_restart(c, n - (model_taps[c] + 7) * r + 1 - late_offset);
     if (model_output(c, n) != words[5]) return 1'b0;
     for (int j = 1; j < PACKET_SAMPLES; j++)
       if (model_output(c, n + j * r) != words[5 + j]) return 1'b0;
@@ -900,8 +910,9 @@ module ddc_tb;
     return -1;
   endfunction
 
+  // Late counts the packets of the new run that were dropped before this one
   function automatic void start_run(input int c, input longint total_ps, input longint claim_ps, input bit exact,
-                                    input logic [31:0] words [$]);
+                                    input logic [31:0] words [$], input int late = 0);
     longint nearest;
     longint n;
     longint r;
@@ -947,6 +958,8 @@ module ddc_tb;
     model_start(c);
     r = longint'(1) << model_decim_log2[c];
     span = (model_taps[c] + 7) * r - 1;
+    late_offset = late * PACKET_SAMPLES * r;
+    if (late > 0 && expect_first_n[c] >= 0) expect_first_n[c] += late_offset;
     nearest = nearest_edge(claim_ps);
     window = exact ? 6 : 60;
     n = -1;
@@ -983,7 +996,8 @@ module ddc_tb;
     end
     run_data_ok[c] = (n >= 0);
     if (n < 0) n = nearest;
-    restart_edge = n - span;
+    restart_edge = n - span - late_offset;
+    late_offset = 0;
     model_set_restart(c, restart_edge);
 
     // Old run's packets around a slip
@@ -1058,6 +1072,8 @@ module ddc_tb;
 
     // First stamp against the reference
     error = real'(claim_ps - edge_time_ps[n]) / SAMPLE_PERIOD_PS;
+    run_stamp_error[c] = error;
+    run_restart_edge[c] = restart_edge;
     if (exact) begin
       check("first_stamp_within_two_periods", error <= 2.0 && error >= -2.0,
             $sformatf("channel %0d first stamp %0.2f periods from the reference of edge %0d", c, error, n));
@@ -1069,12 +1085,13 @@ module ddc_tb;
     end
 
     run_active[c] = 1'b1;
-    run_first_n[c] = n;
+    run_first_n[c] = n - late * PACKET_SAMPLES * r;
     run_next_n[c] = n;
-    run_first_stamp[c] = total_ps;
+    run_first_stamp[c] = total_ps - late * r * SAMPLE_PERIOD_PS32;
     run_next_stamp[c] = total_ps;
     run_packets[c] = 0;
-    run_skipped[c] = 0;
+    run_skipped[c] = late;
+    unmodelled_from[c] = -1;
     run_decim_log2[c] = model_decim_log2[c];
     run_taps[c] = model_taps[c];
     run_count[c] += 1;
@@ -1108,6 +1125,50 @@ module ddc_tb;
     return -1;
   endfunction
 
+  // Packets of channel c's data stream missing before this header
+  function automatic int data_count_gap(input int c, input logic [31:0] header);
+    if (count_state[2 * c] != 2) return int'(header[19:16]);
+    return (int'(header[19:16]) - count_last[2 * c] - 1) & 15;
+  endfunction
+
+  // Packets of the pending run dropped before one with this stamp, or -1 if it does not belong to that run
+  function automatic int packets_before_in_run(input int c, input longint total_ps, input logic [31:0] header);
+    longint step_ps;
+    if (!restart_pending[c] || total_ps < restart_stamp[c]) return -1;
+    step_ps = (longint'(1) << effective_decim_log2()) * SAMPLE_PERIOD_PS32;
+    if ((total_ps - restart_stamp[c]) % step_ps != 0) return -1;
+    if ((total_ps - restart_stamp[c]) / step_ps > data_count_gap(c, header)) return -1;
+    return int'((total_ps - restart_stamp[c]) / step_ps);
+  endfunction
+
+  // Whether a data packet carries on the channel's present run, counting dropped packets
+  function automatic bit follows_run(input int c, input longint total_ps, input logic [31:0] header);
+    longint step_ps;
+    longint delta;
+    if (!run_active[c]) return 1'b0;
+    if (shifts_allowed || stop_kind[c] == STOP_RELOAD) return 1'b1;
+    step_ps = (longint'(1) << run_decim_log2[c]) * SAMPLE_PERIOD_PS32;
+    delta = total_ps - run_next_stamp[c];
+    if (delta == 0) return 1'b1;
+    return drops_allowed && delta > 0 && delta % step_ps == 0
+           && ((delta / step_ps) & 15) == data_count_gap(c, header);
+  endfunction
+
+  // Held packets go through the checks once their restart context is in, or when no context can come
+  function automatic void replay_held(input int c);
+    logic [31:0] words [$];
+    logic [31:0] held [$];
+    held = held_words[c];
+    held_words[c].delete();
+    replaying += 1;
+    while (held.size() >= DATA_WORDS) begin
+      words.delete();
+      repeat (DATA_WORDS) words.push_back(held.pop_front());
+      check_data_packet(words);
+    end
+    replaying -= 1;
+  endfunction
+
   function automatic void check_data_packet(input logic [31:0] words [$]);
     int c;
     longint total_ps;
@@ -1117,6 +1178,7 @@ module ddc_tb;
     longint step_ps;
     int skipped;
     bit new_run;
+    int late;
     check("data_packet_length", words.size() == DATA_WORDS, $sformatf("%0d words", words.size()));
     if (words.size() != DATA_WORDS) return;
     check("data_header", words[0][27:20] == 8'b0000_0110 && words[0][15:0] == DATA_WORDS,
@@ -1125,6 +1187,18 @@ module ddc_tb;
     check("data_stream_id", c >= 0, $sformatf("stream ID %08x", words[1]));
     if (c < 0) return;
     if (!decode_time(words[2], words[3], words[4], "data", total_ps, claim_ps, exact)) return;
+
+    // A packet of a new run can leave before the run's restart context, which sits in another queue
+    late = packets_before_in_run(c, total_ps, words[0]);
+    if (replaying == 0 && late < 0 && run_count[c] < runs_expected[c] && !follows_run(c, total_ps, words[0])) begin
+      foreach (words[k]) held_words[c].push_back(words[k]);
+      if (held_words[c].size() > 11 * DATA_WORDS) begin
+        check("restart_context_paired_by_stamp", 1'b0,
+              $sformatf("channel %0d sent 12 data packets of a new run with no restart context", c));
+        replay_held(c);
+      end
+      return;
+    end
     data_packets_total[c] += 1;
     if (pkt_reset_ps > 0)
       check("R1 pkt_reset_sends_nothing_stale", claim_ps >= pkt_reset_ps - 1_000_000,
@@ -1132,11 +1206,19 @@ module ddc_tb;
     if (first_data_ps == 0) first_data_ps = now_ps();
     last_data_ps = now_ps();
 
-    new_run = restart_pending[c] && restart_stamp[c] == total_ps;
+    new_run = late >= 0;
     skipped = 0;
     if (new_run) begin
       restart_pending[c] = 1'b0;
-      start_run(c, total_ps, claim_ps, exact, words);
+      // The old run's packets that the count shows as dropped
+      if (drops_allowed && run_active[c]) run_skipped[c] += data_count_gap(c, words[0]) - late;
+      if (late > 0) begin
+        check("restart_context_keeps_dropped_packet_stamp", 1'b1, "");
+        runs_with_dropped_start += 1;
+        note($sformatf("channel %0d new run's first %0d data packets dropped, its restart context has their stamp",
+                       c, late));
+      end
+      start_run(c, total_ps, claim_ps, exact, words, late);
       check("new_run_stream_id", words[1] == stream_base_new + 2 * c, $sformatf("stream ID %08x", words[1]));
     end else if (!run_active[c]) begin
       check("data_preceded_by_restart_context", 1'b0,
@@ -1206,6 +1288,7 @@ module ddc_tb;
         logic [31:0] expected;
         // Outputs that the reload may reach are not modelled
         if (stop_kind[c] == STOP_RELOAD && run_next_n[c] + j * r + 2 * r + 160 > stop_edge[c]) continue;
+        if (unmodelled_from[c] >= 0 && run_next_n[c] + j * r + 2 * r + 160 > unmodelled_from[c]) continue;
         expected = model_output(c, run_next_n[c] + j * r);
         if (run_packets[c] == 0)
           check("R3 restart_clears_filters", words[5 + j] == expected,
@@ -1287,6 +1370,18 @@ module ddc_tb;
       restart_slip[c] = events[1];
       context_last_periodic[c] = -1;
     end
+    if (events[0] && held_words[c].size() > 0) begin
+      longint first_ps;
+      int earlier;
+      first_ps = longint'(held_words[c][2]) * PS_PER_SECOND + longint'({held_words[c][3], held_words[c][4]});
+      earlier = packets_before_in_run(c, first_ps, held_words[c][0]);
+      late_restart_contexts += 1;
+      note($sformatf("channel %0d restart context came after %0d data packets of its run", c,
+                     held_words[c].size() / DATA_WORDS));
+      check("restart_context_paired_by_stamp", earlier >= 0,
+            $sformatf("channel %0d restart context at %0d ps came after %0d data packets, the first stamped %0d ps", c,
+                      total_ps, held_words[c].size() / DATA_WORDS, first_ps));
+    end
     if ((events[2] || events[3]) && exact && cycle_base_known) begin
       longint phase;
       phase = (nearest_edge(claim_ps) - cycle_base) & 1023;
@@ -1322,6 +1417,7 @@ module ddc_tb;
       context_last_periodic[c] = total_ps;
       context_last_claim[c] = claim_ps;
     end
+    if (events[0] && held_words[c].size() > 0) replay_held(c);
   endfunction
 
   function automatic void check_packet(input logic [31:0] words [$]);
@@ -1667,6 +1763,62 @@ module ddc_tb;
     end
   endtask
 
+  // FIR_TAPS changed while channel 0 stops and channel 1 runs
+  // The stop lands early in a packet that ends after the next load cycle, so channel 0 is still
+  // stopping when channel 1 restarts there. Channel 0's packet is finished, its samples after the
+  // reload at the new tap count, and it sends nothing more until it is started again.
+  task automatic reload_while_stopping(input int taps);
+    longint r;
+    longint first;
+    longint reload;
+    longint restart;
+    longint deadline;
+    int contexts_before;
+    bit room;
+    string change;
+    wait_runs(3, 1);
+    r = longint'(1) << run_decim_log2[0];
+    first = run_first_n[0] + PACKET_SAMPLES * r * ((adc_edges + 64 - run_first_n[0]) / (PACKET_SAMPLES * r) + 1);
+    while (next_load_cycle(first) - first < 200 || next_load_cycle(first) - first > 440) first += PACKET_SAMPLES * r;
+    while (adc_edges < first + 2 * r + effective_taps() + 100) @(posedge clk_adc);
+    write(ADDRESS_RUN, 2);
+    flush_writes();
+    note_stop(1, STOP_GATE, control_last_edge);
+    contexts_before = restart_contexts[0];
+    change = $sformatf("FIR_TAPS went from %0d to %0d", effective_taps(), taps);
+    write(ADDRESS_FIR_TAPS, taps);
+    flush_writes();
+    reload = control_last_edge;
+    restart = next_load_cycle(reload);
+    change = $sformatf("%0s at edge %0d", change, reload);
+    note($sformatf("%0s with channel 0 stopping since edge %0d, restart due at edge %0d", change, stop_edge[0],
+                   restart));
+    unmodelled_from[0] = reload;
+    note_stop(2, STOP_RELOAD, reload);
+    reload_name[1] = "fir_taps";
+    reload_change[1] = change;
+    reload_restart_edge[1] = restart;
+    reload_open_fate[1] = open_packet_fate(1, reload, restart, effective_decim_log2(), reload_open_first[1],
+                                           reload_open_last[1], reload_packets_due[1], room);
+    reload_contexts_before[1] = restart_contexts[1];
+    reload_restarted[1] = 1'b0;
+    expect_first_n[1] = restart + (effective_taps() + 7) * r - 1;
+
+    deadline = restart + (effective_taps() + 7 + PACKET_SAMPLES) * r + 2048;
+    while (adc_edges < deadline && !(reload_restarted[1] && run_packets[1] >= 1)) @(negedge clk_pkt);
+    check("fir_taps_reload_restarts_channels", reload_restarted[1] && reload_found_edge[1] == restart,
+          $sformatf("channel 1 restarted %0d at edge %0d after %0s, due at edge %0d", reload_restarted[1],
+                    reload_found_edge[1], change, restart));
+    check("stopping_channel_not_restarted_by_reload",
+          restart_contexts[0] == contexts_before && run_count[0] < runs_expected[0],
+          $sformatf("channel 0 sent %0d restart contexts after %0s while it was stopping",
+                    restart_contexts[0] - contexts_before, change));
+    check("stopping_channel_not_restarted_by_reload", run_next_n[0] >= first + PACKET_SAMPLES * r,
+          $sformatf("channel 0 did not finish its packet from edge %0d, open when it was stopped", first));
+    start_channels(1);
+    wait_runs(3, 2);
+  endtask
+
   // Configuration for the bench's own stimulus
   int formula_coefficients [8] = '{12000, 14000, 6768, -2100, 1500, 700, -300, 200};
 
@@ -1877,24 +2029,112 @@ module ddc_tb;
     $display("FIGURE workload_end_ns %0d", last_data_ps / 1000);
   endtask
 
+  // Load cycles at which a channel whose run level goes back to 1 during its stop can restart
+  // The stop waits for the open packet, which ends its latency after the packet's last output instant.
+  // The latency is not specified, so a range of 16 to 2R + N + 60 cycles is allowed for it.
+  function automatic void stop_reversed_restarts(input int c, input longint stop, output longint earliest,
+                                                 output longint latest);
+    longint r;
+    r = longint'(1) << run_decim_log2[c];
+    earliest = -1;
+    latest = -1;
+    for (longint seen = stop + 2; seen <= stop + 5; seen++) begin
+      for (longint latency = 16; latency <= 2 * r + run_taps[c] + 60; latency++) begin
+        longint instant;
+        longint first;
+        longint closed;
+        longint restart;
+        instant = seen - latency;
+        first = run_first_n[c] + PACKET_SAMPLES * r * ((instant - run_first_n[c]) / (PACKET_SAMPLES * r));
+        closed = (instant > first + (PACKET_SAMPLES - 1) * r) ? seen + 1
+                 : first + (PACKET_SAMPLES - 1) * r + latency + 1;
+        restart = next_load_cycle(closed + 1);
+        if (earliest < 0 || restart < earliest) earliest = restart;
+        if (restart > latest) latest = restart;
+      end
+    end
+  endfunction
+
+  // One line per stop and restart, read by the restart table script
+  function automatic string signed_periods(input real value);
+    return $sformatf("%s%0.3f", (value < 0.0) ? "-" : "+", (value < 0.0) ? -value : value);
+  endfunction
+
+  function automatic void report_restart_event(input int number, input string kind, input int mask,
+                                               input longint stop, input int lost, input int duplicated);
+    string channels;
+    string restarts;
+    string errors;
+    channels = "";
+    restarts = "";
+    errors = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) continue;
+      if (channels != "") begin
+        channels = {channels, ","};
+        restarts = {restarts, ","};
+        errors = {errors, ","};
+      end
+      channels = {channels, $sformatf("%0d", c)};
+      restarts = {restarts, $sformatf("%0d", run_restart_edge[c])};
+      errors = {errors, signed_periods(run_stamp_error[c])};
+    end
+    $display({$sformatf("RESTART_EVENT %0d kind=%s channels=%s stop_edge=%0d restart_edge=%s", number, kind, channels,
+                        stop, restarts),
+              $sformatf(" lost=%0d duplicated=%0d stamp_error_periods=%s", lost, duplicated, errors)});
+  endfunction
+
   task automatic test_restart();
     string kinds;
     int loss_events;
     int gate_events;
     int slip_events;
     longint start_ps;
+    string event_kind;
+    int event_mask;
+    longint event_stop;
+    int lost_before;
+    int duplicated_before;
+    bit reversed;
+    longint reversed_earliest [CHANNELS];
+    longint reversed_latest [CHANNELS];
+    int restarts_before [CHANNELS];
+    int runs_before [CHANNELS];
     kinds = "LGLGLGLGSLGLGLGLG";
     loss_events = 0;
     gate_events = 0;
     slip_events = 0;
     bring_up_formula(4, 3, 64'h0000_0002_8000_0000, 3);
     start_ps = now_ps();
+    lost_before = lost_packets;
+    duplicated_before = duplicate_packets;
+    reversed = 1'b0;
     for (int e = 0; e < kinds.len(); e++) begin
       wait_runs(3);
+      if (reversed) begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (event_mask[c])
+            check("stop_reversed_restarts_after_open_packet",
+                  run_restart_edge[c] == reversed_earliest[c] || run_restart_edge[c] == reversed_latest[c],
+                  $sformatf("channel %0d restarted at edge %0d, the load cycle after its open packet is at edge %0d%0s",
+                            c, run_restart_edge[c], reversed_earliest[c],
+                            (reversed_latest[c] != reversed_earliest[c])
+                              ? $sformatf(" or %0d", reversed_latest[c]) : ""));
+        reversed = 1'b0;
+      end
+      if (e > 0) begin
+        report_restart_event(e, event_kind, event_mask, event_stop, lost_packets - lost_before,
+                             duplicate_packets - duplicated_before);
+        lost_before = lost_packets;
+        duplicated_before = duplicate_packets;
+      end
       wait_adc(random_range(0, 400));
       case (kinds[e])
         "L": begin
           note_stop(3, STOP_LOSS, adc_edges - 1);
+          event_kind = "loss";
+          event_mask = 3;
+          event_stop = adc_edges - 1;
           cycle_base_known = 1'b0;
           stop_adc_clock(1000.0);
           loss_events += 1;
@@ -1905,6 +2145,15 @@ module ddc_tb;
           write(ADDRESS_RUN, 3 & ~mask);
           flush_writes();
           note_stop(mask, STOP_GATE, control_last_edge);
+          event_kind = "gate";
+          event_mask = mask;
+          event_stop = control_last_edge;
+          // Run level back to 1 while the channel stops
+          if (e % 4 == 3 && cycle_base_known) begin
+            for (int c = 0; c < CHANNELS; c++)
+              if (mask[c]) stop_reversed_restarts(c, control_last_edge, reversed_earliest[c], reversed_latest[c]);
+            reversed = 1'b1;
+          end
           if (e % 4 != 3) wait_adc(random_range(600, 900));
           write(ADDRESS_RUN, 3);
           flush_writes();
@@ -1921,12 +2170,17 @@ module ddc_tb;
           while (adc_edges < last - 150) @(posedge clk_adc);
           @(negedge clk_adc);
           note_stop(3, STOP_SLIP, adc_edges - 1);
+          event_kind = "slip";
+          event_mask = 3;
+          event_stop = adc_edges - 1;
           adc_skip = 8;
           slip_events += 1;
         end
       endcase
     end
     wait_runs(3, 2);
+    report_restart_event(kinds.len(), event_kind, event_mask, event_stop, lost_packets - lost_before,
+                         duplicate_packets - duplicated_before);
     for (int c = 0; c < CHANNELS; c++) begin
       check("restarts_seen", run_count[c] == runs_expected[c],
             $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
@@ -1942,6 +2196,26 @@ module ddc_tb;
     $display("FIGURE restart_duplicate_packets %0d", duplicate_packets);
     $display("FIGURE restart_stamp_error_periods %0.3f", restart_error_max);
 
+    // R written away and back in one control packet
+    // Both writes come before the clk_adc side reloads its copy, which never holds R = 32, so nothing
+    // restarts.
+    note("R written to 32 and back to 16 in one control packet");
+    wait_runs(3, 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      restarts_before[c] = restart_contexts[c];
+      runs_before[c] = run_count[c];
+    end
+    write_ignored(ADDRESS_DECIM_LOG2, 5);
+    write(ADDRESS_DECIM_LOG2, 4);
+    flush_writes();
+    wait_adc(2100);
+    wait_packets(1);
+    for (int c = 0; c < CHANNELS; c++)
+      check("register_written_twice_loads_second_only",
+            restart_contexts[c] == restarts_before[c] && run_count[c] == runs_before[c],
+            $sformatf("channel %0d restarted %0d times after R was written to 32 and back to 16 in one packet", c,
+                      restart_contexts[c] - restarts_before[c]));
+
     // R changed while running
     // The first reload comes early in a packet that spans the load cycle, the second late in one that
     // ends soon after it, with time for a whole packet at R = 16 before the restart.
@@ -1951,6 +2225,8 @@ module ddc_tb;
     note("R from 32 to 16 while running, open packet finished");
     reload_running("decimation", ADDRESS_DECIM_LOG2, 4, 26, 1);
     wait_reload_restart();
+
+    reload_while_stopping(5);
   endtask
 
   task automatic test_decim256();
@@ -2411,6 +2687,20 @@ module ddc_tb;
     note("a new sine table for channel 1 while it is stopped, with channel 0 running on");
     stop_channels(2);
     wait_adc(300);
+
+    // Channel 1 started and stopped again before its load cycle
+    // It restarts there all the same and stops at once. It must send nothing, and the table writes
+    // that follow must take effect.
+    note("channel 1 started and stopped again before its load cycle");
+    mark = data_packets_total[1] + context_packets_total[1];
+    write(ADDRESS_RUN, 3);
+    flush_writes();
+    write(ADDRESS_RUN, 1);
+    flush_writes();
+    wait_adc(1024 + 16 * (effective_taps() + 7 + PACKET_SAMPLES) + 400);
+    check("start_cancelled_sends_nothing", data_packets_total[1] + context_packets_total[1] == mark,
+          $sformatf("channel 1 sent %0d packets after its run level went to 1 and back to 0",
+                    data_packets_total[1] + context_packets_total[1] - mark));
     for (int k = 0; k < 256; k++) write(ADDRESS_TABLE + 256 + k, table_word(k, 30000.0));
     flush_writes();
     start_channels(2);
@@ -2549,6 +2839,38 @@ module ddc_tb;
                       packets_before_jump[c] - before_jump[c]));
       $display("FIGURE fifo_dropped_packets_ch%0d %0d", c, skipped_packets[c]);
     end
+
+    // Restart context behind its data
+    // Channel 0 restarts while m_axis_tready is low, with its data queue empty and about five periodic
+    // context packets of channel 1 ahead of its restart context, so its first data packets go first.
+    note("channel 0 restarted under back-pressure behind queued context packets");
+    stop_channels(1);
+    ready_mode = READY_LOW;
+    wait_adc(4 * 1024);
+    start_channels(1);
+    wait_adc(1024 + 800);
+    ready_mode = READY_HIGH;
+    wait_runs(3, 2);
+    check("restart_context_paired_by_stamp", late_restart_contexts > 0,
+          "no data packet of channel 0's new run came before its restart context");
+
+    // Restart with a full data queue
+    // Without periodic context packets the restart context finds room, while the first data packets of
+    // the new run find channel 0's queue full.
+    note("channel 0 restarted under back-pressure with its data queue full");
+    write(ADDRESS_CONTEXT_INTERVAL, 0);
+    flush_writes();
+    ready_mode = READY_LOW;
+    wait_adc(2700);
+    stop_channels(1);
+    start_channels(1);
+    wait_adc(2500);
+    ready_mode = READY_HIGH;
+    wait_runs(3, 2);
+    check("restart_context_keeps_dropped_packet_stamp", runs_with_dropped_start > 0,
+          "channel 0's new run lost no data packet before the first that was sent");
+    write(ADDRESS_CONTEXT_INTERVAL, 1);
+    flush_writes();
     drops_allowed = 1'b0;
 
     // R1 loss with packets queued
@@ -2702,6 +3024,13 @@ module ddc_tb;
 
   // End of run
   task automatic finish_run();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (held_words[c].size() > 0) begin
+        check("restart_context_paired_by_stamp", 1'b0,
+              $sformatf("channel %0d data packets of a new run with no restart context at the end", c));
+        replay_held(c);
+      end
+    end
     $display("FIGURE cycles %0d", adc_edges);
     foreach (check_names[index]) begin
       string name;
