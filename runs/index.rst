@@ -529,3 +529,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), 0 antenna nets
      - not read
      - :doc:`eco-6`
+   * - place-11
+     - dd546b4
+     - placement of the FIR_TAPS RTL on the frozen outline (106,557 cells at synthesis); placed and floorplan checks and early sign-off pass, utilization 44.8%
+     - +1.221 / +2.223 (ideal clocks)
+     - 0
+     - +0.148
+     - not run
+     - not run
+     - 904,321
+     - :doc:`closure-1`
+   * - closure-1
+     - 657257e (from the clock tree; earlier stages on content-equal d979f17)
+     - make signoff to the end on a die one site wider than frozen: SIGNOFF FAIL, 25 checks passing, setup met, 243 slew and 16 capacitance pins open, clk_adc insertion 3.639 ns
+     - +0.086 (worst, routed and extracted)
+     - 0
+     - +0.007 (shift, ff)
+     - 197
+     - 0 (router and DRC), 0 antenna nets
+     - 965,256
+     - :doc:`closure-1`

@@ -9,88 +9,94 @@ the result as VITA 49.2 packets on a 32-bit AXI4-Stream. Control packets
 arrive on a second stream. It has four asynchronous clocks, a stoppable ADC
 clock, a root clock gate per channel and seven SRAM macros.
 
-![Routed block, run make-signoff-2](runs/images/routed.png)
+![Routed block, run closure-1](runs/images/closure-1.png)
 
-The block is **not signed off**. The RTL is frozen (commit ee716f9, see
-[runs/freeze.rst](runs/freeze.rst)) with its outline: die 2136.70 x
-1651.04 um, core 2116.46 x 1629.28 um. `make signoff` has run from a clean
-checkout of commit 89d506a to the end (make-signoff-2, 4 h 31 min): the
-flow to GDS, the whole sign-off run and the project's checks. The sign-off
-run ends SIGNOFF FAIL with 25 checks passing, among them DRC, LVS, hold and
-recovery and removal in both modes at every corner, clock pin slew and port
-skew, IR drop, power, equivalence, gate simulation, the crossings, the
-testbench, coverage and mutants. Setup misses by 3.31 ns at ss on 13
-endpoints, SRAM read data registers at the worst of them, slew and capacitance are over on 661 and 238 pins, 9
-nets break the antenna rule after the ECO's reroute, and the rtl check
-failed only a pending row that nothing fails any more. The project's own
-checks pass: floorplan, clock figures with reset timing, scan shift and
-four-state reset. The misses are listed in [signoff/pending](signoff/pending).
+The block is **not signed off**. The RTL was frozen at commit ee716f9
+([runs/freeze.rst](runs/freeze.rst)) with its outline, die 2136.70 x
+1651.04 um and core 2116.46 x 1629.28 um, and changed once since then: a
+reload of FIR_TAPS alone now restarts the running channels, as the
+interface specification says, because a bench check failed on it.
 
-The setup, slew and capacitance misses come mostly from the SRAM read data
-outputs, which face the outer rows and which the ECO buffered under
-wire-load estimates. The flow has moved on since make-signoff-2 (sram-1):
-a buffer now sits beside every used read data output, the 13 um of each
-outer row next to its macro keep their rows for these buffers, and the ECO
-takes up to three antenna rounds. A trial of that flow placed and routed
-the block clean (route-3, no capacitance miss on the read data outputs at
-the clock tree stage), but its ECO stopped on a pin access error
-(DRT-1231) whose cause is not found, so the present flow has not been
-through the ECO and sign-off.
+The latest full run is closure-1 ([runs/closure-1.rst](runs/closure-1.rst)):
+the present flow from synthesis through the ECO to the sign-off command and
+the project's checks, at 8 threads, from the clock tree on at commit
+657257e. It is not a clean checkout of one commit, and its die is one site
+(0.46 um) wider than the frozen outline, because the floorplan script then
+still sized the core from the cell area. That script now sets the frozen
+outline (commit dd546b4, checked through placement in place-11). In
+closure-1 the sign-off command ends SIGNOFF FAIL with 25 checks passing.
+Setup and hold are met in both modes at every corner, the ECO routes clean
+with no antenna net, and DRC, LVS, IR drop, power, crossings, equivalence,
+the bench, coverage and mutants pass. Open: 243 slew and 16 capacitance
+pins at ss, three scan inputs without a port buffer, the die area (the
+outline above), and clk_adc insertion delay at ss (3.639 ns against
+3.5 ns). Every miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each figure names its run (see [runs/index.rst](runs/index.rst)). The
-figures of make-signoff-2 come from commit 89d506a and those of place-10
-from commit cc0d0f5. SRAM timing and power rest on the macros'
+Each figure names its run (see [runs/index.rst](runs/index.rst)). closure-1
+ran commit 657257e from the clock tree on, place-11 commit dd546b4, and
+make-signoff-2 commit 89d506a. SRAM timing and power rest on the macros'
 typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, func (routed, extracted) | >= 0 | -3.311 ns (**miss**, 13 endpoints, SRAM read data at the worst) | make-signoff-2 |
-| Setup slack at tt and ff, func, and shift at every corner | >= 0 | +0.487 ns at tt, met elsewhere | make-signoff-2 |
-| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, worst +0.018 ns (shift, ff) | make-signoff-2 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met on all 2,265 asynchronous pins, worst removal +0.230 ns at ff | make-signoff-2 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.352 and 0.489 ns (both modes), routed and extracted | make-signoff-2 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | 3.415 and 3.118 ns in func, 3.438 and 3.349 ns in shift, routed and extracted | make-signoff-2 |
-| Clock pin slew at tt | <= 150 ps | 117.4 ps | make-signoff-2 |
-| Slew and capacitance at ss | within limits | 661 and 238 pins over (**miss**) | make-signoff-2 |
-| Antenna rule | no net | 9 nets (**miss**) | make-signoff-2 |
-| Utilization at the floorplan | 45% | 44.8% | place-10 |
-| Outline | about 1.3 : 1 | core 2116.46 x 1629.28 um (1.299) | make-signoff-2 |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | make-signoff-2 |
-| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | make-signoff-2 |
-| Static IR drop per rail | <= 3% | 0.037% on VDD (0.667 mV) and 0.038% on VSS (0.692 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top | make-signoff-2 |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,526 | make-signoff-2 |
-| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | make-signoff-2 |
-| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | make-signoff-2 |
-| Restart run: cycles | < 50,000 | 37,819 | make-signoff-2 |
-| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | make-signoff-2 |
-| Restart run: stamp error of the first sample | <= 2 periods | 0.473 | make-signoff-2 |
+| Setup slack at ss, func (routed, extracted) | >= 0 | +0.086 ns (SRAM read data paths +1.881 ns at the worst, an estimate) | closure-1 |
+| Setup slack at tt and ff, func, and shift at every corner | >= 0 | +3.148 ns at tt, +4.131 ns at ff, shift +14.933 ns or more | closure-1 |
+| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, worst +0.007 ns (shift, ff) | closure-1 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met (sign-off slack check) | closure-1 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.495 and 0.339 ns (both modes), routed and extracted | closure-1 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.639 ns in func and 3.524 ns in shift (**miss**), clk_pkt 2.963 and 2.970 ns | closure-1 |
+| Clock pin slew at tt | <= 150 ps | 127.5 ps | closure-1 |
+| Slew and capacitance at ss | within limits | 243 and 16 pins over (**miss**); 661 and 238 in make-signoff-2 | closure-1 |
+| Port buffers | every switching port | scan_in[5] to scan_in[7] without one (**miss**) | closure-1 |
+| Antenna rule | no net | none | closure-1 |
+| Outline (die area goal) | die 2136.70 x 1651.04 um | 2137.16 x 1651.04 um (**miss**, fixed in the floorplan script) | closure-1 |
+| Utilization at the floorplan | 45% | 44.8% on the frozen outline | place-11 |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check) | closure-1 |
+| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | closure-1 |
+| Static IR drop per rail | <= 3% | 0.036% (0.646 mV), fed over every met5 pin shape of the block, so the top's own drop comes on top (an estimate, 3 mW a macro) | closure-1 |
+| Power, workload at R = 16 | none | 128.7 mW over the whole workload, of which 39.1 mW SRAM (an estimate) | closure-1 |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,550 | closure-1 |
+| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | closure-1 |
+| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | closure-1 |
+| Restart run: cycles | < 50,000 | 37,819 | closure-1 |
+| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | closure-1 |
+| Restart run: stamp error of the first sample | <= 2 periods | 0.473 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | closure-1 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | 97.3% and 96.6% | make-signoff-2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | make-signoff-2 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,330 flops, 0 errors on the routed netlist | make-signoff-2 |
-| No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-2 |
+| Line and branch coverage | >= 90% | 97.3% and 96.6% | closure-1 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | closure-1 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,338 flops, 0 errors on the routed netlist | closure-1 |
+| No control output unknown after reset | none | none, RTL and synthesized netlist | closure-1 |
+
+The restart table in [doc/restart_results.rst](doc/restart_results.rst) is
+generated by `scripts/restart_table.py` from the bench's restart run at
+commit 2c6ffed.
 
 ## What is closed and what is open
 
 Closed: the specification (the Coquimbo-DDC interface specification and
-design plan, under doc/), the review table, the reference model and its
-vectors, the full RTL (frozen), the self-checking testbench (12 runs, all
-passing through the sign-off command, with line and branch coverage and both
-mutant bars met), constraints for the `func` and `shift` modes, the flow to
-GDS with scan replacement, eight stitched chains, our own clock trees,
-buffers beside the SRAM pins, antenna repair and a timing ECO stage, the
-hand-off views target, `make signoff` from a clean checkout to the end with
-the whole sign-off run, the clock tree targets after routing, the rtl
-comparison, the scan shift simulation, the four-state reset simulation, and
-the clock figures and reset timing scripts.
+design plan, under doc/), including the order of a restart context and its
+data, control writes during a stop or start, a full data queue at a restart
+and a register written twice; the review table; the reference model and its
+vectors; the RTL with the FIR_TAPS restart; the self-checking testbench (12
+runs, all passing through the sign-off command, with line and branch
+coverage and both mutant bars met); constraints for the `func` and `shift`
+modes; the flow to GDS with scan replacement, eight stitched chains, our own
+clock trees, buffers beside the SRAM pins, antenna repair and a timing ECO
+stage that routes clean (the router's tile-edge stop is found and avoided,
+[runs/eco-6.rst](runs/eco-6.rst)); setup on the SRAM read data; the
+hand-off target with timing reports for both modes at every corner and the
+reset timing report; the integration notes; the rtl comparison; and the
+scan shift and four-state reset simulations.
 
-Open, each listed in [signoff/pending](signoff/pending): setup at ss, slew
-and capacitance, and antenna on make-signoff-2; the ECO of the present
-flow, which stopped on a pin access error in its trial (sram-1); and a
-reload of FIR_TAPS alone, which does not restart a running channel as the
-specification says (the RTL is frozen).
+Open, each listed in [signoff/pending](signoff/pending): a clean
+`make signoff` of one commit on the frozen outline; slew and capacitance at
+ss (antenna diodes on long placement-buffer nets, the monitor bus ports) and
+three scan inputs without a port buffer; clk_adc insertion delay at ss;
+shift-mode hold at ff is thin (+0.007 ns); a restart context that a full
+context queue drops; and a packet finished across a slip. Release 1.0 waits
+for sign-off.
 
 ## Tools
 
