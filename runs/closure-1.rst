@@ -180,10 +180,18 @@ long nets in the CIC and the packet clock mux select. The SRAM read data
 outputs, the largest kind in make-signoff-2, are clean. The ECO's
 ``repair_design`` found 117 slew and 11 capacitance misses on the extracted
 block and buffered them, but it judges the nets that it makes by wire load
-alone, so the long ones stay long. Placement repair now keeps half of each
-limit in hand (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 50, as the flow's
-experience with diodes on such nets suggests), so that these nets are
-buffered before routing.
+alone, so the long ones stay long.
+
+We tried to buffer these nets before routing by keeping half of each limit
+in hand at placement (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 50, place-12,
+on the frozen outline at 4 threads). Placement repair then found 1,620 slew
+and 256 capacitance misses in place of 77 and 188 (place-11), resized 1,414 cells and
+added 2,539 buffers (978 in place-11), and the placed setup slack on clk_adc
+fell from +1.221 ns to +0.516 ns with ideal clocks, against +0.086 ns left
+at sign-off. The margin is not taken. The misses need a fix aimed at their
+nets (the monitor bus bits, which cross half the die from one port buffer,
+and the long placement-buffer nets that collect diodes), not a margin on
+every net.
 
 Three scan inputs (``scan_in[5]`` to ``scan_in[7]``) meet logic with no port
 buffer, which make-signoff-2 did not show. The cause is not found yet.

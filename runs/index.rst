@@ -549,3 +549,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router and DRC), 0 antenna nets
      - 965,256
      - :doc:`closure-1`
+   * - place-12
+     - dd546b4 with SLEW_MARGIN and CAP_MARGIN of 50 (not committed)
+     - placement trial: 2,539 buffers from placement repair (978 in place-11); not taken
+     - +0.516 / +2.267 (ideal clocks)
+     - 0
+     - +0.146
+     - not run
+     - not run
+     - not read
+     - :doc:`closure-1`
