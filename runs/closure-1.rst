@@ -194,7 +194,13 @@ and the long placement-buffer nets that collect diodes), not a margin on
 every net.
 
 Three scan inputs (``scan_in[5]`` to ``scan_in[7]``) meet logic with no port
-buffer, which make-signoff-2 did not show. The cause is not found yet.
+buffer, which make-signoff-2 did not show. In the final database each of
+them drives the SCD pin of its chain's first flop directly, with antenna
+diodes beside it, while ``scan_in[4]`` reaches its flop through a repair
+buffer (``wire10572``). The chains are stitched after global placement,
+after the flow has buffered the ports, so a scan input gets a buffer only
+when repair happens to put one on its net. The stitching script should put
+a buffer at each scan port itself; that is not done yet.
 
 Project checks
 --------------
@@ -220,7 +226,7 @@ four-state reset simulation (24 s) pass.
 What was not done
 -----------------
 
-No clean run of one commit, no handoff views of this database, and no
-analysis of the clock insertion or of the scan_in port buffers. The layout
+No clean run of one commit, no handoff views of this database, no
+analysis of the clock insertion, and no fix for the scan port buffers. The layout
 picture (runs/images/closure-1.png) comes from this run's DEF through
 ``scripts/layout_picture.py``.
