@@ -304,7 +304,10 @@ soon as the registers have been reloaded and the sample time has been set
 (well within the first evaluation period), and it is loaded at count 0 of
 the second period. After a slip, an extra evaluation starts at once and is
 loaded at the next load cycle as well. An evaluation reads the sample time
-t at its start and computes, with 64-bit wrapping arithmetic:
+t at its start, and takes ``EPHEMERIS_EPOCH``, ``SEGMENT_LENGTH_LOG2``,
+``SEGMENT_COUNT`` and the segment bank from the copy of the registers as it
+stands then, so a reload during an evaluation changes these only for the
+next one. It computes, with 64-bit wrapping arithmetic:
 
 * ``U = (t.seconds - EPHEMERIS_EPOCH) * 80000 + floor(t.ps / 12,500,000)``,
   or 0 if t is before the epoch, saturated at 2^32 - 1 before s and u are

@@ -786,6 +786,12 @@ module ddc_tb;
   longint      first_data_ps = 0;
   longint      last_data_ps = 0;
 
+  // Context values kept for a check of their own, in place of the prediction from the registers
+  bit          context_record = 1'b0;
+  longint      recorded_edge [CHANNELS][$];
+  logic [63:0] recorded_hertz [CHANNELS][$];
+  logic [63:0] recorded_delay [CHANNELS][$];
+
   bit          phase_log_on = 1'b0;
   int          context_settle [CHANNELS] = '{0, 0};
   longint      stop_ps [CHANNELS] = '{0, 0};
@@ -1390,7 +1396,11 @@ module ddc_tb;
     end
     if (events[2]) drop_contexts[c] += 1;
     if (events[3]) repeat_contexts[c] += 1;
-    if (expected_context(c, hertz, delay_fs, delay_known)) begin
+    if (context_record) begin
+      recorded_edge[c].push_back(nearest_edge(claim_ps));
+      recorded_hertz[c].push_back({words[6], words[7]});
+      recorded_delay[c].push_back({words[8], words[9]});
+    end else if (expected_context(c, hertz, delay_fs, delay_known)) begin
       check("context_frequency", {words[6], words[7]} == hertz,
             $sformatf("channel %0d %08x%08x, expected %016x", c, words[6], words[7], hertz));
       if (delay_known)
@@ -3020,6 +3030,72 @@ module ddc_tb;
     for (int c = 0; c < CHANNELS; c++)
       check("restarts_seen", run_count[c] == runs_expected[c],
             $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
+
+    segment_count_during_evaluation();
+  endtask
+
+  // SEGMENT_COUNT reloaded during an evaluation
+  // The write is placed so that the copy changes about 20 cycles after a load cycle, while the
+  // evaluation started there is still running. That evaluation keeps the count it started with, so
+  // the next load still gives segment 7 and only the load after it gives segment 2. The delay and NCO
+  // frequency then change in mid-run, which the chain model does not cover, so the samples are no
+  // longer compared.
+  localparam int SEGMENT_WRITE_OFFSET = 6;
+
+  task automatic segment_count_during_evaluation();
+    longint start;
+    longint delay;
+    longint frequency;
+    longint rate;
+    longint old_hertz [CHANNELS];
+    longint old_delay_fs [CHANNELS];
+    longint new_hertz [CHANNELS];
+    longint new_delay_fs [CHANNELS];
+    note("SEGMENT_COUNT from 16 to 3 during an evaluation");
+    write(ADDRESS_CONTEXT_INTERVAL, 1);
+    flush_writes();
+    wait_runs(3, 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      data_check[c] = CHECK_NONE;
+      ephemeris_at(c, 64'hffff_ffff, delay, old_delay_fs[c], frequency, rate, old_hertz[c]);
+      recorded_edge[c].delete();
+      recorded_hertz[c].delete();
+      recorded_delay[c].delete();
+    end
+    context_record = 1'b1;
+
+    start = next_load_cycle(adc_edges + 100);
+    while (adc_edges < start + SEGMENT_WRITE_OFFSET) @(posedge clk_adc);
+    write(ADDRESS_SEGMENT_COUNT, 3);
+    flush_writes();
+    note($sformatf("SEGMENT_COUNT written at edge %0d, %0d cycles after the load cycle", control_last_edge,
+                   control_last_edge - start));
+    for (int c = 0; c < CHANNELS; c++)
+      ephemeris_at(c, 64'hffff_ffff, delay, new_delay_fs[c], frequency, rate, new_hertz[c]);
+    while (adc_edges < start + 2048 + 600) @(posedge clk_adc);
+    context_record = 1'b0;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int load = 1; load <= 2; load++) begin
+        longint hertz;
+        longint delay_fs;
+        int found;
+        hertz = (load == 1) ? old_hertz[c] : new_hertz[c];
+        delay_fs = (load == 1) ? old_delay_fs[c] : new_delay_fs[c];
+        found = -1;
+        foreach (recorded_edge[c][k])
+          if (recorded_edge[c][k] - start - 1024 * load <= 3 && start + 1024 * load - recorded_edge[c][k] <= 3)
+            found = k;
+        check("segment_count_from_evaluation_start", found >= 0,
+              $sformatf("channel %0d: no context packet for the load at edge %0d", c, start + 1024 * load));
+        if (found < 0) continue;
+        check("segment_count_from_evaluation_start",
+              recorded_hertz[c][found] == hertz && recorded_delay[c][found] == delay_fs,
+              $sformatf("channel %0d load at edge %0d: %016x %016x, expected %016x %016x for SEGMENT_COUNT %0d",
+                        c, start + 1024 * load, recorded_hertz[c][found], recorded_delay[c][found], hertz, delay_fs,
+                        (load == 1) ? 16 : 3));
+      end
+    end
   endtask
 
   // End of run
