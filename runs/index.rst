@@ -609,3 +609,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`place-13`
+   * - function-4
+     - 44fc3eb
+     - bench check for SEGMENT_COUNT reloaded during an evaluation; mutants 27 of 30 and 18 of 20
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - :doc:`function-4`
