@@ -76,7 +76,7 @@ typical-corner model alone and are estimates.
 | Restart run: stamp error of the first sample | <= 2 periods | 0.473 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | closure-1 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
 | Line and branch coverage | >= 90% | 97.3% and 96.6% | closure-1 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 | closure-1 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18 with a bench check of a reload during an evaluation (27 and 17 in closure-1) | function-4 |
 | Scan shift through every chain | no wrong bit | 8 chains, 13,338 flops, 0 errors on the routed netlist | closure-1 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | closure-1 |
 
