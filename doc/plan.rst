@@ -727,6 +727,18 @@ each buffer back to its pin, and repair_design buffers the wire inside. The
 scan ports get their buffers when the chains are stitched, because the flow
 buffers the ports before the chains exist.
 
+Some nets are routed far longer than the placement estimates them. A net
+that crosses the coefficient SRAM, or the busy channel above it, is routed
+round, and repair_design buffers along a Steiner tree that goes straight
+through. In eco-7 the mixer_valid net of channel 0 ran 2,034 um for an
+estimate of about 710 um, and its slew at ss was 1.95 ns where the estimate
+gave 0.59 ns. The timing ECO therefore repairs on the extracted parasitics,
+and a net that is still over its slew or capacitance limit after that gets
+a buf_16 at its driver, or its driver becomes a buf_16 if it is a buffer. A
+net of over about 2.5 mm stays over the limit with any driver, because the
+wire's own resistance sets its slew, and such nets come only from the ECO's
+own reroute, which puts them back on their old guides.
+
 The SRAM views limit the slew on the address and mask inputs to 0.04 ns,
 the last point of their tables, which no cell of the library drives at ss.
 The macro latches these inputs at the clock edge just like its data, chip

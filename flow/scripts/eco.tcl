@@ -70,6 +70,69 @@ utl::report "eco: $added delay cells for shift-mode hold"
 # load their nets after it (1,880 slew misses at ss in finish-1)
 repair_design -verbose
 
+# Nets that the router took round a macro or through a full channel are up to three times as long
+# as the Steiner estimate that repair_design buffers along (mixer_valid: 2,034 um routed, 710 um
+# estimated, 1.95 ns at ss in eco-7), so it leaves them over their limits. Each such net gets a
+# strong buffer at its driver, or a buffer driver is swapped for the strongest one.
+set long_net_buffer sky130_fd_sc_hd__buf_16
+set over {}
+foreach check {-max_slew -max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
+      error "eco: unparsed line '$line' in the $check report"
+    }
+    # Macro inputs, held to their views' 0.5 ns, are left to repair_design
+    if {$check eq "-max_slew" && $limit < 1.0} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {![llength $net]} {
+      error "eco: no net for $name in the $check report"
+    }
+    dict set over [get_full_name $net] $net
+  }
+}
+set buffered 0
+set swapped 0
+dict for {name net} $over {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 9002 "eco: $name is over its limits and has no single cell driver, so it is left"
+    continue
+  }
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    utl::warn FLW 9003 "eco: the clock net $name is over its limits, so it is left to the clock tree"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__(clk)?buf_} $master]} {
+    replace_cell $cell $long_net_buffer
+    incr swapped
+  } else {
+    set box [$inst getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
+    insert_buffer -buffer_cell $long_net_buffer -net $net -location $location \
+      -buffer_name eco_long_net -net_name eco_long_net
+    incr buffered
+  }
+  utl::report "eco: $name over its slew or capacitance limit after repair, driven by [$inst getName] ($master)"
+}
+utl::report "eco: [dict size $over] nets over their limits after repair, $buffered buffered at the driver, $swapped drivers swapped"
+
 # Functional setup, then hold. Nets that repair makes have no extracted parasitics and fall
 # back to wire-load estimates, which know nothing of distance: in eco-2 a gate cloned 415 um
 # away from its driver left a 560 fF input net and -23.6 ns at sign-off. Setup is therefore
