@@ -619,3 +619,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - none
      - :doc:`function-4`
+   * - eco-8
+     - f1c0764 (ECO only, on closure-1's routed database)
+     - ECO with a buf_16 at the driver of each net still over its slew or capacitance limit after repair; finish, then sign-off's parasitics, slack and electrical checks only
+     - +0.076 (worst, routed and extracted)
+     - 0
+     - +0.035 (shift, ff)
+     - none left
+     - 0 (router), 0 antenna nets
+     - not read
+     - :doc:`eco-8`

@@ -67,8 +67,14 @@ dict for {name records} $worst {
 utl::report "eco: $added delay cells for shift-mode hold"
 
 # Slew and capacitance first: the global route's repair is skipped, and the antenna diodes
-# load their nets after it (1,880 slew misses at ss in finish-1)
+# load their nets after it (1,880 slew misses at ss in finish-1). A buffer that repair_design adds
+# here drives a net without parasitics, which looks like its pins alone, and is routed only later:
+# in eco-8 it chose a clkbuf_1 and a clkbuf_2 that then drove 2.70 and 2.11 ns at ss. The weakest
+# buffers are therefore kept out while it runs.
+set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
+set_dont_use $weak_buffers
 repair_design -verbose
+unset_dont_use $weak_buffers
 
 # Nets that the router took round a macro or through a full channel are up to three times as long
 # as the Steiner estimate that repair_design buffers along (mixer_valid: 2,034 um routed, 710 um
