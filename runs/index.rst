@@ -629,3 +629,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), 0 antenna nets
      - not read
      - :doc:`eco-8`
+   * - make-signoff-3
+     - 18beb7a (clean checkout)
+     - make signoff to the end on the frozen outline: SIGNOFF OPEN, 28 checks passing, electrical open (136 slew and 6 capacitance pins at ss), clk_adc insertion 3.522 ns fails the clock figures check
+     - +0.168 (worst, routed and extracted)
+     - 0
+     - +0.003 (shift, ff)
+     - 210
+     - 0 (router and DRC), 0 antenna nets
+     - 977,994
+     - :doc:`make-signoff-3`
