@@ -639,3 +639,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router and DRC), 0 antenna nets
      - 977,994
      - :doc:`make-signoff-3`
+   * - eco-9
+     - b610462 (ECO only, on make-signoff-3's routed database)
+     - ECO with driver buffers and no weak buffers in its repair; finish, then sign-off's parasitics, slack and electrical checks only: 86 slew and 2 capacitance pins at ss, parasitics failed on a buffer and a net of one name
+     - +0.172 (worst, routed and extracted)
+     - 0
+     - +0.004 (shift, ff)
+     - none left
+     - 0 (router), 0 antenna nets
+     - not read
+     - :doc:`eco-9`

@@ -132,7 +132,7 @@ dict for {name net} $over {
     set micron [$block getDbUnitsPerMicron]
     set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
     insert_buffer -buffer_cell $long_net_buffer -net $net -location $location \
-      -buffer_name eco_long_net -net_name eco_long_net
+      -buffer_name eco_long_net_buffer -net_name eco_long_net
     incr buffered
   }
   utl::report "eco: $name over its slew or capacitance limit after repair, driven by [$inst getName] ($master)"

@@ -31,8 +31,11 @@ Every miss is listed in [signoff/pending](signoff/pending).
 Since commit 18beb7a the ECO gives each net still over its slew or
 capacitance limit a buf_16 at its driver (eco-8, 155 slew pins in place of
 193 on closure-1's routed database) and keeps the weakest buffers out of its
-own repair, which made the worst misses of make-signoff-3 (eco-9, on
-make-signoff-3's routed database). No full run has these changes yet. The
+own repair, which made the worst misses of make-signoff-3. On
+make-signoff-3's routed database that leaves 86 slew and 2 capacitance pins
+at ss (eco-9, partial sign-off), most of them on two nets of 2.4 and 2.9 mm
+that want a second buffer along the route. No full run has these changes
+yet. The
 trunk of clk_adc, which the router takes round the coefficient SRAM, is not
 fixed.
 
