@@ -35,9 +35,8 @@ own repair, which made the worst misses of make-signoff-3. On
 make-signoff-3's routed database that leaves 86 slew and 2 capacitance pins
 at ss (eco-9, partial sign-off), most of them on two nets of 2.4 and 2.9 mm
 that want a second buffer along the route. No full run has these changes
-yet. The
-trunk of clk_adc, which the router takes round the coefficient SRAM, is not
-fixed.
+yet. The trunk of clk_adc, which the router takes round the coefficient
+SRAM, is not fixed.
 
 ## Targets and results
 
