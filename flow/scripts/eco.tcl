@@ -66,6 +66,84 @@ dict for {name records} $worst {
 }
 utl::report "eco: $added delay cells for shift-mode hold"
 
+# Nets over a slew or capacitance limit on the extracted parasitics, by name. Macro inputs, held to
+# their views' 0.5 ns, are left to repair_design.
+proc nets_over_limits {} {
+  set over {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
+        error "eco: unparsed line '$line' in the $check report"
+      }
+      if {$check eq "-max_slew" && $limit < 1.0} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {![llength $net]} {
+        error "eco: no net for $name in the $check report"
+      }
+      dict set over [get_full_name $net] $net
+    }
+  }
+  return $over
+}
+
+# A net routed far over its limits is split halfway along its route by a strong buffer before
+# anything else. In eco-9 two monitor bus nets that the router took round the bus gap (2.4 and
+# 2.9 mm, 910 and 890 um between their pins) kept 76 slew misses with a buf_16 at the driver. Their
+# antenna diodes go, since the far half would have to reach back for them, and the antenna rounds
+# after the reroute add what the new wires need. Both halves keep the old route's guides.
+source $::env(FLOW_SCRIPTS)/eco_guides.tcl
+set long_net_buffer sky130_fd_sc_hd__buf_16
+set micron [$block getDbUnitsPerMicron]
+set split_length [expr {1500 * $micron}]
+set corridors {}
+dict for {name net} [nets_over_limits] {
+  set db_net [sta::sta_to_db_net $net]
+  set guides [net_guides $db_net]
+  if {[$db_net getSigType] eq "CLOCK" || ![llength $guides]} {
+    continue
+  }
+  set middle [route_middle $db_net $guides]
+  if {$middle eq ""} {
+    utl::warn FLW 9004 "eco: no path along the guides of $name from its driver to a load, so it is not split"
+    continue
+  }
+  lassign $middle x y length
+  if {$length < $split_length} {
+    continue
+  }
+  set diodes 0
+  foreach iterm [$db_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *diode* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $long_net_buffer -net $net \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_route_middle_buffer -net_name eco_route_middle]]
+  foreach pin {A X} {
+    dict set corridors [[[$buffer findITerm $pin] getNet] getName] $guides
+  }
+  utl::report [format "eco: %s split at (%.1f, %.1f), %.0f um along %.0f um of guides to its farthest load, %d diodes taken off" \
+    $name [expr {$x / double($micron)}] [expr {$y / double($micron)}] [expr {$length / 2.0 / $micron}] \
+    [expr {$length / double($micron)}] $diodes]
+}
+utl::report "eco: [expr {[dict size $corridors] / 2}] long nets split halfway along their route"
+
 # Slew and capacitance first: the global route's repair is skipped, and the antenna diodes
 # load their nets after it (1,880 slew misses at ss in finish-1). A buffer that repair_design adds
 # here drives a net without parasitics, which looks like its pins alone, and is routed only later:
@@ -80,35 +158,7 @@ unset_dont_use $weak_buffers
 # as the Steiner estimate that repair_design buffers along (mixer_valid: 2,034 um routed, 710 um
 # estimated, 1.95 ns at ss in eco-7), so it leaves them over their limits. Each such net gets a
 # strong buffer at its driver, or a buffer driver is swapped for the strongest one.
-set long_net_buffer sky130_fd_sc_hd__buf_16
-set over {}
-foreach check {-max_slew -max_capacitance} {
-  sta::redirect_string_begin
-  report_check_types $check -violators
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
-      error "eco: unparsed line '$line' in the $check report"
-    }
-    # Macro inputs, held to their views' 0.5 ns, are left to repair_design
-    if {$check eq "-max_slew" && $limit < 1.0} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-      set net [get_nets -of_objects $pin]
-    } else {
-      set net [get_nets -quiet $name]
-    }
-    if {![llength $net]} {
-      error "eco: no net for $name in the $check report"
-    }
-    dict set over [get_full_name $net] $net
-  }
-}
+set over [nets_over_limits]
 set buffered 0
 set swapped 0
 dict for {name net} $over {
@@ -129,7 +179,6 @@ dict for {name net} $over {
     incr swapped
   } else {
     set box [$inst getBBox]
-    set micron [$block getDbUnitsPerMicron]
     set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
     insert_buffer -buffer_cell $long_net_buffer -net $net -location $location \
       -buffer_name eco_long_net_buffer -net_name eco_long_net
@@ -165,7 +214,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of every net on a new or resized cell are routed again
-source $::env(FLOW_SCRIPTS)/eco_guides.tcl
 set changed 0
 set rerouted 0
 set old_guides {}
@@ -195,7 +243,7 @@ global_route -end_incremental -allow_congestion
 # room, so it sent some rerouted nets far around: in closure-1 a 605 um net came back at 3,650 um
 # and broke the slew and capacitance limits. Such a net gets its old guides again, with a patch
 # from each pin that they miss, and the detailed router makes room along them.
-restore_detoured_guides $block $old_guides
+restore_detoured_guides $block $old_guides $corridors
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -42,13 +42,14 @@ proc nearest_point {x y guides} {
   return [lrange $best 1 2]
 }
 
-proc restore_detoured_guides {block old_guides} {
+# Nets in corridors take the given guides whatever their new route's length
+proc restore_detoured_guides {block old_guides {corridors {}}} {
   set tech [ord::get_db_tech]
   set stack [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
   set micron [$block getDbUnitsPerMicron]
   set restored 0
   set patches 0
-  dict for {name guides} $old_guides {
+  dict for {name guides} [dict merge $old_guides $corridors] {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![llength $guides]} {
       continue
@@ -59,7 +60,7 @@ proc restore_detoured_guides {block old_guides} {
     }]]
     set old_length [guide_length $guides $gcell]
     set new_length [guide_length [net_guides $net] $gcell]
-    if {$new_length <= 1.3 * $old_length + 50 * $micron} {
+    if {![dict exists $corridors $name] && $new_length <= 1.3 * $old_length + 50 * $micron} {
       continue
     }
     $net clearGuides
@@ -93,4 +94,111 @@ proc restore_detoured_guides {block old_guides} {
     incr restored
   }
   utl::report "eco_guides: $restored nets back on their old guides, $patches pin patches"
+}
+
+# Guides over a pin, or the nearest one
+proc pin_guides {iterm boxes} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set index 0
+  set over {}
+  foreach guide $boxes {
+    lassign $guide xl yl xh yh
+    set distance [expr {abs(min(max($x, $xl), $xh) - $x) + abs(min(max($y, $yl), $yh) - $y)}]
+    if {$distance == 0} {
+      lappend over $index
+    } elseif {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $index]
+    }
+    incr index
+  }
+  return [expr {[llength $over] ? $over : [lrange $nearest 1 1]}]
+}
+
+# The point halfway along a net's guides from its driver to the load farthest along them,
+# the centre of a guide of the path
+proc route_middle {net guides} {
+  set count [llength $guides]
+  set boxes [lmap guide $guides {lrange $guide 2 5}]
+  set centres [lmap box $boxes {
+    lassign $box xl yl xh yh
+    list [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]
+  }]
+
+  # Guides that touch are joined
+  set neighbours [lrepeat $count {}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] xl yl xh yh
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] jxl jyl jxh jyh
+      if {$xl <= $jxh && $jxl <= $xh && $yl <= $jyh && $jyl <= $yh} {
+        lset neighbours $i [concat [lindex $neighbours $i] $j]
+        lset neighbours $j [concat [lindex $neighbours $j] $i]
+      }
+    }
+  }
+
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    return ""
+  }
+
+  # Shortest distances along the guides from the driver
+  set distance [lrepeat $count ""]
+  set previous [lrepeat $count -1]
+  set open {}
+  foreach index [pin_guides $driver $boxes] {
+    lset distance $index 0
+    lappend open $index
+  }
+  while {[llength $open]} {
+    set best [lindex $open 0]
+    foreach index $open {
+      if {[lindex $distance $index] < [lindex $distance $best]} {
+        set best $index
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    lassign [lindex $centres $best] x y
+    foreach next [lindex $neighbours $best] {
+      lassign [lindex $centres $next] nx ny
+      set through [expr {[lindex $distance $best] + abs($nx - $x) + abs($ny - $y)}]
+      if {[lindex $distance $next] eq "" || $through < [lindex $distance $next]} {
+        if {[lindex $distance $next] eq ""} {
+          lappend open $next
+        }
+        lset distance $next $through
+        lset previous $next $best
+      }
+    }
+  }
+
+  # The farthest load, then back along its path to the middle
+  set far -1
+  foreach load $loads {
+    foreach index [pin_guides $load $boxes] {
+      if {[lindex $distance $index] ne "" && ($far < 0 || [lindex $distance $index] > [lindex $distance $far])} {
+        set far $index
+      }
+    }
+  }
+  if {$far < 0} {
+    return ""
+  }
+  set half [expr {[lindex $distance $far] / 2}]
+  set index $far
+  while {[lindex $previous $index] >= 0 && [lindex $distance $index] > $half} {
+    set index [lindex $previous $index]
+  }
+  return [concat [lindex $centres $index] [lindex $distance $far]]
 }
