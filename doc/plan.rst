@@ -763,7 +763,8 @@ Pins
      - Pins
    * - west
      - ``clk_adc``, ``rst_adc_n``, ``adc_i``, ``adc_q``, between the two
-       sine/cosine tables
+       sine/cosine tables, with ``clk_adc`` north of the coefficient SRAM's
+       rows
    * - east
      - ``m_axis_*``, ``s_axis_*``, ``clk_pkt``, ``rst_pkt_n``, ``clk_ref``,
        ``rst_ref_n``, ``ref_pps``, on the band's east end
@@ -901,6 +902,15 @@ On routed parasitics the tree runs later than these estimates. In closure-1
 clk_adc reached 3.639 ns at ss with OCV against 3.245 ns estimated. The
 trunk from the west pin goes round the coefficient SRAM, 1,516 um where the
 straight line is 1,065 um, which alone makes the mux output 0.16 ns late.
+In make-signoff-3 the router took it over 1,906 um and the mux output came
+0.32 ns later than estimated, so clk_adc reached 3.522 ns. The clk_adc pin
+therefore sits north of the coefficient SRAM's rows, at y = 1,057 um, 23 um
+clear of the SRAM's top edge with its margin. The trunk is then an L of about
+1,280 um that passes no macro, and the estimate and the route follow the same
+path. A second repeater at the SRAM's corner was tried at the clock tree
+stage first (clock-trunk-1). It put the estimated clk_adc insertion at
+3.503 ns against 3.126 ns, since a second clkbuf_16 stage costs more than a
+shorter wire saves.
 
 The latest gated branch (cts-9) takes 1.59 ns to the gate output and
 1.41 ns in its four levels. With placement parasitics on the full design

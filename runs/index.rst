@@ -649,3 +649,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), 0 antenna nets
      - not read
      - :doc:`eco-9`
+   * - clock-trunk-1
+     - 81ebd25 with an uncommitted clock tree change (clock tree stage only, on make-signoff-3's placed database)
+     - clock tree with a second clk_adc trunk repeater at the coefficient SRAM's corner: estimate 3.503 ns against 3.126 ns, change dropped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`clock-trunk-1`
