@@ -8,8 +8,10 @@ set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::ddc_core [$block getCoreArea]
 set ::ddc_buffer_master $buffer_master
 # The clock wire is almost all capacitance, so a clkbuf_16 stage is best long: 1200 um of met3
-# (0.26 pF) takes about 0.45 ns at the slow corner, two 600 um stages about 0.65 ns.
-set ::ddc_repeater_spacing [expr {1200 * $micron}]
+# (0.26 pF) takes about 0.45 ns at the slow corner, two 600 um stages about 0.65 ns. With 1200 um
+# the clk_adc trunk of 1,285 um got two stages and reached the root mux 0.27 ns later than one
+# stage of 1,079 um had (make-signoff-4).
+set ::ddc_repeater_spacing [expr {1400 * $micron}]
 set ::ddc_macro_margin [expr {12 * $micron}]
 set ::ddc_clock_cells {}
 
