@@ -659,3 +659,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`clock-trunk-1`
+   * - make-signoff-4
+     - 14a1f29 (clean checkout)
+     - make signoff stopped in global routing: the clk_adc trunk from the moved pin got two repeater stages, estimate 3.366 ns
+     - +1.311 / +1.359 (placement, ideal clocks)
+     - 0
+     - +0.108 (placement)
+     - not run
+     - not run
+     - 930,684
+     - :doc:`make-signoff-4`
