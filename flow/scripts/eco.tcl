@@ -101,9 +101,10 @@ proc nets_over_limits {} {
 
 # A net routed far over its limits is split halfway along its route by a strong buffer before
 # anything else. In eco-9 two monitor bus nets that the router took round the bus gap (2.4 and
-# 2.9 mm, 910 and 890 um between their pins) kept 76 slew misses with a buf_16 at the driver. Their
-# antenna diodes go, since the far half would have to reach back for them, and the antenna rounds
-# after the reroute add what the new wires need. Both halves keep the old route's guides.
+# 2.9 mm, 910 and 890 um between their pins) kept 76 slew misses with a buf_16 at the driver. The
+# buffer takes the loads and antenna diodes beyond the middle, and both halves keep the old
+# route's guides. Diodes are never deleted here: in eco-10 a net's deleted diodes crashed the
+# antenna repair after the reroute (signal 11 in RepairAntennas::setDiodeLoc).
 source $::env(FLOW_SCRIPTS)/eco_guides.tcl
 set long_net_buffer sky130_fd_sc_hd__buf_16
 set micron [$block getDbUnitsPerMicron]
@@ -120,27 +121,24 @@ dict for {name net} [nets_over_limits] {
     utl::warn FLW 9004 "eco: no path along the guides of $name from its driver to a load, so it is not split"
     continue
   }
-  lassign $middle x y length
+  lassign $middle x y length beyond
   if {$length < $split_length} {
     continue
   }
-  set diodes 0
-  foreach iterm [$db_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *diode* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr diodes
-    }
-  }
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $long_net_buffer -net $net \
-    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-    -buffer_name eco_route_middle_buffer -net_name eco_route_middle]]
+  set far_pins [lmap pin [get_pins -of_objects $net] {
+    expr {[lsearch -exact $beyond [sta::sta_to_db_pin $pin]] >= 0 ? $pin : [continue]}
+  }]
+  set input_count [llength [get_pins -of_objects $net -filter "direction==input"]]
+  set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  set net_args [expr {[llength $far_pins] > 1 ? [list -net $net] : {}}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $long_net_buffer {*}$net_args -load_pins $far_pins \
+    -location $location -buffer_name eco_route_middle_buffer -net_name eco_route_middle]]
   foreach pin {A X} {
     dict set corridors [[[$buffer findITerm $pin] getNet] getName] $guides
   }
-  utl::report [format "eco: %s split at (%.1f, %.1f), %.0f um along %.0f um of guides to its farthest load, %d diodes taken off" \
-    $name [expr {$x / double($micron)}] [expr {$y / double($micron)}] [expr {$length / 2.0 / $micron}] \
-    [expr {$length / double($micron)}] $diodes]
+  utl::report [format "eco: %s split at (%.1f, %.1f), %.0f um along %.0f um of guides to its farthest load, %d of %d input pins beyond" \
+    $name {*}$location [expr {$length / 2.0 / $micron}] [expr {$length / double($micron)}] [llength $far_pins] \
+    $input_count]
 }
 utl::report "eco: [expr {[dict size $corridors] / 2}] long nets split halfway along their route"
 

@@ -117,8 +117,8 @@ proc pin_guides {iterm boxes} {
   return [expr {[llength $over] ? $over : [lrange $nearest 1 1]}]
 }
 
-# The point halfway along a net's guides from its driver to the load farthest along them,
-# the centre of a guide of the path
+# The point halfway along a net's guides from its driver to the load farthest along them, the
+# centre of a guide of the path, with the route length and the input pins beyond that point
 proc route_middle {net guides} {
   set count [llength $guides]
   set boxes [lmap guide $guides {lrange $guide 2 5}]
@@ -142,11 +142,15 @@ proc route_middle {net guides} {
 
   set driver ""
   set loads {}
+  set inputs {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+      if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
     }
   }
   if {$driver eq "" || ![llength $loads]} {
@@ -200,5 +204,20 @@ proc route_middle {net guides} {
   while {[lindex $previous $index] >= 0 && [lindex $distance $index] > $half} {
     set index [lindex $previous $index]
   }
-  return [concat [lindex $centres $index] [lindex $distance $far]]
+
+  # Diodes and loads beyond the middle, by their nearest guide
+  set beyond {}
+  foreach iterm $inputs {
+    set along ""
+    foreach guide [pin_guides $iterm $boxes] {
+      set reached [lindex $distance $guide]
+      if {$reached ne "" && ($along eq "" || $reached < $along)} {
+        set along $reached
+      }
+    }
+    if {$along ne "" && $along > $half} {
+      lappend beyond $iterm
+    }
+  }
+  return [list {*}[lindex $centres $index] [lindex $distance $far] $beyond]
 }
