@@ -669,3 +669,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 930,684
      - :doc:`make-signoff-4`
+   * - eco-10
+     - aead2a0 (ECO only, on make-signoff-3's routed database)
+     - ECO with the long-net split: 13 nets split, detailed routing to 0 violations, then a crash (signal 11) in the first antenna round after 240 diodes were deleted
+     - not timed
+     - not timed
+     - not timed
+     - none left
+     - 0 (router), then the crash
+     - not read
+     - :doc:`eco-10`
