@@ -679,3 +679,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), then the crash
      - not read
      - :doc:`eco-10`
+   * - make-signoff-5
+     - 6ed25d3 (clean checkout)
+     - make signoff stopped in the ECO: DPL-0033 on a diode that the route stage's antenna repair had placed against a conb_1; routed clk_adc trunk 1,368 um, latest clk_adc sink 3.340 ns before the ECO
+     - +1.311 / +1.359 (placement, ideal clocks)
+     - 0
+     - +0.108 (placement)
+     - not read
+     - 0 (router)
+     - 930,684 (placement)
+     - :doc:`make-signoff-5`

@@ -13,10 +13,14 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Cells as routed, so that only new and resized ones move later
+# Cells as routed, so that only new, resized and moved ones are routed again later
 set routed {}
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [[$inst getMaster] getName]
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc as_routed {routed inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
 }
 
 remove_fillers
@@ -194,11 +198,37 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Legalise new and resized cells around the rest
+# The route stage's antenna repair places diodes without the tie cells' padding: in make-signoff-5
+# a diode abutted a conb_1 and failed the placement check here. A cell within a site of a tie
+# cell on its row is therefore left free to move, and is routed again like a new one.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict lappend rows [lindex [$inst getLocation] 1] $inst
+  }
+}
+set crowded {}
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set box [$tie getBBox]
+  lassign [$tie getLocation] x y
+  foreach inst [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+    set other [$inst getBBox]
+    if {$inst ne $tie && [$other xMax] > [$box xMin] - $site_width && [$other xMin] < [$box xMax] + $site_width} {
+      dict set crowded [$inst getName] 1
+    }
+  }
+}
+utl::report "eco: [dict size $crowded] cells within a site of a tie cell are free to move"
+
+# Legalise new, resized and crowded cells around the rest
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName] \
+  if {[as_routed $routed $inst] && ![dict exists $crowded [$inst getName]] \
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -211,13 +241,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new or resized cell are routed again
+# Wires of every net on a new, resized or moved cell are routed again
 set changed 0
 set rerouted 0
 set old_guides {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+  if {[as_routed $routed $inst]} {
     continue
   }
   incr changed
@@ -233,7 +262,7 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
-utl::report "eco: $changed cells new or resized, $rerouted wires destroyed"
+utl::report "eco: $changed cells new, resized or moved, $rerouted wires destroyed"
 # The global route keeps the one-track overflow edges that it was left with (grt-12)
 global_route -end_incremental -allow_congestion
 
