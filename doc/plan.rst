@@ -906,8 +906,10 @@ In make-signoff-3 the router took it over 1,906 um and the mux output came
 0.32 ns later than estimated, so clk_adc reached 3.522 ns. The clk_adc pin
 therefore sits north of the coefficient SRAM's rows, at y = 1,057 um, 23 um
 clear of the SRAM's top edge with its margin. The trunk is then an L of about
-1,280 um that passes no macro, and the estimate and the route follow the same
-path. A second repeater at the SRAM's corner was tried at the clock tree
+1,280 um that passes no macro, which one clkbuf_16 drives, since trunk
+repeaters stand up to 1,400 um apart. In make-signoff-5 it was routed over
+1,368 um and the root mux output came 0.24 ns earlier than in
+make-signoff-3. A second repeater at the SRAM's corner was tried at the clock tree
 stage first (clock-trunk-1). It put the estimated clk_adc insertion at
 3.503 ns against 3.126 ns, since a second clkbuf_16 stage costs more than a
 shorter wire saves.

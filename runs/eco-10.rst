@@ -41,6 +41,7 @@ east round the ephemeris SRAM to x = 1,742 um and back, 2,225 um of guides.
 The split now moves only the loads and diodes beyond the middle of the
 route to the new buffer and deletes nothing (commit 6ed25d3). On this
 database every diode of the split nets lies beyond the middle, beside the
-load that it protects, so no half reaches back. That version has been run
-to the split only, and then in full as eco-11 and in make-signoff-5. No
-sign-off figure comes from this run.
+load that it protects, so no half reaches back. That version was run to the
+split and the ECO's legalization on this database, and in make-signoff-5,
+which stopped at the ECO's placement check for another cause. No sign-off
+figure comes from this run.

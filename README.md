@@ -17,7 +17,7 @@ The block is **not signed off**. The RTL was frozen at commit ee716f9
 reload of FIR_TAPS alone now restarts the running channels, as the
 interface specification says, because a bench check failed on it.
 
-The latest full run is make-signoff-3
+The latest run that reached sign-off is make-signoff-3
 ([runs/make-signoff-3.rst](runs/make-signoff-3.rst)): `make signoff` from a
 clean checkout of commit 18beb7a, at 8 threads, in 4 h 55 min. The sign-off
 command ends SIGNOFF OPEN with 28 checks passing and one open, electrical.
@@ -28,15 +28,24 @@ equivalence, gate simulation, the bench, coverage and mutants pass. Open:
 (3.522 ns against 3.5 ns), which the project's clock figures check fails.
 Every miss is listed in [signoff/pending](signoff/pending).
 
-Since commit 18beb7a the ECO gives each net still over its slew or
-capacitance limit a buf_16 at its driver (eco-8, 155 slew pins in place of
-193 on closure-1's routed database) and keeps the weakest buffers out of its
-own repair, which made the worst misses of make-signoff-3. On
-make-signoff-3's routed database that leaves 86 slew and 2 capacitance pins
-at ss (eco-9, partial sign-off), most of them on two nets of 2.4 and 2.9 mm
-that want a second buffer along the route. No full run has these changes
-yet. The trunk of clk_adc, which the router takes round the coefficient
-SRAM, is not fixed.
+Since commit 18beb7a the ECO keeps the weakest buffers out of its own
+repair, gives each net still over its slew or capacitance limit a buf_16 at
+its driver (eco-8, eco-9), and splits each net over its limits with more
+than 1,500 um of route guides halfway along them (eco-10, make-signoff-5).
+The clk_adc pin now sits north of the coefficient SRAM's rows, so the trunk
+to the root mux is a clear L of about 1,285 um, and the trunk keeps one
+repeater stage up to 1,400 um (clock-trunk-1, make-signoff-4).
+
+Two later full runs stopped before sign-off. make-signoff-4 (commit 14a1f29)
+was stopped after its clock tree because the new trunk had two repeater
+stages. make-signoff-5 (commit 6ed25d3, 14 threads) routed the trunk over
+1,368 um in place of 1,906 um, and on its routed database the latest clk_adc
+sink is at 3.340 ns at ss before the ECO (3.491 ns in make-signoff-3), but
+its ECO stopped at the placement check on an antenna diode that the route
+stage had placed against a tie cell. The ECO frees such cells since commit
+b447d6a, whose ECO and sign-off have not been run. Release 1.0 is not made,
+because no `make signoff` of one commit has ended in a sign-off verdict with
+these changes.
 
 ## Targets and results
 
@@ -99,11 +108,12 @@ four-state reset simulations.
 
 Open, each listed in [signoff/pending](signoff/pending): slew and
 capacitance at ss, whose fixes in the ECO await a full run; clk_adc
-insertion delay at ss, 22 ps over, where the trunk from the west pin runs
-round the coefficient SRAM; a restart context that a full context queue
+insertion delay at ss, 22 ps over in make-signoff-3, whose trunk fix has not
+yet reached a final database; a restart context that a full context queue
 drops; and a packet finished across a slip. Shift-mode hold at ff is met by
 3 ps in make-signoff-3. The integration notes still quote make-signoff-2's
-figures. Release 1.0 waits for sign-off.
+figures. Release 1.0 waits for a `make signoff` of one commit with the new
+ECO and clock trunk.
 
 ## Tools
 
