@@ -689,3 +689,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - 930,684 (placement)
      - :doc:`make-signoff-5`
+   * - eco-11
+     - 6ed25d3 (ECO only, on make-signoff-3's routed database)
+     - ECO with the long-net split that keeps every diode; finish, then sign-off's parasitics, slack and electrical checks only: 6 slew and 1 capacitance pins at ss
+     - +0.179 (worst, routed and extracted)
+     - 0
+     - +0.004 (shift, ff)
+     - none left
+     - 0 (router), 0 antenna nets
+     - not read
+     - :doc:`eco-11`

@@ -32,6 +32,9 @@ Since commit 18beb7a the ECO keeps the weakest buffers out of its own
 repair, gives each net still over its slew or capacitance limit a buf_16 at
 its driver (eco-8, eco-9), and splits each net over its limits with more
 than 1,500 um of route guides halfway along them (eco-10, make-signoff-5).
+On make-signoff-3's routed database that ECO leaves 6 slew pins and 1
+capacitance pin over at ss, and none at tt or ff, with setup at +0.179 ns
+(eco-11, sign-off's parasitics, slack and electrical checks only).
 The clk_adc pin now sits north of the coefficient SRAM's rows, so the trunk
 to the root mux is a clear L of about 1,285 um, and the trunk keeps one
 repeater stage up to 1,400 um (clock-trunk-1, make-signoff-4).
