@@ -699,3 +699,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), 0 antenna nets
      - not read
      - :doc:`eco-11`
+   * - eco-12
+     - cb6313e with the split in pieces of 1,200 um and a 10% repair margin (ECO only, on make-signoff-3's routed database)
+     - ECO, finish, then sign-off's parasitics, slack and electrical checks only: the two nets aimed at are cured, but 228 slew and 8 capacitance pins at ss from 35 repair buffers sized without parasitics; the margin was dropped
+     - +0.085 (worst, routed and extracted)
+     - 0
+     - +0.005 (shift, ff)
+     - none left
+     - 0 (router), 0 antenna nets
+     - not read
+     - :doc:`eco-12`

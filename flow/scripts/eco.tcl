@@ -103,54 +103,67 @@ proc nets_over_limits {} {
   return $over
 }
 
-# A net routed far over its limits is split halfway along its route by a strong buffer before
-# anything else. In eco-9 two monitor bus nets that the router took round the bus gap (2.4 and
-# 2.9 mm, 910 and 890 um between their pins) kept 76 slew misses with a buf_16 at the driver. The
-# buffer takes the loads and antenna diodes beyond the middle, and both halves keep the old
-# route's guides. Diodes are never deleted here: in eco-10 a net's deleted diodes crashed the
-# antenna repair after the reroute (signal 11 in RepairAntennas::setDiodeLoc).
+# A net routed far over its limits is split along its route by strong buffers before anything
+# else, one for each 1,200 um of guides. In eco-9 two monitor bus nets that the router took
+# round the bus gap (2.4 and 2.9 mm, 910 and 890 um between their pins) kept 76 slew misses
+# with a buf_16 at the driver, and in eco-11 one cut at the middle of a 2,926 um net left
+# 2,008 um of route behind its buffer and 1.59 ns at ss. Each buffer takes the loads and antenna
+# diodes beyond its cut, and every piece keeps the old route's guides. Diodes are never deleted
+# here: in eco-10 a net's deleted diodes crashed the antenna repair after the reroute (signal 11
+# in RepairAntennas::setDiodeLoc).
 source $::env(FLOW_SCRIPTS)/eco_guides.tcl
 set long_net_buffer sky130_fd_sc_hd__buf_16
 set micron [$block getDbUnitsPerMicron]
 set split_length [expr {1500 * $micron}]
+set piece_length [expr {1200 * $micron}]
 set corridors {}
+set split 0
 dict for {name net} [nets_over_limits] {
   set db_net [sta::sta_to_db_net $net]
   set guides [net_guides $db_net]
   if {[$db_net getSigType] eq "CLOCK" || ![llength $guides]} {
     continue
   }
-  set middle [route_middle $db_net $guides]
-  if {$middle eq ""} {
+  set route [route_cuts $db_net $guides $piece_length]
+  if {$route eq ""} {
     utl::warn FLW 9004 "eco: no path along the guides of $name from its driver to a load, so it is not split"
     continue
   }
-  lassign $middle x y length beyond
+  lassign $route length cuts
   if {$length < $split_length} {
     continue
   }
-  set far_pins [lmap pin [get_pins -of_objects $net] {
-    expr {[lsearch -exact $beyond [sta::sta_to_db_pin $pin]] >= 0 ? $pin : [continue]}
-  }]
   set input_count [llength [get_pins -of_objects $net -filter "direction==input"]]
-  set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-  set net_args [expr {[llength $far_pins] > 1 ? [list -net $net] : {}}]
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $long_net_buffer {*}$net_args -load_pins $far_pins \
-    -location $location -buffer_name eco_route_middle_buffer -net_name eco_route_middle]]
-  foreach pin {A X} {
-    dict set corridors [[[$buffer findITerm $pin] getNet] getName] $guides
+  set piece_net $net
+  foreach cut $cuts {
+    lassign $cut x y beyond
+    set far_pins [lmap pin [get_pins -of_objects $piece_net] {
+      expr {[lsearch -exact $beyond [sta::sta_to_db_pin $pin]] >= 0 ? $pin : [continue]}
+    }]
+    if {![llength $far_pins]} {
+      continue
+    }
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set net_args [expr {[llength $far_pins] > 1 ? [list -net $piece_net] : {}}]
+    set buffer [insert_buffer -buffer_cell $long_net_buffer {*}$net_args -load_pins $far_pins \
+      -location $location -buffer_name eco_route_split_buffer -net_name eco_route_split]
+    foreach pin {A X} {
+      dict set corridors [[[[sta::sta_to_db_inst $buffer] findITerm $pin] getNet] getName] $guides
+    }
+    set piece_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+    utl::report [format "eco: %s cut at (%.1f, %.1f) of %.0f um of guides to its farthest load, %d of %d input pins beyond" \
+      $name {*}$location [expr {$length / double($micron)}] [llength $far_pins] $input_count]
   }
-  utl::report [format "eco: %s split at (%.1f, %.1f), %.0f um along %.0f um of guides to its farthest load, %d of %d input pins beyond" \
-    $name {*}$location [expr {$length / 2.0 / $micron}] [expr {$length / double($micron)}] [llength $far_pins] \
-    $input_count]
+  incr split
 }
-utl::report "eco: [expr {[dict size $corridors] / 2}] long nets split halfway along their route"
+utl::report "eco: $split long nets split along their route, [expr {[dict size $corridors] / 2}] buffers"
 
 # Slew and capacitance first: the global route's repair is skipped, and the antenna diodes
 # load their nets after it (1,880 slew misses at ss in finish-1). A buffer that repair_design adds
 # here drives a net without parasitics, which looks like its pins alone, and is routed only later:
 # in eco-8 it chose a clkbuf_1 and a clkbuf_2 that then drove 2.70 and 2.11 ns at ss. The weakest
-# buffers are therefore kept out while it runs.
+# buffers are therefore kept out while it runs, and the limits get no margin: with 10% in hand
+# (eco-12) it added 35 buffers in place of 17, and their nets came out up to 646 fF.
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
 set_dont_use $weak_buffers
 repair_design -verbose

@@ -117,9 +117,10 @@ proc pin_guides {iterm boxes} {
   return [expr {[llength $over] ? $over : [lrange $nearest 1 1]}]
 }
 
-# The point halfway along a net's guides from its driver to the load farthest along them, the
-# centre of a guide of the path, with the route length and the input pins beyond that point
-proc route_middle {net guides} {
+# Points that cut a net's guides from its driver to the load farthest along them into equal
+# pieces no longer than piece_length, each the centre of a guide of that path: the route
+# length, then for each cut from the driver outward its x, y and the input pins beyond it
+proc route_cuts {net guides piece_length} {
   set count [llength $guides]
   set boxes [lmap guide $guides {lrange $guide 2 5}]
   set centres [lmap box $boxes {
@@ -187,7 +188,7 @@ proc route_middle {net guides} {
     }
   }
 
-  # The farthest load, then back along its path to the middle
+  # The farthest load, then back along its path to each cut
   set far -1
   foreach load $loads {
     foreach index [pin_guides $load $boxes] {
@@ -199,25 +200,31 @@ proc route_middle {net guides} {
   if {$far < 0} {
     return ""
   }
-  set half [expr {[lindex $distance $far] / 2}]
-  set index $far
-  while {[lindex $previous $index] >= 0 && [lindex $distance $index] > $half} {
-    set index [lindex $previous $index]
-  }
+  set length [lindex $distance $far]
+  set pieces [expr {max(1, int(ceil(double($length) / $piece_length)))}]
+  set cuts {}
+  for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
+    set cut [expr {$length * $piece / $pieces}]
+    set index $far
+    while {[lindex $previous $index] >= 0 && [lindex $distance $index] > $cut} {
+      set index [lindex $previous $index]
+    }
 
-  # Diodes and loads beyond the middle, by their nearest guide
-  set beyond {}
-  foreach iterm $inputs {
-    set along ""
-    foreach guide [pin_guides $iterm $boxes] {
-      set reached [lindex $distance $guide]
-      if {$reached ne "" && ($along eq "" || $reached < $along)} {
-        set along $reached
+    # Diodes and loads beyond the cut, by their nearest guide
+    set beyond {}
+    foreach iterm $inputs {
+      set along ""
+      foreach guide [pin_guides $iterm $boxes] {
+        set reached [lindex $distance $guide]
+        if {$reached ne "" && ($along eq "" || $reached < $along)} {
+          set along $reached
+        }
+      }
+      if {$along ne "" && $along > $cut} {
+        lappend beyond $iterm
       }
     }
-    if {$along ne "" && $along > $half} {
-      lappend beyond $iterm
-    }
+    set cuts [linsert $cuts 0 [list {*}[lindex $centres $index] $beyond]]
   }
-  return [list {*}[lindex $centres $index] [lindex $distance $far] $beyond]
+  return [list $length $cuts]
 }
