@@ -10,16 +10,16 @@ design plan (Coquimbo-DDC design plan) explains how the block is built.
 These notes cover what the chip must provide and what it receives.
 
 The block is not yet signed off (see Not signed off below). Every measured
-figure here comes from the run make-signoff-2, which is named beside it, and
-will be replaced by the figure of the final run. A figure that rests on the
-SRAMs' typical-only timing model is marked as an estimate (see SRAM
-estimates).
+figure here comes from the run make-signoff-3 (commit 18beb7a), which is
+named beside it, and will be replaced by the figure of the final run. A
+figure that rests on the SRAMs' typical-only timing model is marked as an
+estimate (see SRAM estimates).
 
 Outline and pins
 ----------------
 
 The die is 2136.70 x 1651.04 um and the core 2116.46 x 1629.28 um
-(make-signoff-2). The outline was frozen with the RTL.
+(make-signoff-3). The outline was frozen with the RTL.
 
 Signal pins are 1.2 um deep, on met3 on the west and east edges and on met2
 on the north and south edges. Each group of pins is spread evenly over a
@@ -32,7 +32,7 @@ span of its edge, which the macro rows set (design plan, section "Pins").
    * - Span
      - Edge
      - Place
-     - Pins lie within (make-signoff-2)
+     - Pins lie within (make-signoff-3)
    * - ``west_band``
      - west
      - between the two sine/cosine tables
@@ -59,7 +59,7 @@ that the flow places, and ``make handoff`` fails when the two differ.
 .. include:: pin_table.inc
 
 The supply pins are the block's horizontal met5 straps, 59 for VDD and 60
-for VSS (make-signoff-2). Each is 1.6 um wide and runs from x = 10.12 to
+for VSS (make-signoff-3). Each is 1.6 um wide and runs from x = 10.12 to
 2126.58 um, with 13.6 um from a VDD strap to the next VSS strap. Nothing
 else in the block uses met5, so the abstract leaves met5 open between the
 straps and obstructs met1 to met4 over the whole block. The chip must feed
@@ -120,29 +120,33 @@ every domain's tree through its clock mux, so its spread covers all of them.
 
    * - Clock
      - Mode
-     - ss, earliest / mean / latest (ns, make-signoff-2)
-     - tt (ns, make-signoff-2)
-     - ff (ns, make-signoff-2)
+     - ss, earliest / mean / latest (ns, make-signoff-3)
+     - tt (ns, make-signoff-3)
+     - ff (ns, make-signoff-3)
    * - ``clk_adc``
      - func
-     - 2.768 / 3.113 / 3.415
-     - 1.546 / 1.748 / 1.918
-     - 1.034 / 1.167 / 1.281
+     - 2.868 / 3.210 / 3.522
+     - 1.608 / 1.798 / 2.011
+     - 1.062 / 1.199 / 1.349
    * - ``clk_pkt``
      - func
-     - 2.375 / 2.686 / 3.118
-     - 1.322 / 1.496 / 1.760
-     - 0.882 / 0.993 / 1.181
+     - 2.547 / 2.820 / 3.104
+     - 1.409 / 1.570 / 1.740
+     - 0.932 / 1.044 / 1.164
    * - ``clk_ref``
      - func
-     - 1.730 / 1.871 / 1.997
-     - 0.943 / 1.022 / 1.094
-     - 0.623 / 0.677 / 0.725
+     - 1.657 / 1.772 / 1.880
+     - 0.898 / 0.961 / 1.022
+     - 0.595 / 0.637 / 0.677
    * - ``clk_scan``
      - shift
-     - 2.584 / 3.115 / 3.438
-     - 1.439 / 1.744 / 1.925
-     - 0.960 / 1.161 / 1.284
+     - 2.551 / 3.017 / 3.339
+     - 1.413 / 1.689 / 1.908
+     - 0.938 / 1.127 / 1.281
+
+The earliest and latest sinks are those of the hand-off timing reports and
+the mean is the sign-off's. At ss in func the latest clk_adc sink is over
+the block's own insertion delay target (see Not signed off).
 
 The timing models measure their arcs from the block's ports, so they
 already hold these delays. A chip that times the block through its models
@@ -153,9 +157,9 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from its clock pins. For example, the ADC inputs have a maximum input delay
-of 5.5 ns on clk_adc. At ss the registers see clk_adc 3.113 ns after its pin
-on average (make-signoff-2), so the samples must be at the ``adc_i`` and
-``adc_q`` pins within 3.113 + 5.5 = 8.61 ns of the clk_adc edge at its pin.
+of 5.5 ns on clk_adc. At ss the registers see clk_adc 3.210 ns after its pin
+on average (make-signoff-3), so the samples must be at the ``adc_i`` and
+``adc_q`` pins within 3.210 + 5.5 = 8.71 ns of the clk_adc edge at its pin.
 The design plan shows how each period is shared between the outside and
 the block (section "Port budgets"). In the SDC written for each corner, the
 register whose clock arrives nearest the mean serves as the reference pin.
@@ -228,43 +232,61 @@ Slack
 ~~~~~
 
 The hand-off timing reports give the block's own slack against these
-budgets. The worst setup path of every mode at every corner is an SRAM read
-path, so every setup figure is an estimate. The worst hold paths run from
-``mon_in`` (func) or ``adc_i`` (shift) to the registers beside the pins, so
-the hold figures rely on the chip keeping the minimum input delays above.
+budgets. As in the reports, recovery is counted as setup and removal as
+hold. The worst paths differ between modes and corners, as the table shows.
+Only paths that start or end at an SRAM are estimates. Among the worst
+paths these are the setup paths at ff in func and at every corner in shift,
+which all read channel 1's FIR delay line macro. The worst hold paths in
+shift mode run from ``adc_q`` to the registers beside the pins, so those
+figures rely on the chip keeping the minimum input delay of shift mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 9 9 14 25 14 29
 
    * - Mode
      - Corner
-     - Setup (ns, make-signoff-2, estimate)
-     - Hold (ns, make-signoff-2)
+     - Setup (ns, make-signoff-3)
+     - Worst setup path
+     - Hold (ns, make-signoff-3)
+     - Worst hold path
    * - func
      - ss
-     - -3.310, 13 endpoints
-     - +0.398
+     - +0.168
+     - configuration mirror to channel 1's FIR tap address
+     - +0.456
+     - removal at the packet FIFO's write pointers, from their reset
+       synchronizer
    * - func
      - tt
-     - +0.487
-     - +0.187
+     - +3.324
+     - ``mon_in`` to the first monitor stage
+     - +0.229
+     - scan connection from channel 1's mixer to the sequencer
    * - func
      - ff
-     - +2.145
-     - +0.074
+     - +4.112, estimate
+     - SRAM read, channel 1's FIR delay line
+     - +0.104
+     - as at tt
    * - shift
      - ss
-     - +9.827
-     - +0.178
+     - +14.755, estimate
+     - as in func at ff
+     - +0.118
+     - ``adc_q`` to its input register
    * - shift
      - tt
-     - +13.597
-     - +0.052
+     - +16.477, estimate
+     - as in func at ff
+     - +0.031
+     - as at ss
    * - shift
      - ff
-     - +15.236
-     - +0.018
+     - +17.170, estimate
+     - as in func at ff
+     - +0.003
+     - as at ss
 
 Resets
 ------
@@ -363,8 +385,8 @@ can only be loaded while its channel is stopped.
 Power and IR drop
 -----------------
 
-The block draws 130.1 mW at the typical corner on the workload run of the
-testbench (make-signoff-2, an estimate). That run has both channels running
+The block draws 132.4 mW at the typical corner on the workload run of the
+testbench (make-signoff-3, an estimate). That run has both channels running
 at R = 16 and N = 16 with every clock at its sign-off period. The activity
 comes from a simulation of the routed netlist without cell delays, so
 glitches are left out. The figure is the average over the whole run of
@@ -376,20 +398,20 @@ power while both channels run is higher. That figure has not been measured.
    :widths: 60 40
 
    * - Share
-     - mW (make-signoff-2)
+     - mW (make-signoff-3)
    * - clock network
-     - 29.39
+     - 30.38
    * - registers
-     - 40.80
+     - 41.14
    * - other logic
-     - 20.33
+     - 21.81
    * - SRAM macros, of which 21.0 assumed (estimate)
-     - 39.59
+     - 39.07
    * - total, of which 0.075 leakage
-     - 130.11
+     - 132.39
 
-At that power the static drop is 0.667 mV (0.037%) on VDD and 0.692 mV
-(0.038%) on VSS at 1.80 V (make-signoff-2, an estimate). The analysis feeds
+At that power the static drop is 0.657 mV (0.037%) on VDD and 0.617 mV
+(0.034%) on VSS at 1.80 V (make-signoff-3, an estimate). The analysis feeds
 each rail ideally at every one of its met5 straps, so it covers only
 the block's own grid below them. The limit of 3% on each rail, 54 mV at
 1.80 V, holds for the block and the chip together. The chip's grid may
@@ -406,14 +428,16 @@ for each macro to what the view gives. Every figure that includes an SRAM
 is therefore an estimate:
 
 * the slack of every path that starts or ends at a macro, among them the
-  worst setup path of every mode and corner (-3.310 ns at ss in func,
-  make-signoff-2),
-* the macros' share of the power (39.59 mW, make-signoff-2) and so the total,
+  worst setup path at ff in func and at every corner in shift (+4.112 ns
+  at ff in func, make-signoff-3),
+* the macros' share of the power (39.07 mW, make-signoff-3) and so the total,
 * the IR drop, which follows from that power.
 
 The read paths are the tightest of them, because a macro drives its read
 data after the falling edge and leaves half a period to the next register
-(design plan, section "SRAM read timing").
+(design plan, section "SRAM read timing"). At ss and tt in func the worst
+setup paths do not touch a macro, but the macros' own paths there are
+estimates all the same.
 
 Scan
 ----
@@ -429,10 +453,13 @@ length in clk_scan cycles.
 
    * - Chain
      - Domain
-     - Flops (make-signoff-2)
-   * - 0 to 5
+     - Flops (make-signoff-3)
+   * - 0, 1, 3, 4
      - clk_adc
-     - 2,027 each
+     - 2,028 each
+   * - 2, 5
+     - clk_adc
+     - 2,029 each
    * - 6
      - clk_pkt
      - 1,041
@@ -440,9 +467,11 @@ length in clk_scan cycles.
      - clk_ref
      - 127
 
-The 13,330 flops were shifted through every chain of the routed netlist
-without a wrong bit (make-signoff-2). What the block does in test mode is
-given in the interface specification, section "Test mode".
+The 13,338 flops were shifted through every chain of the routed netlist
+without a wrong bit, starting from all zeros, from all ones and from a
+random pattern, in 4,090 clk_scan cycles each time (make-signoff-3). What
+the block does in test mode is given in the interface specification,
+section "Test mode".
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +504,8 @@ Hand-off views
 
 ``make handoff`` builds the views from the finished database into
 ``build/handoff/``. The present views come from the database of
-make-signoff-2, and ``make handoff`` took 29 minutes to build them.
+make-signoff-3, and ``make handoff`` took 41 minutes to build them on a
+machine shared with other runs.
 
 .. list-table::
    :header-rows: 1
@@ -488,45 +518,45 @@ make-signoff-2, and ``make handoff`` took 29 minutes to build them.
    * - GDS
      - ``gds/ddc.gds``
      - the block's layout, SRAM macros included
-     - make-signoff-2
+     - make-signoff-3
    * - LEF
      - ``lef/ddc.lef``
      - abstract with the signal pins and the met5 straps as the supply
        pins (see Outline and pins)
-     - make-signoff-2
+     - make-signoff-3
    * - netlist
      - ``netlist/ddc.v``, ``netlist/ddc.pg.v``
      - the routed Verilog netlist with scan chains and clock gates, and
        the same with supplies and physical cells for the chip's LVS
-     - make-signoff-2
+     - make-signoff-3
    * - SPEF
      - ``spef/CORNER.spef``
      - parasitics at each corner, with maximum RC at the slow corner and
        minimum RC at the fast one
-     - make-signoff-2, the sign-off command's extraction
+     - make-signoff-3, the sign-off command's extraction
    * - Liberty
      - ``lib/ddc_MODE_CORNER.lib``
      - a timing model for each mode at each corner
-     - make-signoff-2
+     - make-signoff-3
    * - SDC
      - ``sdc/ddc_MODE_CORNER.sdc``
      - the constraints of each mode at each corner, with the port budgets
        resolved against that corner's clock tree
-     - make-signoff-2
+     - make-signoff-3
    * - timing reports
      - ``reports/timing_MODE_CORNER.rpt``
      - setup and hold of each mode at each corner: a summary, the clock
        latencies, the 20 worst endpoints and the 5 worst paths of each
        path group with the clocks expanded
-     - make-signoff-2
+     - make-signoff-3
    * - reset reports
      - ``reports/reset_timing_MODE_CORNER.rpt``
      - recovery and removal by reset source, at ss and ff
-     - make-signoff-2
+     - make-signoff-3
    * - pin order
      - ``pin_order.cfg``
      - the order of the pins along each edge
-     - make-signoff-2
+     - make-signoff-3
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``,
 and the modes ``func`` and ``shift``. Each timing model is written in a
@@ -540,32 +570,34 @@ hierarchy divider, because the flat netlist's instance names contain ``/``.
 Each timing report comes from an OpenROAD session of its own that reads the
 mode's constraints as the sign-off reads them, with that corner's SPEF and
 the clocks propagated. Its figures agree with those of the sign-off run
-(make-signoff-2). ``make handoff`` fails when a report cannot be made, for
+(make-signoff-3). ``make handoff`` fails when a report cannot be made, for
 example when the SPEF leaves a loaded net without parasitics or the
 constraints name an object that does not exist.
 
 Not signed off
 --------------
 
-make-signoff-2 ended with SIGNOFF FAIL. Hold, recovery and removal are met
-in both modes at every corner, and so are DRC, LVS, the clock targets and
-the IR drop. The following are open.
+make-signoff-3 ended with SIGNOFF OPEN. Setup, hold, recovery and removal
+are met in both modes at every corner, and so are DRC, LVS, the antenna
+rule and the IR drop. The following are open.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State (make-signoff-2)
-   * - setup at ss, func
-     - -3.310 ns on 13 endpoints, -21.18 ns in all, at SRAM read data
-       registers (an estimate)
-   * - slew and capacitance at ss
-     - 661 pins over the 1.5 ns slew limit and 238 pins over their
-       capacitance limit, on SRAM read data nets, long nets driven by
-       placement buffers and the antenna diodes on them
-   * - antenna
-     - 9 nets on met3 at buffers of the ECO break the antenna rule
+     - State (make-signoff-3)
+   * - slew and capacitance
+     - In both modes, 136 pins are over the 1.5 ns slew limit and 6 pins
+       over their capacitance limit at ss, 38 and 3 at tt, and 3 and 1 at
+       ff. The worst slew, 3.82 ns at ss, is on a net to a scan data
+       input in the packet FIFO, at the antenna diode on it.
+       The worst load, 606.1 fF against a limit of 350.7 fF at ss, is on an
+       output of the control receiver's table write data register.
+   * - ``clk_adc`` insertion delay at ss, func
+     - 3.522 ns at the latest sink, over the block's own target of 3.5 ns,
+       so our clock tree check fails there. It passes at ff, and in shift
+       mode at ss and ff.
    * - capture mode
      - not timed
    * - SRAM timing and power
@@ -573,13 +605,11 @@ the IR drop. The following are open.
    * - DRC and LVS inside the SRAMs
      - not checked, because both treat the macros as black boxes. DRC
        does not check density either.
-   * - ``FIR_TAPS`` reload
-     - a reload that changes only ``FIR_TAPS`` does not restart a running
-       channel as the interface specification requires (section "Channel
-       stop and restart")
 
-The flow has moved on since make-signoff-2, with a buffer beside every used
-SRAM read data output, but that flow has not yet been through its ECO and
-the sign-off. The final run will therefore change the timing, power and
-drop figures above. The outline is frozen, and the pin table follows the
-flow's pin order, but the exact pin positions are those of the final LEF.
+A later run will replace the figures above. The outline is frozen and the
+pin table follows the flow's pin order, but the exact pin positions are
+those of the final LEF. Note that the ``clk_adc`` pin has moved since
+make-signoff-3. It now sits north of the coefficient SRAM's rows, as the
+55th of the 66 west pins from the south, so the west pins' span and the
+place of ``clk_adc`` will differ in later runs. The pin table above already
+follows the new order.

@@ -85,10 +85,10 @@ def table(rows):
     def line(row):
         return " ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
 
-    return [rule, line(rows[0]), rule] + [line(row) for row in rows[1:-1]] + [rule, line(rows[-1]), rule]
+    return [rule, line(rows[0]), rule] + [line(row) for row in rows[1:]] + [rule]
 
 
-def write_document(path, log, events, kinds, lost, duplicated, worst):
+def write_document(path, log, run, events, kinds, lost, duplicated, worst):
     rows = [["Event", "Kind", "Channels", "Stop edge", "Restart edge", "Lost", "Duplicated",
              "Stamp error (periods)"]]
     for event in events:
@@ -98,7 +98,8 @@ def write_document(path, log, events, kinds, lost, duplicated, worst):
     rows.append(["Total", f"{len(events)} events", "", "", "", f"{lost}", f"{duplicated}", f"{worst:.3f} (worst)"])
 
     summary = (
-        f"The bench's restart run stops and restarts the channels {len(events)} times: "
+        f"These figures come from the bench's restart run in {run}. "
+        f"The run stops and restarts the channels {len(events)} times: "
         f"{kinds['loss']} losses of clk_adc, {kinds['gate']} gate stops and {kinds['slip']} slip. "
         "Edges count the clk_adc rising edges from the start of the run, and the restart edge is "
         "the load cycle at which each channel restarts. Lost and duplicated packets are the data "
@@ -120,6 +121,7 @@ def write_document(path, log, events, kinds, lost, duplicated, worst):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", type=pathlib.Path, help="log of the bench's +test=restart run")
+    parser.add_argument("--run", required=True, help="the run and commit that made the log, as the text names them")
     parser.add_argument("--output", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "doc" / "restart_results.rst")
     arguments = parser.parse_args()
@@ -128,7 +130,7 @@ def main():
         fail(f"no log at {arguments.log}")
     events, figures = read_log(arguments.log)
     kinds, lost, duplicated, worst = check(events, figures)
-    write_document(arguments.output, arguments.log, events, kinds, lost, duplicated, worst)
+    write_document(arguments.output, arguments.log, arguments.run, events, kinds, lost, duplicated, worst)
     print(f"restart_table: {len(events)} events, {lost} lost, {duplicated} duplicated, "
           f"worst stamp error {worst:.3f} periods, written to {arguments.output}")
 
