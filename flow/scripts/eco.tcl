@@ -193,7 +193,9 @@ dict for {name net} $over {
     replace_cell $cell $long_net_buffer
     incr swapped
   } else {
-    set box [$inst getBBox]
+    # At the driver's pin, not its origin: in make-signoff-6 a buffer for a read data output on
+    # the coefficient SRAM's north edge went to the macro's south-west corner (113 fF at tt).
+    set box [[sta::sta_to_db_pin $driver] getBBox]
     set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
     insert_buffer -buffer_cell $long_net_buffer -net $net -location $location \
       -buffer_name eco_long_net_buffer -net_name eco_long_net
