@@ -709,3 +709,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router), 0 antenna nets
      - not read
      - :doc:`eco-12`
+   * - make-signoff-6
+     - cb6313e (clean checkout)
+     - make signoff to the sign-off command, SIGNOFF FAIL from every check but DRC, which had not finished at the landing: setup -1.289 ns at ss on 114 endpoints behind one CIC control net of 3,961 um of guides, 192 slew and 7 capacitance pins at ss; clk_adc insertion 3.400 ns, skew 0.429 ns
+     - -1.289 / met (routed, extracted)
+     - -55.78
+     - met (every hold item passes)
+     - as make-signoff-5
+     - 0 (router), 0 antenna nets; DRC not finished
+     - 930,684 (placement)
+     - :doc:`make-signoff-6`
