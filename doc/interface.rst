@@ -425,7 +425,15 @@ for each channel's data packets, (512 - 128) / ``NUM_CHANNELS`` words each
 of all channels. A packet enters its queue only once it is complete, and
 ``m_axis`` sends only complete packets. A packet is dropped whole, before its
 first word is written, when its queue has less free space than the packet's
-length. The order of packets is kept within each queue. Between queues the
+length. In the context queue one packet's space is kept back for each
+channel's restart context, so a periodic or drop and repeat context packet
+needs the space of 1 + ``NUM_CHANNELS`` context packets (33 words for two
+channels), while a restart context packet needs only its own 11 words. A
+restart context that still finds no room (a second restart of the channel
+while the queue is held full) is not lost silently. The channel then drops
+its data packets, counted as dropped, until a restart context packet with
+the stamp of its next data packet enters the queue, so no data packet of a
+run is queued before a restart context packet that announces it. The order of packets is kept within each queue. Between queues the
 order is free: the transmitter takes the queues in turn, one packet at a
 time, starting after the queue it last served, and skips empty queues.
 
@@ -621,7 +629,9 @@ written only after that load cycle.
 A reload that changes ``DECIM_LOG2`` or ``FIR_TAPS`` while a channel runs
 restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
-no new data packet. A data packet that is open at a slip or at such a reload
+no new data packet. A data packet that is open at a slip is discarded, and
+never counted, because its samples after the lost edges would follow a
+stamp that is off by the gap. A data packet that is open at such a reload
 is finished if its last sample comes before the restart, and it is
 discarded, and never counted, if not. A channel that is stopping at the load
 cycle of such a restart is not restarted. It finishes its data packet, with
