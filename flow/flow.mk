@@ -97,8 +97,30 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_BUILD)/grt.odb,$(GRT_RUN))
 
-route: grt
+route: grt route-report
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/routed.odb,$(ROUTE_RUN))
+
+# Global route report: detoured nets, overflow edges by region and layer, and a picture of the
+# guides' use of each layer, after every global route
+ROUTE_REPORT_DB ?= $(FLOW_BUILD)/grt.odb
+ROUTE_REPORT_DIR ?= $(FLOW_BUILD)/route_report
+ROUTE_REPORT_INPUTS := $(FLOW_STAMPS)/grt.sha scripts/route_report.py
+ROUTE_REPORT_RUN = mkdir -p $(ROUTE_REPORT_DIR) && openroad -python -exit -no_splash -threads 1 scripts/route_report.py \
+  $(ROUTE_REPORT_DB) $(FLOW_BUILD)/reports/sky130hd/ddc/base/congestion.rpt $(FLOW_LOGS)/5_1_grt.log $(ROUTE_REPORT_DIR)
+
+.PHONY: route-report flow-route-report-fault
+route-report: grt
+	$(call flow_stage,route_report,$(ROUTE_REPORT_INPUTS),$(ROUTE_REPORT_DIR)/detours.rpt,$(ROUTE_REPORT_RUN))
+
+# The route report must fail on a database without route guides
+flow-route-report-fault: ROUTE_REPORT_DB = $(FLOW_BUILD)/cts.odb
+flow-route-report-fault: ROUTE_REPORT_DIR = $(FLOW_BUILD)/fault/route_report
+flow-route-report-fault:
+	mkdir -p $(FLOW_BUILD)/fault
+	if $(ROUTE_REPORT_RUN) > $(FLOW_BUILD)/fault/route_report.log 2>&1; then
+	  echo "flow: the route report passed a database without guides"; exit 1
+	fi
+	grep 'FAIL no route guides' $(FLOW_BUILD)/fault/route_report.log
 
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,$(ECO_RUN))
