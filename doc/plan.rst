@@ -671,6 +671,17 @@ outer nets of the macros on both sides (97 overflow edges, most of the
 remainder). With the core of run place-7 the gap runs from x = 1,069.96 to
 1,210.26 um.
 
+The global route works on gcells of 6.9 um (15 met2 tracks) from the die
+origin, and it closes a gcell to the vertical layers wherever a macro
+enters it, however little. The top edge of every macro therefore sits
+0.1 um below a line of that grid, so the gcell row just north of a macro is
+whole. With the top edges 0.8 um above a line, the first cell row above
+each macro lay in a closed gcell, and the route kept 216 overflow edges
+along the north edges of all seven macros, with detours of up to 4 mm for
+the nets that had to leave them (runs grt-19 and grt-20). The macros moved
+down by 0.9 um for this, and every margin of the table above still
+holds.
+
 Logic placement
 ~~~~~~~~~~~~~~~
 

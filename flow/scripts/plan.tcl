@@ -10,7 +10,7 @@ set ::ddc_plan_settings {
   die_margin_x 10.12
   die_margin_y 10.88
   sram_grid 6.9
-  sram_top_offset 0.8
+  sram_top_offset 6.8
   tap_distance 14.0
   pin_strip 13.0
   site_width 0.46
@@ -24,7 +24,9 @@ proc ddc_snap_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-# Macro rows: a top edge just above a line of the 6.9 um grid routed, others overflowed
+# Macro top edges sit 0.1 um below a line of the global route's 6.9 um grid. The router counts a
+# gcell that a macro enters at all as closed to the vertical layers, and with the edges 0.8 um above
+# a line it kept 216 overflow edges in the gcells just north of every macro (grt-19, grt-20).
 proc ddc_sram_top_below {limit} {
   set pitch [ddc_setting sram_grid]
   set offset [ddc_setting sram_top_offset]
