@@ -6,7 +6,9 @@ Each finding was shown with a concrete failing case, worked step by step
 through the plan, and the plan was then fixed. A serious finding breaks a
 requirement in normal use. A minor one costs margin or would show up late in
 the flow. Rows R1 to R11 are the findings of the review. Rows L1 to L5 were
-found later by a second reading of the fixed plan. The testbench runs named
+found later by a second reading of the fixed plan. Rows F1 to F4 come from
+a reading of the changed floorplan section (macro top edges on the global
+route's grid) against the requirements, before its first full run. The testbench runs named
 below pass on the RTL (run function-1 in runs/). A covering run marked
 "planned" is not yet written.
 
@@ -178,6 +180,41 @@ below pass on the RTL (run function-1 in runs/). A covering run marked
        that stream carries the number dropped, which the transmitter adds to
        the stream's packet count.
      - ``+test=fifo``
+     - fixed
+   * - F1
+     - The section cited runs grt-19 and grt-20 for the overflow before and
+       after the move, and neither had a record, so the claim rested on
+       commit messages. The trial moved only the macros, on an older
+       placement.
+     - serious
+     - Record grt-19 and grt-20 with the router's lines, and say in the
+       plan that the figure comes from a trial until a full run shows it.
+     - runs grt-19 and grt-20, then trial-1 and the next full run
+     - fixed in the documents
+   * - F2
+     - The plan said three cell rows stay beside each macro under the soft
+       blockage. Under the FIFO, now 0.9 um lower, four rows stay.
+     - minor
+     - The plan gives both counts.
+     - placed and floorplan checks of the next run
+     - fixed
+   * - F3
+     - Every west and east pin follows the band and moves down one met3
+       track (0.68 um), while the integration notes give the old
+       positions.
+     - minor
+     - The plan says so, and the integration notes take the positions of
+       the next full run.
+     - hand-off of the next full run
+     - open
+   * - F4
+     - "Every margin of the table above still holds" could not be checked,
+       because the table is for the first core and not the frozen one.
+     - minor
+     - The plan lists the margins in the frozen core (40.02 um west and
+       south, 41.68 um under the FIFO, 46.36 um north, 233.22 um east of
+       the FIFO, 175.2 um of band above and below the coefficient SRAM).
+     - CI floorplan check
      - fixed
 
 The review did not reach a change of R while the channels run, ``rst_ref_n``

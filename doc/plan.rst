@@ -663,8 +663,8 @@ east macros runs through both rows at the same x (1,029.6 to 1,129.6 um).
 The first global routes changed three of these figures (runs grt-2 to
 grt-8). The outer rows are 40 um wide and hold no logic, since logic placed
 there drew its nets across the macro beside it. The 13 um next to each
-macro keep their rows (three rows after the 2 um halo) under a soft
-blockage. The placer leaves them empty, and they take the buffers beside
+macro keep their rows (three rows after the 2 um halo, four under the
+FIFO) under a soft blockage. The placer leaves them empty, and they take the buffers beside
 the macros' outer pins. The gap is 140 um, since
 at 100 um its met2 stayed over capacity with the 144 monitor nets and the
 outer nets of the macros on both sides (97 overflow edges, most of the
@@ -672,15 +672,27 @@ remainder). With the core of run place-7 the gap runs from x = 1,069.96 to
 1,210.26 um.
 
 The global route works on gcells of 6.9 um (15 met2 tracks) from the die
-origin, and it closes a gcell to the vertical layers wherever a macro
-enters it, however little. The top edge of every macro therefore sits
-0.1 um below a line of that grid, so the gcell row just north of a macro is
-whole. With the top edges 0.8 um above a line, the first cell row above
-each macro lay in a closed gcell, and the route kept 216 overflow edges
-along the north edges of all seven macros, with detours of up to 4 mm for
-the nets that had to leave them (runs grt-19 and grt-20). The macros moved
-down by 0.9 um for this, and every margin of the table above still
-holds.
+origin. Along each macro's north edge it counted the gcell that holds the
+edge as closed to the vertical layers (capacity 0 in its congestion
+report), however little of it the macro covered, and the first cell row
+above the macro lay in that gcell. With the top edges 0.8 um above a line
+of the grid the route kept an overflow of 214 on 150 gcell edges there,
+on all seven macros,
+and sent the nets that had to leave them round detours of up to 4 mm
+(make-signoff-6). The top edge of every macro therefore sits 0.1 um below a
+line of the grid, so the gcell row north of each macro is whole. In a trial
+on make-signoff-6's clock tree database, with the seven macros moved down by
+0.9 um and nothing else changed, the route ended without overflow (runs
+grt-19 and grt-20). The band-facing south edges of the north row and the
+coefficient SRAM enter their gcell by 4.3 um, and no overflow was seen
+there before or after.
+
+The move leaves these margins in the frozen core: 40.02 um to the west and
+south core edges (41.68 um under the FIFO), 46.36 um to the north edge,
+233.22 um from the FIFO to the east edge, 175.2 um of band above and below
+the coefficient SRAM, and the bus gap from x = 1,069.96 to 1,210.26 um in
+both rows. The pins on the west and east edges follow the band, so each
+moves down by one met3 track (0.68 um).
 
 Logic placement
 ~~~~~~~~~~~~~~~

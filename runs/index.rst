@@ -715,7 +715,27 @@ before the clock tree. Area is the standard-cell area without macros.
      - -1.289 / met (routed, extracted)
      - -55.78
      - met (every hold item passes)
-     - as make-signoff-5
+     - 214 on 150 edges, 103 detoured nets (route report)
      - 0 (router), 0 antenna nets; DRC not finished
      - 930,684 (placement)
      - :doc:`make-signoff-6`
+   * - grt-19
+     - 01769e8 (global route only, on make-signoff-6's clock tree database, grid origin moved)
+     - global route: the grid origin at (0, 6430) and (0, 5500) DBU left the overflow as it was; dropped
+     - not timed
+     - not timed
+     - not timed
+     - 216 on 152 edges, 69 detoured nets
+     - not run
+     - not read
+     - :doc:`grt-20`
+   * - grt-20
+     - 01769e8 (global route only, on grt-19's database with the seven macros 0.9 um lower)
+     - global route without overflow after six extra iterations; the macro top edges moved to 0.1 um below a grid line (commit eaf8ce1)
+     - not timed
+     - not timed
+     - not timed
+     - 0, 57 detoured nets (17 trees within their pins' box)
+     - not run
+     - not read
+     - :doc:`grt-20`

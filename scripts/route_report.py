@@ -192,14 +192,22 @@ markers = marker_pattern.findall(congestion_text)
 if congestion_text.count("violation type:") != len(markers):
     failures.append(f"congestion report: {congestion_text.count('violation type:')} markers, {len(markers)} read")
 
-final_table = {}
-if "Final congestion report" in log_text:
-    final_part = log_text[log_text.rindex("Final congestion report"):]
-    for layer, max_h, max_v, total in re.findall(r"^(met\d)\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)",
-                                                   final_part, re.M):
-        final_table.setdefault(layer, int(total))
-else:
+# Overflow by layer in each of the route's final tables: the main route first, then each reroute
+tables = []
+for part in log_text.split("Final congestion report")[1:]:
+    table = {}
+    for layer, total in re.findall(r"^(met\d)\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", part, re.M)[:len(LAYERS)]:
+        table[layer] = int(total)
+    if set(table) != set(LAYERS):
+        failures.append(f"global route log: a final congestion table without {sorted(set(LAYERS) - set(table))}")
+    tables.append(table)
+if not tables:
     failures.append("global route log: no final congestion report")
+main_total = sum(tables[0].values()) if tables else 0
+if main_total == 0 and markers:
+    failures.append(f"congestion report: {len(markers)} edges, but the main route ended without overflow")
+if main_total > 0 and not markers:
+    failures.append(f"congestion report: no edges, but the main route ended with {main_total} overflow")
 
 by_region = collections.Counter()
 by_region_layer = collections.Counter()
@@ -231,16 +239,22 @@ with open(f"{out_dir}/detours.rpt", "w") as report:
     report.write(f"{'net':60} {'pins':>5} {'hpwl um':>9} {'guides um':>10} {'ratio':>6}  layers (um)  farthest point\n")
     for name, pins, half_perimeter, length, layer_length, far in sorted(detours, key=lambda d: -d[3]):
         layers = " ".join(f"{layer}:{value:.0f}" for layer, value in sorted(layer_length.items()) if value > 0)
+        if far[0] <= 2 * gcell:
+            place = f"within the pins' box, a tree of {pins} pins"
+        else:
+            place = f"{far[0]:.0f} um out at ({far[1]:.0f}, {far[2]:.0f}), {region(far[1], far[2])}"
         report.write(f"{name:60} {pins:5d} {half_perimeter:9.0f} {length:10.0f} {length / max(half_perimeter, gcell):6.2f}"
-                     f"  {layers}  {far[0]:.0f} um out at ({far[1]:.0f}, {far[2]:.0f}), {region(far[1], far[2])}\n")
+                     f"  {layers}  {place}\n")
 
 with open(f"{out_dir}/overflow.rpt", "w") as report:
     total = sum(int(marker[4]) for marker in markers)
     report.write(f"route_report: {total} overflow on {len(markers)} gcell edges in {congestion_file}\n")
-    report.write("by layer, from the global route's final table: "
-                 + ", ".join(f"{layer} {value}" for layer, value in sorted(final_table.items())) + "\n")
-    report.write("layer of each edge: the layer of its direction on which its nets' guides cross it, or the lower one\n"
-                 "with ? where none of them kept a guide there after the antenna repair\n")
+    for index, table in enumerate(tables):
+        label = "main route" if index == 0 else f"reroute {index}"
+        report.write(f"{label}, overflow by layer from the global route's final table: "
+                     + ", ".join(f"{layer} {value}" for layer, value in sorted(table.items())) + "\n")
+    report.write("layer of each edge: the layer of its direction on which most of its nets' guides lie in the gcell, or\n"
+                 "the lower one, with ?, where none of them has a guide there on either layer of that direction\n")
     report.write(f"{'region':60} {'layer':6} {'overflow':>8}\n")
     for (place, layer), value in sorted(by_region_layer.items(), key=lambda item: (-by_region[item[0][0]], item[0])):
         report.write(f"{place:60} {layer:6} {value:8d}\n")
@@ -312,8 +326,9 @@ def png(rows_of_pixels, path):
 
 png(pixels, f"{out_dir}/congestion.png")
 
-print(f"route_report: {len(detours)} detoured signal nets, {sum(int(m[4]) for m in markers)} overflow on "
-      f"{len(markers)} edges, {nets_with_guides} nets with guides, gcell {gcell:.2f} um")
+print(f"route_report: {len(detours)} detoured signal nets, main route overflow {main_total} "
+      f"({len(markers)} edges in the congestion report), last reroute overflow "
+      f"{sum(tables[-1].values()) if tables else 'not read'}, {nets_with_guides} nets with guides, gcell {gcell:.2f} um")
 for failure in failures:
     print(f"route_report: FAIL {failure}")
 sys.exit(1 if failures else 0)

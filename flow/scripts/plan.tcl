@@ -25,8 +25,9 @@ proc ddc_snap_up {value pitch} {
 }
 
 # Macro top edges sit 0.1 um below a line of the global route's 6.9 um grid. The router counts a
-# gcell that a macro enters at all as closed to the vertical layers, and with the edges 0.8 um above
-# a line it kept 216 overflow edges in the gcells just north of every macro (grt-19, grt-20).
+# gcell that holds a macro's north edge as closed to the vertical layers, and with the edges 0.8 um
+# above a line it kept an overflow of 214 along the north edges of all seven macros (make-signoff-6,
+# grt-20).
 proc ddc_sram_top_below {limit} {
   set pitch [ddc_setting sram_grid]
   set offset [ddc_setting sram_top_offset]
