@@ -760,6 +760,7 @@ module ddc_tb;
   int          count_last [4];
   int          dropped_packets [4];
   bit          drops_allowed = 1'b0;
+  bit          stamps_followed = 1'b0;
   bit          shifts_allowed = 1'b0;
   longint      context_last_periodic [CHANNELS];
   int          context_periodic [CHANNELS];
@@ -785,6 +786,10 @@ module ddc_tb;
   int          window_samples [CHANNELS];
   longint      first_data_ps = 0;
   longint      last_data_ps = 0;
+
+  // Restarts placed at known load cycles, by each run's first output instant and the stop before it
+  longint      planned_first [CHANNELS][$];
+  longint      planned_stop [CHANNELS][$];
 
   // Context values kept for a check of their own, in place of the prediction from the registers
   bit          context_record = 1'b0;
@@ -1007,31 +1012,37 @@ module ddc_tb;
     model_set_restart(c, restart_edge);
 
     // Old run's packets around a slip
-    // A packet open at the slip is sent if its last sample comes before the restart, and none opens
-    // after the slip. The margins cover the channel's latency and the slip's detection.
+    // Every packet complete before the slip is sent and none finishes after the restart. The packet
+    // open at the slip is checked as it arrives, and here only that the count does not show it. The
+    // margin covers the channel's latency.
     if (slip_cut && run_data_ok[c]) begin
       longint old_r;
       longint margin;
       int sent;
       int finished;
       int possible;
+      int gap;
       old_r = longint'(1) << run_decim_log2[c];
       margin = 2 * old_r + 160;
       sent = run_packets[c] + run_skipped[c];
+      gap = (data_count_gap(c, words[0]) - late) & 15;
       note($sformatf("channel %0d slip at edge %0d, restart at edge %0d, %0d packets of the run sent or dropped",
                      c, stop_edge[c], restart_edge, sent));
       finished = 0;
       possible = 0;
       for (longint first = run_first_n[c]; first <= stop_edge[c] + 64; first += 32 * old_r) begin
-        if (first + margin <= stop_edge[c] && first + 31 * old_r + margin <= restart_edge) finished += 1;
+        if (first + 31 * old_r + margin <= stop_edge[c]) finished += 1;
         if (first + 31 * old_r <= restart_edge + 16) possible += 1;
       end
-      check("slip_finishes_open_packet", sent >= finished,
-            $sformatf("channel %0d sent or dropped %0d packets of its run, %0d were complete before the restart at edge %0d",
-                      c, sent, finished, restart_edge));
+      check("slip_keeps_complete_packets", sent >= finished,
+            $sformatf("channel %0d sent or dropped %0d packets of its run, %0d were complete before the slip at edge %0d",
+                      c, sent, finished, stop_edge[c]));
       check("slip_discards_unfinished_packet", sent <= possible,
             $sformatf("channel %0d sent or dropped %0d packets of its run, at most %0d could finish before edge %0d",
                       c, sent, possible, restart_edge));
+      check("slip_discards_open_packet", drops_allowed || count_state[2 * c] != 2 || gap == 0,
+            $sformatf("channel %0d new run starts at count %0d after %0d, so the packet open at the slip was counted",
+                      c, words[0][19:16], count_last[2 * c]));
       if (sent < finished) lost_packets += finished - sent;
       if (sent > possible) duplicate_packets += sent - possible;
     end
@@ -1137,9 +1148,47 @@ module ddc_tb;
     return (int'(header[19:16]) - count_last[2 * c] - 1) & 15;
   endfunction
 
+  // Simulated time of a stamp whose second a PPS set, or -1
+  function automatic longint stamp_claim(input longint total_ps);
+    longint seconds;
+    seconds = total_ps / PS_PER_SECOND;
+    if (!epoch_zero_ps.exists(seconds) || !epoch_exact[seconds]) return -1;
+    return epoch_zero_ps[seconds] + total_ps % PS_PER_SECOND;
+  endfunction
+
+  // Planned run that a packet stamped at claim_ps belongs to, or -1, with the packet's place in it
+  function automatic int planned_run(input int c, input longint claim_ps, output int index);
+    longint packet;
+    longint n;
+    index = -1;
+    if (claim_ps < 0 || planned_first[c].size() == 0) return -1;
+    packet = PACKET_SAMPLES * (longint'(1) << effective_decim_log2());
+    n = nearest_edge(claim_ps);
+    for (int k = planned_first[c].size() - 1; k >= 0; k--) begin
+      longint offset;
+      offset = n - planned_first[c][k] + 3;
+      if (offset < 0) continue;
+      if (offset % packet > 6) return -1;
+      index = int'(offset / packet);
+      return k;
+    end
+    return -1;
+  endfunction
+
   // Packets of the pending run dropped before one with this stamp, or -1 if it does not belong to that run
+  // A packet of a planned run pairs only with a restart context of the same run, stamped for that
+  // packet or an earlier one.
   function automatic int packets_before_in_run(input int c, input longint total_ps, input logic [31:0] header);
     longint step_ps;
+    int plan;
+    int index;
+    int context_index;
+    plan = planned_run(c, stamp_claim(total_ps), index);
+    if (plan >= 0) begin
+      if (!restart_pending[c]) return -1;
+      if (planned_run(c, stamp_claim(restart_stamp[c]), context_index) != plan || context_index > index) return -1;
+      return index;
+    end
     if (!restart_pending[c] || total_ps < restart_stamp[c]) return -1;
     step_ps = (longint'(1) << effective_decim_log2()) * SAMPLE_PERIOD_PS32;
     if ((total_ps - restart_stamp[c]) % step_ps != 0) return -1;
@@ -1175,6 +1224,30 @@ module ddc_tb;
     replaying -= 1;
   endfunction
 
+  // Held packets of planned runs go on as if each run's first packet had its restart context, so that
+  // the rest of the run is still checked
+  function automatic void adopt_held(input int c);
+    logic [31:0] words [$];
+    logic [31:0] held [$];
+    held = held_words[c];
+    held_words[c].delete();
+    replaying += 1;
+    while (held.size() >= DATA_WORDS) begin
+      longint total_ps;
+      int index;
+      words.delete();
+      repeat (DATA_WORDS) words.push_back(held.pop_front());
+      total_ps = longint'(words[2]) * PS_PER_SECOND + longint'({words[3], words[4]});
+      if (planned_run(c, stamp_claim(total_ps), index) >= 0) begin
+        restart_pending[c] = 1'b1;
+        restart_stamp[c] = total_ps;
+        restart_slip[c] = 1'b0;
+      end
+      check_data_packet(words);
+    end
+    replaying -= 1;
+  endfunction
+
   function automatic void check_data_packet(input logic [31:0] words [$]);
     int c;
     longint total_ps;
@@ -1185,6 +1258,8 @@ module ddc_tb;
     int skipped;
     bit new_run;
     int late;
+    int plan;
+    int plan_index;
     check("data_packet_length", words.size() == DATA_WORDS, $sformatf("%0d words", words.size()));
     if (words.size() != DATA_WORDS) return;
     check("data_header", words[0][27:20] == 8'b0000_0110 && words[0][15:0] == DATA_WORDS,
@@ -1196,7 +1271,9 @@ module ddc_tb;
 
     // A packet of a new run can leave before the run's restart context, which sits in another queue
     late = packets_before_in_run(c, total_ps, words[0]);
-    if (replaying == 0 && late < 0 && run_count[c] < runs_expected[c] && !follows_run(c, total_ps, words[0])) begin
+    plan = planned_run(c, exact ? claim_ps : -1, plan_index);
+    if (replaying == 0 && late < 0 && run_count[c] < runs_expected[c]
+        && (plan >= 0 || !follows_run(c, total_ps, words[0]))) begin
       foreach (words[k]) held_words[c].push_back(words[k]);
       if (held_words[c].size() > 11 * DATA_WORDS) begin
         check("restart_context_paired_by_stamp", 1'b0,
@@ -1215,10 +1292,29 @@ module ddc_tb;
     new_run = late >= 0;
     skipped = 0;
     if (new_run) begin
+      // A planned run takes its first instant and the stop before it from the plan
+      if (plan >= 0) begin
+        int context_index;
+        longint restart;
+        restart = planned_first[c][plan] - (longint'(effective_taps() + 7) << effective_decim_log2()) + 1;
+        void'(planned_run(c, stamp_claim(restart_stamp[c]), context_index));
+        note($sformatf("channel %0d run restarted at edge %0d: restart context stamped for its packet %0d, first data packet sent is its packet %0d, data count gap %0d",
+                       c, restart, context_index, late, data_count_gap(c, words[0])));
+        check("full_queue_counts_dropped_packets", data_count_gap(c, words[0]) >= late,
+              $sformatf("channel %0d first data packet sent of the run restarted at edge %0d is its packet %0d, but the data count shows %0d dropped",
+                        c, restart, late, data_count_gap(c, words[0])));
+        expect_first_n[c] = planned_first[c][plan];
+        stop_kind[c] = STOP_GATE;
+        stop_edge[c] = planned_stop[c][plan];
+        repeat (plan + 1) begin
+          void'(planned_first[c].pop_front());
+          void'(planned_stop[c].pop_front());
+        end
+      end
       restart_pending[c] = 1'b0;
       // The old run's packets that the count shows as dropped
       if (drops_allowed && run_active[c]) run_skipped[c] += data_count_gap(c, words[0]) - late;
-      if (late > 0) begin
+      if (late > 0 && plan < 0) begin
         check("restart_context_keeps_dropped_packet_stamp", 1'b1, "");
         runs_with_dropped_start += 1;
         note($sformatf("channel %0d new run's first %0d data packets dropped, its restart context has their stamp",
@@ -1277,6 +1373,20 @@ module ddc_tb;
         skipped = -1;
       end
       if (delta == 0 || skipped > 0) check("data_stamp_continuous", 1'b1, "");
+
+      // The packet open at a slip must not come
+      // The bench notes a slip made by the reference up to about 30 cycles before it is seen, so a
+      // packet that ends within 48 cycles of the noted edge is not judged.
+      if (stop_kind[c] == STOP_SLIP && run_data_ok[c] && data_check[c] == CHECK_MODEL) begin
+        longint last;
+        last = run_next_n[c] + (PACKET_SAMPLES - 1) * r;
+        if (run_next_n[c] <= stop_edge[c] && last > stop_edge[c] + 48) begin
+          check("slip_discards_open_packet", 1'b0,
+                $sformatf("channel %0d sent its data packet of instants %0d to %0d, open at the slip after edge %0d with %0d of its samples after it",
+                          c, run_next_n[c], last, stop_edge[c], (last - stop_edge[c] - 1) / r + 1));
+          duplicate_packets += 1;
+        end
+      end
     end
     void'(check_count(2 * c, int'(words[0][19:16]), new_run ? -1 : skipped, "data"));
     if (skipped > 0) begin
@@ -1296,6 +1406,15 @@ module ddc_tb;
         if (stop_kind[c] == STOP_RELOAD && run_next_n[c] + j * r + 2 * r + 160 > stop_edge[c]) continue;
         if (unmodelled_from[c] >= 0 && run_next_n[c] + j * r + 2 * r + 160 > unmodelled_from[c]) continue;
         expected = model_output(c, run_next_n[c] + j * r);
+        if (stamps_followed && exact && !shifts_allowed) begin
+          longint instant;
+          real error;
+          instant = run_next_n[c] + j * r;
+          error = (real'(claim_ps - edge_time_ps[instant]) + real'(j * r) * SAMPLE_PERIOD_PS) / SAMPLE_PERIOD_PS;
+          check("sample_stamps_follow_reference", error <= 2.0 && error >= -2.0,
+                $sformatf("channel %0d sample %0d of the packet stamped %0d ps is %0.2f periods from the reference time of its ADC sample at edge %0d",
+                          c, j, total_ps, error, instant));
+        end
         if (run_packets[c] == 0)
           check("R3 restart_clears_filters", words[5 + j] == expected,
                 $sformatf("channel %0d first packet sample %0d: %08x, expected %08x", c, j, words[5 + j], expected));
@@ -1351,6 +1470,7 @@ module ddc_tb;
     longint delay_fs;
     bit delay_known;
     int gap;
+    bit pair_held;
     check("context_packet_length", words.size() == CONTEXT_WORDS, $sformatf("%0d words", words.size()));
     if (words.size() != CONTEXT_WORDS) return;
     check("context_header", words[0][27:20] == 8'b0000_0110 && words[0][15:0] == CONTEXT_WORDS,
@@ -1376,17 +1496,23 @@ module ddc_tb;
       restart_slip[c] = events[1];
       context_last_periodic[c] = -1;
     end
-    if (events[0] && held_words[c].size() > 0) begin
+    // A held packet of a planned run waits for a restart context of its own run
+    pair_held = events[0] && held_words[c].size() > 0;
+    if (pair_held) begin
       longint first_ps;
       int earlier;
+      int index;
       first_ps = longint'(held_words[c][2]) * PS_PER_SECOND + longint'({held_words[c][3], held_words[c][4]});
       earlier = packets_before_in_run(c, first_ps, held_words[c][0]);
-      late_restart_contexts += 1;
-      note($sformatf("channel %0d restart context came after %0d data packets of its run", c,
-                     held_words[c].size() / DATA_WORDS));
-      check("restart_context_paired_by_stamp", earlier >= 0,
-            $sformatf("channel %0d restart context at %0d ps came after %0d data packets, the first stamped %0d ps", c,
-                      total_ps, held_words[c].size() / DATA_WORDS, first_ps));
+      pair_held = earlier >= 0 || planned_run(c, stamp_claim(first_ps), index) < 0;
+      if (pair_held) begin
+        late_restart_contexts += 1;
+        note($sformatf("channel %0d restart context came after %0d data packets of its run", c,
+                       held_words[c].size() / DATA_WORDS));
+        check("restart_context_paired_by_stamp", earlier >= 0,
+              $sformatf("channel %0d restart context at %0d ps came after %0d data packets, the first stamped %0d ps", c,
+                        total_ps, held_words[c].size() / DATA_WORDS, first_ps));
+      end
     end
     if ((events[2] || events[3]) && exact && cycle_base_known) begin
       longint phase;
@@ -1427,7 +1553,7 @@ module ddc_tb;
       context_last_periodic[c] = total_ps;
       context_last_claim[c] = claim_ps;
     end
-    if (events[0] && held_words[c].size() > 0) replay_held(c);
+    if (pair_held) replay_held(c);
   endfunction
 
   function automatic void check_packet(input logic [31:0] words [$]);
@@ -2044,18 +2170,21 @@ module ddc_tb;
   // The latency is not specified, so a range of 16 to 2R + N + 60 cycles is allowed for it.
   function automatic void stop_reversed_restarts(input int c, input longint stop, output longint earliest,
                                                  output longint latest);
-    longint r;
-    r = longint'(1) << run_decim_log2[c];
+    reversed_restarts(run_first_n[c], longint'(1) << run_decim_log2[c], run_taps[c], stop, earliest, latest);
+  endfunction
+
+  function automatic void reversed_restarts(input longint run_first, input longint r, input int taps,
+                                            input longint stop, output longint earliest, output longint latest);
     earliest = -1;
     latest = -1;
     for (longint seen = stop + 2; seen <= stop + 5; seen++) begin
-      for (longint latency = 16; latency <= 2 * r + run_taps[c] + 60; latency++) begin
+      for (longint latency = 16; latency <= 2 * r + taps + 60; latency++) begin
         longint instant;
         longint first;
         longint closed;
         longint restart;
         instant = seen - latency;
-        first = run_first_n[c] + PACKET_SAMPLES * r * ((instant - run_first_n[c]) / (PACKET_SAMPLES * r));
+        first = run_first + PACKET_SAMPLES * r * ((instant - run_first) / (PACKET_SAMPLES * r));
         closed = (instant > first + (PACKET_SAMPLES - 1) * r) ? seen + 1
                  : first + (PACKET_SAMPLES - 1) * r + latency + 1;
         restart = next_load_cycle(closed + 1);
@@ -2115,6 +2244,7 @@ module ddc_tb;
     gate_events = 0;
     slip_events = 0;
     bring_up_formula(4, 3, 64'h0000_0002_8000_0000, 3);
+    stamps_followed = 1'b1;
     start_ps = now_ps();
     lost_before = lost_packets;
     duplicated_before = duplicate_packets;
@@ -2170,8 +2300,8 @@ module ddc_tb;
           gate_events += 1;
         end
         default: begin
-          // Slip 150 cycles before the open packet's last sample, so that the packet ends well before
-          // the restart, which waits for the extra evaluation
+          // Slip 150 cycles before the open packet's last sample, so that the slip is seen while the
+          // packet is still open and the packet would end well before the restart
           longint r;
           longint last;
           r = longint'(1) << run_decim_log2[0];
@@ -2179,6 +2309,17 @@ module ddc_tb;
           while (last < adc_edges + 160) last += 32 * r;
           while (adc_edges < last - 150) @(posedge clk_adc);
           @(negedge clk_adc);
+          for (int c = 0; c < CHANNELS; c++) begin
+            longint first;
+            longint slip;
+            slip = adc_edges - 1;
+            first = run_first_n[c] + 32 * r * ((slip - run_first_n[c]) / (32 * r));
+            note($sformatf("slip after edge %0d inside channel %0d's data packet of instants %0d to %0d, %0d of its 32 samples before the lost edges",
+                           slip, c, first, first + 31 * r, (slip - first) / r + 1));
+            check("slip_inside_open_packet", run_first_n[c] <= slip && first + 31 * r - slip >= 64,
+                  $sformatf("channel %0d: the slip after edge %0d is %0d cycles before the end of its packet of instants %0d to %0d",
+                            c, slip, first + 31 * r - slip, first, first + 31 * r));
+          end
           note_stop(3, STOP_SLIP, adc_edges - 1);
           event_kind = "slip";
           event_mask = 3;
@@ -2899,6 +3040,126 @@ module ddc_tb;
     for (int c = 0; c < CHANNELS; c++)
       check("restarts_seen", run_count[c] == runs_expected[c],
             $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
+
+    context_queue_held_full();
+    for (int c = 0; c < CHANNELS; c++)
+      check("restarts_seen", run_count[c] == runs_expected[c],
+            $sformatf("channel %0d started %0d runs, expected %0d", c, run_count[c], runs_expected[c]));
+  endtask
+
+  // Restart of both channels at a load cycle known in advance
+  function automatic void plan_restart(input longint stop, input longint restart);
+    longint span;
+    span = (longint'(effective_taps() + 7) << effective_decim_log2()) - 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      planned_first[c].push_back(restart + span);
+      planned_stop[c].push_back(stop);
+      runs_expected[c] += 1;
+    end
+  endfunction
+
+  // Both channels started again while they stop, and the load cycle where they restart
+  task automatic restart_reversed(input longint run_first, input string name, output longint restart);
+    longint stop;
+    longint latest;
+    write(ADDRESS_RUN, 0);
+    flush_writes();
+    stop = control_last_edge;
+    reversed_restarts(run_first, longint'(1) << effective_decim_log2(), effective_taps(), stop, restart, latest);
+    check("full_queue_restart_placed", restart == latest,
+          $sformatf("%0s restart from a stop at edge %0d may fall at edge %0d or %0d", name, stop, restart, latest));
+    plan_restart(stop, restart);
+    write(ADDRESS_RUN, 3);
+    flush_writes();
+    note($sformatf("%0s restart of both channels, stopped at edge %0d and due at edge %0d", name, stop, restart));
+  endtask
+
+  // Context queue held full through two restarts
+  // At R = 64 a data packet spans two evaluation periods, so the data queues keep room while
+  // m_axis_tready is low over 12 loads, and the periodic context packets of both channels fill the
+  // context queue within six. The first restart of each channel then needs the space kept for its
+  // restart context, and the second finds none, so that run's data packets must be dropped, and
+  // counted, until a restart context with the stamp of its next data packet enters after the release.
+  task automatic context_queue_held_full();
+    longint r;
+    longint span;
+    longint last;
+    longint base;
+    longint held_from;
+    longint deadline;
+    longint restart [2];
+    int loads;
+    int restarts_before [CHANNELS];
+    int context_drops_before [CHANNELS];
+
+    note("context queue held full through two restarts at R = 64");
+    stop_channels(3);
+    write(ADDRESS_DECIM_LOG2, 6);
+    flush_writes();
+    wait_adc(2200);
+    start_channels(3);
+    wait_runs(3, 1);
+    r = longint'(1) << effective_decim_log2();
+    span = (effective_taps() + 7) * r - 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      restarts_before[c] = restart_contexts[c];
+      context_drops_before[c] = dropped_packets[2 * c + 1];
+    end
+
+    // Hold from just after a packet has gone, so that three more of the old run are queued
+    last = run_first_n[0] + 31 * r;
+    while (last < adc_edges + 100) last += PACKET_SAMPLES * r;
+    base = next_load_cycle(last) - 1024;
+    while (adc_edges < last + 300) @(posedge clk_adc);
+    drops_allowed = 1'b1;
+    ready_mode = READY_LOW;
+    held_from = adc_edges;
+
+    // First restart at load 7, with the queue full of periodic context packets
+    while (adc_edges < base + 5200) @(posedge clk_adc);
+    restart_reversed(run_first_n[0], "first", restart[0]);
+
+    // Second restart once the first restart contexts are written
+    while (adc_edges < restart[0] + span + 400) @(posedge clk_adc);
+    restart_reversed(restart[0] + span, "second", restart[1]);
+    check("full_queue_restart_placed", restart[0] - base == 7 * 1024 && restart[1] - base == 10 * 1024,
+          $sformatf("restarts at edges %0d and %0d, the hold began after the load at edge %0d", restart[0], restart[1],
+                    base));
+
+    // Release after the twelfth load
+    while (adc_edges < base + 12 * 1024 + 60) @(posedge clk_adc);
+    ready_mode = READY_HIGH;
+    loads = int'((adc_edges - cycle_base) / 1024 - (held_from - cycle_base) / 1024);
+    note($sformatf("m_axis_tready low from edge %0d to %0d, over %0d loads", held_from, adc_edges, loads));
+
+    // Both runs announced
+    deadline = restart[1] + span + 3 * PACKET_SAMPLES * r + 600;
+    while (adc_edges < deadline && (run_count[0] < runs_expected[0] || run_count[1] < runs_expected[1]))
+      @(negedge clk_pkt);
+    for (int c = 0; c < CHANNELS; c++) begin
+      string first;
+      first = "";
+      if (held_words[c].size() > 0) begin
+        longint total_ps;
+        int index;
+        int plan;
+        total_ps = longint'(held_words[c][2]) * PS_PER_SECOND + longint'({held_words[c][3], held_words[c][4]});
+        plan = planned_run(c, stamp_claim(total_ps), index);
+        first = $sformatf(", the first stamped %0d ps is packet %0d of the run restarted at edge %0d", total_ps,
+                          index, (plan < 0) ? -1 : planned_first[c][plan] - span);
+      end
+      check("full_queue_announces_every_run", held_words[c].size() == 0 && planned_first[c].size() == 0,
+            $sformatf("channel %0d: %0d data packets of new runs came with no restart context of their run%0s, and %0d restart contexts came for its 2 restarts",
+                      c, held_words[c].size() / DATA_WORDS, first, restart_contexts[c] - restarts_before[c]));
+      check("full_queue_fills", dropped_packets[2 * c + 1] > context_drops_before[c],
+            $sformatf("channel %0d: no context packet dropped with m_axis_tready low over %0d loads", c, loads));
+      note($sformatf("channel %0d: %0d context packets dropped while the queue was held", c,
+                     dropped_packets[2 * c + 1] - context_drops_before[c]));
+      if (held_words[c].size() > 0) adopt_held(c);
+      planned_first[c].delete();
+      planned_stop[c].delete();
+    end
+    wait_runs(3, 2);
   endtask
 
   // Far past the epoch
