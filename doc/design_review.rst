@@ -160,11 +160,13 @@ below pass on the RTL (run function-1 in runs/). A covering run marked
      - After a short clk_adc stop (a slip), packets would mix samples from
        both sides of the gap.
      - serious
-     - A slip restarts every running channel. A packet whose last sample
-       comes between the slip and the restart is still finished with
-       samples from after the gap (open, pending row slip_open_packet).
-     - ``+test=restart`` (gap of 8 edges)
-     - open in part
+     - A slip restarts every running channel and discards the data packet
+       in assembly, which is never counted (an RTL change after freeze,
+       run function-5).
+     - ``+test=restart`` (gap of 8 edges, every sample's stamp against its
+       reference time), ``+test=resets`` and ``+test=reset_min`` (slips
+       from a PPS)
+     - fixed
    * - L4
      - ``rst_pkt_n`` alone would leave a packet without its header in a
        queue.

@@ -431,9 +431,12 @@ needs the space of 1 + ``NUM_CHANNELS`` context packets (33 words for two
 channels), while a restart context packet needs only its own 11 words. A
 restart context that still finds no room (a second restart of the channel
 while the queue is held full) is not lost silently. The channel then drops
-its data packets, counted as dropped, until a restart context packet with
-the stamp of its next data packet enters the queue, so no data packet of a
-run is queued before a restart context packet that announces it. The order of packets is kept within each queue. Between queues the
+its data packets, counted as dropped, and offers a restart context packet
+with the stamp of each of them, until one of these enters the queue. The
+data packet of that stamp is then kept, so no data packet of a run is queued
+before a restart context packet that announces it.
+
+The order of packets is kept within each queue. Between queues the
 order is free: the transmitter takes the queues in turn, one packet at a
 time, starting after the queue it last served, and skips empty queues.
 
@@ -631,7 +634,10 @@ restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
 no new data packet. A data packet that is open at a slip is discarded, and
 never counted, because its samples after the lost edges would follow a
-stamp that is off by the gap. A data packet that is open at such a reload
+stamp that is off by the gap. A slip is seen only at the next reference
+time that clk_adc receives, up to one clk_ref period and the crossing
+latency after the lost edges, so a data packet that ends in that time is
+sent with its stamp as it was. A data packet that is open at such a reload
 is finished if its last sample comes before the restart, and it is
 discarded, and never counted, if not. A channel that is stopping at the load
 cycle of such a restart is not restarted. It finishes its data packet, with

@@ -363,6 +363,8 @@ Crossings
    * - clk_adc domain reset into the FIFO write pipeline
      - ``ddc_sync`` of the clk_adc reset level cancels writes and commits
        in the last of three stages
+   * - FIFO reset into the packetizer (dropped restart context flags)
+     - ``ddc_sync`` in the packetizer
    * - reference time, clk_ref to clk_adc
      - held register, synchronized toggle
    * - clk_adc activity, clk_adc to clk_ref
@@ -379,14 +381,18 @@ clock latency, and its hold check is removed. No crossing is cut by a false
 path or a clock group. The only clock groups are the exclusive ones between
 clk_scan and the functional clocks behind the domain muxes.
 
-The FIFO write pipeline is the one place where a reset can race a data path.
-The packetizer's write and commit strobes come from flops that the clk_adc
-reset clears asynchronously, so they can change inside the setup window of
-the FIFO's registers. Writes and commits therefore pass three clk_adc stages
-that only the FIFO reset clears, and a synchronized copy of the clk_adc reset
-cancels them in the last stage and rewinds each write address to its
-committed address. The committed state never sees an asynchronous edge of
-the clk_adc reset.
+The FIFO write side is the one place where a reset can race a data path, and
+it does so in both directions. The packetizer's write and commit strobes come
+from flops that the clk_adc reset clears asynchronously, so they can change
+inside the setup window of the FIFO's registers. Writes and commits therefore
+pass three clk_adc stages that only the FIFO reset clears, and a synchronized
+copy of the clk_adc reset cancels them in the last stage and rewinds each
+write address to its committed address. The committed state never sees an
+asynchronous edge of the clk_adc reset. The other way, the FIFO flags each
+channel whose last restart context it dropped, and the FIFO reset clears
+these flags at any time. The packetizer therefore reads them through a
+``ddc_sync`` of its own. A flag changes at most once a data packet, so the
+two cycles of the synchronizer cost nothing.
 
 Modes and scan
 --------------
@@ -449,6 +455,9 @@ depending on the phase of the two clocks at that tick. The phase moves by
 ticks, and until then the stamps are about one period off, inside the limit
 of two. On a slip the sample time is loaded again, an extra evaluation
 starts at once, and every running channel restarts at the next load cycle.
+The packetizer discards the data packet in assembly at the slip without
+counting it, because its samples after the lost edges would follow a stamp
+that is off by the gap.
 Slip detection needs clk_adc locked to the station reference, since a
 free-running clock drifts by more than one period and then slips.
 
@@ -544,7 +553,23 @@ channels. A data packet is 5 + 32 = 37 words, so a data queue holds 5 whole
 packets (185 words) and 7 words stay unused. A context packet is 11 words, so
 the context queue holds 11 packets (121 words). Queue occupancy is counted in
 whole packets, and a packet is dropped whole at its header if its queue has
-less free space than its length.
+less free space than its length. The drop is counted at the packet's last
+word, so a packet that a restart, a slip or a clk_adc reset abandons on the
+way is not counted.
+
+The context queue keeps one packet's space for each channel's restart
+context. A periodic or drop and repeat context packet enters only while at
+most 11 - 3 = 8 context packets are queued, which leaves room for itself and
+both restart contexts, and a restart context enters while at most 10 are. With ``m_axis_tready`` held low and a periodic context at
+every load, the queue therefore stops at 9 packets, and a restart of each
+channel still finds room. A second restart while the queue is held full loses
+its restart context. The FIFO then flags the channel, the packetizer follows
+each of the channel's data headers with a new restart context of that
+packet's stamp, and the FIFO drops the channel's data packets at their last
+word, counted as dropped, until one of these restart contexts is stored. The
+header of a data packet comes before the restart context with its stamp, but
+its last word comes about 31R cycles later (about 500 cycles at R = 16), so
+the flag is settled long before the packet could be committed.
 
 At R = 16 a channel fills one data packet every 32 x 16 = 512 cycles
 (6.25 us), so a full data queue covers 5 x 6.25 = 31.25 us of

@@ -489,11 +489,13 @@ module ddc
   );
 
   // Packets
-  logic        fifo_write_valid;
-  logic [1:0]  fifo_write_stream;
-  logic        fifo_write_first;
-  logic        fifo_write_last;
-  logic [31:0] fifo_write_data;
+  logic          fifo_write_valid;
+  logic [1:0]    fifo_write_stream;
+  logic          fifo_write_first;
+  logic          fifo_write_restart;
+  logic          fifo_write_last;
+  logic [31:0]   fifo_write_data;
+  logic [NC-1:0] fifo_restart_missing;
 
   ddc_packetizer u_packetizer (
     .clk                    (clk_adc_root),
@@ -510,6 +512,7 @@ module ddc
     .channel_running        (channel_running),
     .channel_stopping       (channel_stopping),
     .restart_slip           (restart_slip),
+    .slip                   (slip),
     .load                   (load),
     .output_instant         (output_instant),
     .instant_tag            (instant_tag),
@@ -520,10 +523,12 @@ module ddc
     .mirror_context_interval(mirror_context_interval),
     .eval_delay_fs          (eval_delay_fs),
     .eval_frequency_hz      (eval_frequency_hz),
+    .fifo_restart_missing   (fifo_restart_missing),
     .packet_busy            (packet_busy),
     .fifo_write_valid       (fifo_write_valid),
     .fifo_write_stream      (fifo_write_stream),
     .fifo_write_first       (fifo_write_first),
+    .fifo_write_restart     (fifo_write_restart),
     .fifo_write_last        (fifo_write_last),
     .fifo_write_data        (fifo_write_data)
   );
@@ -535,21 +540,23 @@ module ddc
   logic [31:0]                  fifo_read_data;
 
   ddc_packet_fifo u_packet_fifo (
-    .clk_adc          (clk_adc_root),
-    .rst_adc_n        (rst_fifo_adc_n),
-    .adc_reset_n      (rst_adc_sync_n),
-    .fifo_write_valid (fifo_write_valid),
-    .fifo_write_stream(fifo_write_stream),
-    .fifo_write_first (fifo_write_first),
-    .fifo_write_last  (fifo_write_last),
-    .fifo_write_data  (fifo_write_data),
-    .clk_pkt          (clk_pkt_root),
-    .rst_pkt_n        (rst_pkt_sync_n),
-    .fifo_queue_ready (fifo_queue_ready),
-    .fifo_read_enable (fifo_read_enable),
-    .fifo_read_queue  (fifo_read_queue),
-    .fifo_read_last   (fifo_read_last),
-    .fifo_read_data   (fifo_read_data)
+    .clk_adc             (clk_adc_root),
+    .rst_adc_n           (rst_fifo_adc_n),
+    .adc_reset_n         (rst_adc_sync_n),
+    .fifo_write_valid    (fifo_write_valid),
+    .fifo_write_stream   (fifo_write_stream),
+    .fifo_write_first    (fifo_write_first),
+    .fifo_write_restart  (fifo_write_restart),
+    .fifo_write_last     (fifo_write_last),
+    .fifo_write_data     (fifo_write_data),
+    .fifo_restart_missing(fifo_restart_missing),
+    .clk_pkt             (clk_pkt_root),
+    .rst_pkt_n           (rst_pkt_sync_n),
+    .fifo_queue_ready    (fifo_queue_ready),
+    .fifo_read_enable    (fifo_read_enable),
+    .fifo_read_queue     (fifo_read_queue),
+    .fifo_read_last      (fifo_read_last),
+    .fifo_read_data      (fifo_read_data)
   );
 
   ddc_stream_tx u_stream_tx (

@@ -5,9 +5,13 @@
 // it at its last word and publishes the count of committed packets in Gray
 // code, and the clk_pkt side publishes the count of packets read back, so each
 // side knows the other's progress without a pointer crossing. A header that
-// finds its queue full is dropped with the rest of its packet, and the number
-// of drops goes into bits 19:16 of the stream's next stored header, with the
-// stream index in bits 27:24 for the transmitter.
+// finds its queue full is dropped with the rest of its packet. The drop is
+// counted at the packet's last word, so a packet abandoned on the way is not
+// counted, and the number of drops goes into bits 19:16 of the stream's next
+// stored header, with the stream index in bits 27:24 for the transmitter. The
+// context queue keeps one slot for each channel's restart context, and a data
+// packet of a channel whose last restart context was dropped is dropped at its
+// last word.
 module ddc_packet_fifo
   import ddc_pkg::*;
 (
@@ -17,8 +21,10 @@ module ddc_packet_fifo
   input  logic                          fifo_write_valid,
   input  logic [STREAM_INDEX_WIDTH-1:0] fifo_write_stream,
   input  logic                          fifo_write_first,
+  input  logic                          fifo_write_restart,
   input  logic                          fifo_write_last,
   input  logic [31:0]                   fifo_write_data,
+  output logic [NUM_CHANNELS-1:0]       fifo_restart_missing,
   input  logic                          clk_pkt,
   input  logic                          rst_pkt_n,
   output logic [NUM_QUEUES-1:0]         fifo_queue_ready,
@@ -53,6 +59,7 @@ module ddc_packet_fifo
   logic          stage_valid [3];
   logic [SW-1:0] stage_stream [3];
   logic          stage_first [3];
+  logic          stage_restart [3];
   logic          stage_last [3];
   logic [31:0]   stage_data [3];
 
@@ -62,17 +69,20 @@ module ddc_packet_fifo
         stage_valid[s] <= 1'b0;
         stage_stream[s] <= '0;
         stage_first[s] <= 1'b0;
+        stage_restart[s] <= 1'b0;
         stage_last[s] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= fifo_write_valid;
       stage_stream[0] <= fifo_write_stream;
       stage_first[0] <= fifo_write_first;
+      stage_restart[0] <= fifo_write_restart;
       stage_last[0] <= fifo_write_last;
       for (int s = 1; s < 3; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_stream[s] <= stage_stream[s-1];
         stage_first[s] <= stage_first[s-1];
+        stage_restart[s] <= stage_restart[s-1];
         stage_last[s] <= stage_last[s-1];
       end
     end
@@ -89,11 +99,13 @@ module ddc_packet_fifo
   logic [SW-1:0] word_stream;
   logic [QW-1:0] word_queue;
   logic          word_first;
+  logic          word_restart;
   logic          word_last;
 
   assign word_valid = stage_valid[2] & adc_running;
   assign word_stream = stage_stream[2];
   assign word_first = stage_first[2];
+  assign word_restart = stage_restart[2];
   assign word_last = stage_last[2];
   assign word_queue = word_stream[0] ? QW'(NC) : QW'(word_stream >> 1);
 
@@ -114,6 +126,8 @@ module ddc_packet_fifo
   logic [NQ-1:0]    queue_selected;
   logic [NQ-1:0]    queue_has_space;
   logic [NQ-1:0]    queue_in_packet;
+  logic [NQ-1:0]    queue_dropping;
+  logic [NQ-1:0]    queue_unannounced;
   logic [9*NQ-1:0]  queue_address;
   logic [SW*NQ-1:0] queue_stream;
   logic [4*NQ-1:0]  committed_gray;
@@ -122,6 +136,7 @@ module ddc_packet_fifo
     localparam bit IS_CONTEXT = (q == NC);
     localparam int LENGTH = IS_CONTEXT ? CONTEXT_PACKET_WORDS : DATA_PACKET_WORDS;
     localparam int SLOTS = (IS_CONTEXT ? CONTEXT_QUEUE_WORDS : DATA_QUEUE_WORDS) / LENGTH;
+    localparam int RESERVE = IS_CONTEXT ? NC : 0;
     localparam logic [8:0] BASE = 9'(q * DATA_QUEUE_WORDS);
     localparam logic [8:0] LAST = 9'(q * DATA_QUEUE_WORDS + SLOTS * LENGTH - 1);
 
@@ -135,6 +150,7 @@ module ddc_packet_fifo
     logic [8:0]    address;
     logic [8:0]    address_next;
     logic          in_packet;
+    logic          dropping;
     logic [SW-1:0] packet_stream;
 
     assign read_count_gray = read_gray_adc[4*q +: 4];
@@ -144,10 +160,18 @@ module ddc_packet_fifo
     assign committed_count_next = committed_count + 4'd1;
 
     assign queue_selected[q] = word_valid & (word_queue == QW'(q));
-    assign queue_has_space[q] = (occupancy < 4'(SLOTS));
+    assign queue_has_space[q] = (occupancy < 4'(SLOTS - RESERVE)) | (word_restart & (occupancy < 4'(SLOTS)));
     assign queue_in_packet[q] = in_packet;
+    assign queue_dropping[q] = dropping;
     assign queue_address[9*q +: 9] = address;
     assign queue_stream[SW*q +: SW] = packet_stream;
+
+    // A data packet of a run with no restart context queued is not committed
+    if (IS_CONTEXT) begin : g_context
+      assign queue_unannounced[q] = 1'b0;
+    end else begin : g_data
+      assign queue_unannounced[q] = fifo_restart_missing[q];
+    end
 
     always_ff @(posedge clk_adc or negedge rst_adc_n) begin
       if (!rst_adc_n) begin
@@ -157,6 +181,7 @@ module ddc_packet_fifo
         committed_count <= '0;
         committed_gray[4*q +: 4] <= '0;
         in_packet <= 1'b0;
+        dropping <= 1'b0;
         packet_stream <= '0;
       end else begin
         read_count <= {read_count_gray[3],
@@ -168,18 +193,22 @@ module ddc_packet_fifo
         // goes to the committed address again
         if (!adc_running) begin
           in_packet <= 1'b0;
+          dropping <= 1'b0;
         end else if (queue_selected[q]) begin
           if (word_first) begin
             in_packet <= queue_has_space[q];
+            dropping <= ~queue_has_space[q];
             write_pointer <= address_next;
             packet_stream <= word_stream;
           end else if (in_packet) begin
             write_pointer <= address_next;
             if (word_last) begin
               in_packet <= 1'b0;
-              committed_pointer <= address_next;
-              committed_count <= committed_count_next;
-              committed_gray[4*q +: 4] <= committed_count_next ^ (committed_count_next >> 1);
+              if (!queue_unannounced[q]) begin
+                committed_pointer <= address_next;
+                committed_count <= committed_count_next;
+                committed_gray[4*q +: 4] <= committed_count_next ^ (committed_count_next >> 1);
+              end
             end
           end
         end
@@ -190,15 +219,16 @@ module ddc_packet_fifo
   // Word to store, drop and commit
   logic          store_header;
   logic          store_word;
-  logic          drop_header;
+  logic          drop_packet;
   logic          commit;
   logic [SW-1:0] commit_stream;
   logic [3:0]    drop_count [NS];
 
   assign store_header = word_first & |(queue_selected & queue_has_space);
-  assign drop_header = word_first & |(queue_selected & ~queue_has_space);
   assign store_word = store_header | (~word_first & |(queue_selected & queue_in_packet));
-  assign commit = store_word & word_last & ~word_first;
+  assign drop_packet = ~word_first & word_last
+                     & |(queue_selected & (queue_dropping | queue_in_packet & queue_unannounced));
+  assign commit = store_word & word_last & ~word_first & ~drop_packet;
   assign commit_stream = queue_stream[SW*word_queue +: SW];
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
@@ -209,10 +239,24 @@ module ddc_packet_fifo
     end else begin
       // Drops count until a packet of the stream is stored whole
       for (int s = 0; s < NS; s++) begin
-        if (drop_header && word_stream == SW'(s)) begin
+        if (drop_packet && word_stream == SW'(s)) begin
           drop_count[s] <= drop_count[s] + 4'd1;
         end else if (commit && commit_stream == SW'(s)) begin
           drop_count[s] <= '0;
+        end
+      end
+    end
+  end
+
+  // A restart context that finds no room leaves its channel unannounced until
+  // the next one is stored
+  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      fifo_restart_missing <= '0;
+    end else begin
+      for (int c = 0; c < NC; c++) begin
+        if (queue_selected[NC] && word_first && word_restart && word_stream == SW'(2 * c + 1)) begin
+          fifo_restart_missing[c] <= ~queue_has_space[NC];
         end
       end
     end

@@ -6,7 +6,9 @@
 // and the engine fills the idle cycles, writing one context packet whole
 // before the next. Stamps come from a history of output-instant times indexed
 // by the instant tag, and the Hz and Dfs values of the last two loads are kept
-// so that a restart context packet carries those in force at its stamp.
+// so that a restart context packet carries those in force at its stamp. While
+// the FIFO reports a channel's restart context dropped, each of its data
+// headers is followed by another restart context with that packet's stamp.
 module ddc_packetizer
   import ddc_pkg::*;
 (
@@ -24,6 +26,7 @@ module ddc_packetizer
   input  logic [NUM_CHANNELS-1:0]       channel_running,
   input  logic [NUM_CHANNELS-1:0]       channel_stopping,
   input  logic                          restart_slip,
+  input  logic                          slip,
   input  logic                          load,
   input  logic                          output_instant,
   input  logic [TAG_WIDTH-1:0]          instant_tag,
@@ -34,10 +37,12 @@ module ddc_packetizer
   input  logic [15:0]                   mirror_context_interval,
   input  logic [63:0]                   eval_delay_fs,
   input  logic [64*NUM_CHANNELS-1:0]    eval_frequency_hz,
+  input  logic [NUM_CHANNELS-1:0]       fifo_restart_missing,
   output logic [NUM_CHANNELS-1:0]       packet_busy,
   output logic                          fifo_write_valid,
   output logic [STREAM_INDEX_WIDTH-1:0] fifo_write_stream,
   output logic                          fifo_write_first,
+  output logic                          fifo_write_restart,
   output logic                          fifo_write_last,
   output logic [31:0]                   fifo_write_data
 );
@@ -163,6 +168,25 @@ module ddc_packetizer
   logic [NC-1:0] stamp_repeat;
   logic [NC-1:0] stamp_old;
 
+  // A restart abandons the open packet, and so does a slip, because the
+  // samples after the lost edges no longer follow its stamp
+  logic [NC-1:0] packet_abandon;
+
+  assign packet_abandon = channel_restart | ({NC{slip}} & (packet_busy | sample_open));
+
+  // Restart contexts that the FIFO dropped. The flag is cleared by the FIFO
+  // reset at any time, so it passes a synchroniser.
+  logic [NC-1:0] restart_missing;
+
+  ddc_sync #(
+    .WIDTH(NC)
+  ) u_restart_missing_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (fifo_restart_missing),
+    .q    (restart_missing)
+  );
+
   // Write port arbitration: samples first, lowest channel first
   logic [NC-1:0] sample_ready;
   logic [NC-1:0] sample_pop;
@@ -198,7 +222,7 @@ module ddc_packetizer
   assign engine_write = (engine_state == ENGINE_WORDS) & ~sample_write;
   assign word_final = (job_kind == JOB_HEADER) ? (word_index == 4'(DATA_HEADER_WORDS - 1))
                                                : (word_index == 4'(CONTEXT_PACKET_WORDS - 1));
-  assign job_aborted = (job_kind == JOB_HEADER) & channel_restart[job_channel];
+  assign job_aborted = (job_kind == JOB_HEADER) & packet_abandon[job_channel];
   assign header_finished = engine_write & word_final & (job_kind == JOB_HEADER) & ~job_aborted;
   assign context_finished = engine_write & word_final & (job_kind != JOB_HEADER);
 
@@ -226,7 +250,7 @@ module ddc_packetizer
       end
     end
     for (int c = NC - 1; c >= 0; c--) begin
-      if (open_request[c] & ~header_done[c] & ~channel_restart[c]) begin
+      if (open_request[c] & ~header_done[c] & ~packet_abandon[c]) begin
         job_found = 1'b1;
         job_next_kind = JOB_HEADER;
         job_next_channel = c[CW-1:0];
@@ -367,8 +391,7 @@ module ddc_packetizer
           stamp_old[c] <= 1'b1;
         end
 
-        if (channel_restart[c]) begin
-          // Restart: the open packet is abandoned
+        if (packet_abandon[c]) begin
           packet_busy[c] <= 1'b0;
           receive_count[c] <= '0;
           buffer_write_pointer[c] <= '0;
@@ -377,9 +400,11 @@ module ddc_packetizer
           write_count[c] <= '0;
           header_done[c] <= 1'b0;
           open_request[c] <= 1'b0;
-          restart_pending[c] <= 1'b1;
-          restart_from_slip[c] <= restart_slip;
           restart_request[c] <= 1'b0;
+          if (channel_restart[c]) begin
+            restart_pending[c] <= 1'b1;
+            restart_from_slip[c] <= restart_slip;
+          end
         end else begin
           // Receive side
           if (sample_accept[c]) begin
@@ -418,8 +443,9 @@ module ddc_packetizer
             end
           end
 
-          // The restart context packet follows the first header
-          if (header_finished && job_channel == c[CW-1:0] && restart_pending[c]) begin
+          // The restart context packet follows the first header, and every
+          // header while the last one is missing
+          if (header_finished && job_channel == c[CW-1:0] && (restart_pending[c] || restart_missing[c])) begin
             restart_pending[c] <= 1'b0;
             restart_request[c] <= 1'b1;
           end else if (context_finished && job_kind == JOB_RESTART && job_channel == c[CW-1:0]) begin
@@ -504,16 +530,19 @@ module ddc_packetizer
     if (!rst_n) begin
       fifo_write_valid <= 1'b0;
       fifo_write_first <= 1'b0;
+      fifo_write_restart <= 1'b0;
       fifo_write_last <= 1'b0;
       fifo_write_stream <= '0;
     end else begin
       fifo_write_valid <= sample_write | (engine_write & ~job_aborted);
       if (sample_write) begin
         fifo_write_first <= 1'b0;
+        fifo_write_restart <= 1'b0;
         fifo_write_last <= (write_count[sample_channel] == 5'd31);
         fifo_write_stream <= {sample_channel, 1'b0};
       end else begin
         fifo_write_first <= (word_index == 4'd0);
+        fifo_write_restart <= (job_kind == JOB_RESTART);
         fifo_write_last <= word_final & (job_kind != JOB_HEADER);
         fifo_write_stream <= job_stream;
       end

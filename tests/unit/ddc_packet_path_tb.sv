@@ -53,7 +53,10 @@ module ddc_packet_path_tb;
   logic [NC-1:0]       channel_restart = '0;
   logic [NC-1:0]       channel_running = '0;
   logic [NC-1:0]       channel_stopping = '0;
+  logic [NC-1:0]       slip_hold = '0;
+  logic [NC-1:0]       stopping;
   logic                restart_slip = 1'b0;
+  logic                slip = 1'b0;
   logic                load = 1'b0;
   logic                output_instant = 1'b0;
   logic [TAG_WIDTH-1:0] instant_tag = '0;
@@ -67,8 +70,10 @@ module ddc_packet_path_tb;
   logic                fifo_write_valid;
   logic [STREAM_INDEX_WIDTH-1:0] fifo_write_stream;
   logic                fifo_write_first;
+  logic                fifo_write_restart;
   logic                fifo_write_last;
   logic [31:0]         fifo_write_data;
+  logic [NC-1:0]       fifo_restart_missing;
   logic [NUM_QUEUES-1:0] fifo_queue_ready;
   logic                fifo_read_enable;
   logic [QUEUE_INDEX_WIDTH-1:0] fifo_read_queue;
@@ -78,6 +83,9 @@ module ddc_packet_path_tb;
   logic                m_axis_tvalid;
   logic                m_axis_tlast;
   logic                m_axis_tready = 1'b1;
+
+  // A slip stops new packets until the restart, as the sequencer does
+  assign stopping = channel_stopping | slip_hold;
 
   ddc_packetizer u_packetizer (
     .clk                    (clk_adc),
@@ -92,8 +100,9 @@ module ddc_packet_path_tb;
     .event_repeat           (event_repeat),
     .channel_restart        (channel_restart),
     .channel_running        (channel_running),
-    .channel_stopping       (channel_stopping),
+    .channel_stopping       (stopping),
     .restart_slip           (restart_slip),
+    .slip                   (slip),
     .load                   (load),
     .output_instant         (output_instant),
     .instant_tag            (instant_tag),
@@ -104,30 +113,34 @@ module ddc_packet_path_tb;
     .mirror_context_interval(context_interval),
     .eval_delay_fs          (eval_delay_fs),
     .eval_frequency_hz      (eval_frequency_hz),
+    .fifo_restart_missing   (fifo_restart_missing),
     .packet_busy            (packet_busy),
     .fifo_write_valid       (fifo_write_valid),
     .fifo_write_stream      (fifo_write_stream),
     .fifo_write_first       (fifo_write_first),
+    .fifo_write_restart     (fifo_write_restart),
     .fifo_write_last        (fifo_write_last),
     .fifo_write_data        (fifo_write_data)
   );
 
   ddc_packet_fifo u_packet_fifo (
-    .clk_adc          (clk_adc),
-    .rst_adc_n        (rst_fifo_adc_n),
-    .adc_reset_n      (rst_adc_sync_n),
-    .fifo_write_valid (fifo_write_valid),
-    .fifo_write_stream(fifo_write_stream),
-    .fifo_write_first (fifo_write_first),
-    .fifo_write_last  (fifo_write_last),
-    .fifo_write_data  (fifo_write_data),
-    .clk_pkt          (clk_pkt),
-    .rst_pkt_n        (rst_pkt_sync_n),
-    .fifo_queue_ready (fifo_queue_ready),
-    .fifo_read_enable (fifo_read_enable),
-    .fifo_read_queue  (fifo_read_queue),
-    .fifo_read_last   (fifo_read_last),
-    .fifo_read_data   (fifo_read_data)
+    .clk_adc             (clk_adc),
+    .rst_adc_n           (rst_fifo_adc_n),
+    .adc_reset_n         (rst_adc_sync_n),
+    .fifo_write_valid    (fifo_write_valid),
+    .fifo_write_stream   (fifo_write_stream),
+    .fifo_write_first    (fifo_write_first),
+    .fifo_write_restart  (fifo_write_restart),
+    .fifo_write_last     (fifo_write_last),
+    .fifo_write_data     (fifo_write_data),
+    .fifo_restart_missing(fifo_restart_missing),
+    .clk_pkt             (clk_pkt),
+    .rst_pkt_n           (rst_pkt_sync_n),
+    .fifo_queue_ready    (fifo_queue_ready),
+    .fifo_read_enable    (fifo_read_enable),
+    .fifo_read_queue     (fifo_read_queue),
+    .fifo_read_last      (fifo_read_last),
+    .fifo_read_data      (fifo_read_data)
   );
 
   ddc_stream_tx u_stream_tx (
@@ -153,6 +166,8 @@ module ddc_packet_path_tb;
   int          jump_at_instant = -1;
   bit [NC-1:0] restart_request = '0;
   bit          slip_request = 1'b0;
+  bit          slip_now = 1'b0;
+  int          held_runs [4];
   int          periodic_count = 0;
 
   function automatic logic [63:0] hz_value(int channel, int index);
@@ -169,6 +184,8 @@ module ddc_packet_path_tb;
   bit          running [NC];
   bit          drop_pending [NC];
   bit          repeat_pending [NC];
+  int          slip_total [NC];
+  logic [3:0]  run_flags [NC];
   int          force_repeat_sequence = -1;
   int          drop_per_mille = 0;
   int          repeat_per_mille = 0;
@@ -200,6 +217,8 @@ module ddc_packet_path_tb;
   // Expected context packets per channel
   typedef struct {
     int          channel;
+    int          run;
+    int          seq;
     logic [31:0] seconds;
     logic [39:0] ps;
     logic [63:0] hz;
@@ -209,6 +228,10 @@ module ddc_packet_path_tb;
 
   context_t context_expected [$];
   int       restart_context_due [NC];
+
+  // First data packet received and restart context received, by channel and run
+  int       first_received [int];
+  int       announced [int];
 
   function automatic logic [44:0] advance_time(input logic [44:0] ps, input longint step, output bit wrapped);
     longint value;
@@ -233,7 +256,13 @@ module ddc_packet_path_tb;
       instant_tag <= '0;
       load <= 1'b0;
       channel_restart <= '0;
+      slip_hold <= '0;
     end else begin
+      if (cycle_count == 10'd1023) begin
+        slip_hold <= '0;
+      end else if (slip) begin
+        slip_hold <= channel_running;
+      end
       cycle_count <= cycle_count + 10'd1;
       phase_now = (cycle_count[7:0] + 8'd1) & mask;
       output_instant <= (phase_now == mask);
@@ -274,7 +303,17 @@ module ddc_packet_path_tb;
         channel_running[c] <= 1'b0;
       end
       periodic_count = 0;
+      slip <= 1'b0;
     end else begin
+      // The packet open at a slip is discarded, along with a sample that arrives with it
+      slip <= slip_now;
+      if (slip_now) begin
+        for (int c = 0; c < NC; c++) begin
+          slip_total[c] = emitted_count[c] / 32 * 32;
+        end
+        slip_now = 1'b0;
+      end
+
       // Ephemeris values change well after each load
       if (cycle_count == 10'd500) begin
         for (int c = 0; c < NC; c++) begin
@@ -299,8 +338,9 @@ module ddc_packet_path_tb;
         for (int c = 0; c < NC; c++) begin
           if (channel_restart[c]) begin
             if (running[c]) begin
-              run_total[sample_key(c, run_number[c], 0)] = emitted_count[c];
+              run_total[sample_key(c, run_number[c], 0)] = (slip_total[c] >= 0) ? slip_total[c] : emitted_count[c];
             end
+            slip_total[c] = -1;
             run_number[c]++;
             sample_count[c] = 0;
             emitted_count[c] = 0;
@@ -310,6 +350,7 @@ module ddc_packet_path_tb;
             drop_pending[c] = 1'b0;
             repeat_pending[c] = 1'b0;
             restart_context_due[c] = restart_slip ? 2 : 1;
+            run_flags[c] = restart_slip ? 4'b0011 : 4'b0001;
             restart_request[c] = 1'b0;
             // Emissions of the old run are cancelled
             for (int k = emissions.size() - 1; k >= 0; k--) begin
@@ -325,6 +366,8 @@ module ddc_packet_path_tb;
             entry.dfs = dfs_in_force;
             entry.flags = {repeat_pending[c], drop_pending[c], 2'b00};
             entry.channel = c;
+            entry.run = run_number[c];
+            entry.seq = -1;
             context_expected.push_back(entry);
             drop_pending[c] = 1'b0;
             repeat_pending[c] = 1'b0;
@@ -350,7 +393,7 @@ module ddc_packet_path_tb;
       // Output instants
       if (output_instant) begin
         for (int c = 0; c < NC; c++) begin
-          if (running[c] && !channel_stopping[c] || running[c] && packet_busy[c]) begin
+          if (running[c] && !stopping[c] || running[c] && packet_busy[c]) begin
             emission_t item;
             int key;
             instant_count[c]++;
@@ -411,17 +454,22 @@ module ddc_packet_path_tb;
             if (emissions[k].repeated) begin
               event_repeat[c] <= 1'b1;
             end
-            // The restart context packet carries the stamp of the first sample
-            if (emissions[k].deliver && emissions[k].value[23:0] == 24'd0 && restart_context_due[c] != 0) begin
+            // The restart context packet carries the stamp of the first sample, and
+            // another follows each packet while the FIFO reports the last one dropped
+            if (emissions[k].deliver && emissions[k].value[4:0] == 5'd0
+                && (emissions[k].value[23:0] == 24'd0 && restart_context_due[c] != 0
+                    || emissions[k].value[23:0] != 24'd0 && fifo_restart_missing[c])) begin
               context_t entry;
               int key;
-              key = sample_key(c, run_number[c], 0);
+              key = sample_key(c, run_number[c], int'(emissions[k].value[23:0]));
               entry.seconds = expect_seconds[key];
               entry.ps = expect_ps[key];
               entry.hz = expect_hz[key];
               entry.dfs = expect_dfs[key];
-              entry.flags = (restart_context_due[c] == 2) ? 4'b0011 : 4'b0001;
+              entry.flags = run_flags[c];
               entry.channel = c;
+              entry.run = run_number[c];
+              entry.seq = int'(emissions[k].value[23:0]);
               context_expected.push_back(entry);
               restart_context_due[c] = 0;
             end
@@ -518,6 +566,14 @@ module ddc_packet_path_tb;
       seq = int'(packet[5][23:0]);
       key = sample_key(c, run, seq);
       check(packet[5][31:30] == 2'(c) && seq % 32 == 0, $sformatf("channel %0d first sample %h", c, packet[5]));
+      if (run_total.exists(sample_key(c, run, 0))) begin
+        check(seq + 32 <= run_total[sample_key(c, run, 0)],
+              $sformatf("channel %0d run %0d packet from %0d sent, the run has %0d samples in whole packets", c, run,
+                        seq, run_total[sample_key(c, run, 0)]));
+      end
+      if (!first_received.exists(sample_key(c, run, 0)) || seq < first_received[sample_key(c, run, 0)]) begin
+        first_received[sample_key(c, run, 0)] = seq;
+      end
       for (int k = 0; k < 32; k++) begin
         check(packet[5 + k] == {c[1:0], run[5:0], 24'(seq + k)}, $sformatf("channel %0d sample %0d", c, k));
       end
@@ -558,6 +614,11 @@ module ddc_packet_path_tb;
               && {packet[8], packet[9]} == context_expected[k].dfs
               && packet[10] == {28'd0, context_expected[k].flags}) begin
             found = 1'b1;
+            if (context_expected[k].seq >= 0) begin
+              check(!announced.exists(sample_key(c, context_expected[k].run, 0)),
+                    $sformatf("channel %0d run %0d announced twice", c, context_expected[k].run));
+              announced[sample_key(c, context_expected[k].run, 0)] = context_expected[k].seq;
+            end
           end else begin
             skipped++;
           end
@@ -651,6 +712,8 @@ module ddc_packet_path_tb;
       drop_pending[c] = 1'b0;
       repeat_pending[c] = 1'b0;
       restart_context_due[c] = 0;
+      slip_total[c] = -1;
+      run_flags[c] = 4'b0001;
       data_packets[c] = 0;
       context_packets[c] = 0;
       last_run[c] = 0;
@@ -683,7 +746,12 @@ module ddc_packet_path_tb;
     repeat_per_mille = 30;
     wait_periods(40000);
 
-    // Slip restart of both channels in the middle of their packets
+    // Slip in the middle of both channels' packets. The open packets are
+    // discarded, and both channels restart at the next load.
+    wait_load();
+    wait_adc($urandom_range(300, 700));
+    @(negedge clk_adc);
+    slip_now = 1'b1;
     slip_request = 1'b1;
     restart_request = '1;
     wait_load();
@@ -701,6 +769,36 @@ module ddc_packet_path_tb;
     wait_periods(12000);
     ready_per_mille = 800;
     wait_periods(20000);
+
+    // Context queue held full by periodic context packets, which leave one slot
+    // for each channel's restart context. Channel 0 then restarts three times
+    // and channel 1 once, so the last two restart contexts find no room and
+    // their channels send no data until a later one is queued.
+    ready_per_mille = 0;
+    context_interval = 16'd1;
+    wait_adc(6 * 1024);
+    for (int k = 0; k < 4; k++) begin
+      restart_request[k / 3] = 1'b1;
+      wait_load();
+      wait_adc((9 << decim_log2) + latency + 100);
+      held_runs[k] = run_number[k / 3];
+    end
+    check(fifo_restart_missing == 2'b11, $sformatf("restart contexts missing %b with the queue held full",
+                                                 fifo_restart_missing));
+    wait_periods(1500);
+    ready_per_mille = 1000;
+    wait_periods(3000);
+    check(fifo_restart_missing == 2'b00, $sformatf("restart contexts missing %b after the queue drained",
+                                                 fifo_restart_missing));
+    check(announced.exists(sample_key(0, held_runs[0], 0)) && announced[sample_key(0, held_runs[0], 0)] == 0
+          && announced.exists(sample_key(0, held_runs[1], 0)) && announced[sample_key(0, held_runs[1], 0)] == 0,
+          "the first two restart contexts found room in the slots kept back");
+    check(announced.exists(sample_key(0, held_runs[2], 0)) && announced[sample_key(0, held_runs[2], 0)] > 0
+          && announced.exists(sample_key(1, held_runs[3], 0)) && announced[sample_key(1, held_runs[3], 0)] > 0,
+          "the restart contexts that found no room were sent again with a later packet's stamp");
+    context_interval = 16'd3;
+    ready_per_mille = 800;
+    wait_periods(5000);
 
     // clk_adc reset in the middle of packets
     @(negedge clk_adc);
@@ -738,6 +836,12 @@ module ddc_packet_path_tb;
     check(dropped_packets > 0, "back-pressure dropped packets");
     check(wrap_seen, "repeat stamp across a second seen");
     check(bubbles == 0, $sformatf("%0d idle cycles inside packets", bubbles));
+    // No data packet of a run was queued before a restart context that announced it
+    foreach (first_received[key]) begin
+      check(announced.exists(key) && announced[key] <= first_received[key],
+            $sformatf("channel %0d run %0d: first data packet from sample %0d, announced from %0d", key >> 28,
+                      (key >> 20) & 255, first_received[key], announced.exists(key) ? announced[key] : -1));
+    end
     $display("dropped packets counted: %0d", dropped_packets);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
