@@ -787,6 +787,18 @@ net of over about 2.5 mm stays over the limit with any driver, because the
 wire's own resistance sets its slew, and such nets come only from the ECO's
 own reroute, which puts them back on their old guides.
 
+The global route stage repairs on the route's own parasitics before
+detailed routing starts. It repairs slew and capacitance, then setup with
+0.1 ns in hand, legalises only the new and resized cells around the others,
+routes what changed, and then runs the antenna repair. The main route must
+end without overflow, or the stage stops. It also stops when setup at ss is
+negative or more than 50 nets are over their limits on the route's
+parasitics after the antenna repair, because the ECO is meant for a few
+dozen cells. The antenna diodes load a few long
+nets over their limits again, and those are left to the ECO, because a
+second repair after the antenna repair stopped on an inconsistent
+parasitics state (grt-21).
+
 The SRAM views limit the slew on the address and mask inputs to 0.04 ns,
 the last point of their tables, which no cell of the library drives at ss.
 The macro latches these inputs at the clock edge just like its data, chip

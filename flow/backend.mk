@@ -10,13 +10,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -clk_nets {clk_ref_root}
 
-# Global routing: antenna repair runs once, with margin, in POST_GLOBAL_ROUTE_TCL
+# Global routing. Repair on the route's parasitics and the antenna repair run in our own hook,
+# since the stock repair legalises the whole block with the default search (grt-16).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# Repair after global routing is left to the ECO stage on the routed and extracted database, since
-# the legalisation inside the global route step cannot widen its search, and a buffer at a macro's
-# outer pin could not be placed with the default search in cts-4
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing. The antenna rounds run in our own hook, which first releases the nets that the

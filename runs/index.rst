@@ -739,3 +739,24 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - :doc:`grt-20`
+   * - grt-21
+     - 451b66c with the global route hook (harness on grt-20's database, 2 threads)
+     - repair on the global route's parasitics: 43 nets over and -0.584 ns before, 0 and +0.171 ns after, 26 and +0.168 ns after the antenna repair; a second repair after it stopped on EST-0104
+     - +0.168 (global route parasitics)
+     - 0
+     - +0.057 (global route parasitics)
+     - 0
+     - not run
+     - not read
+     - :doc:`grt-21`
+   * - trial-1
+     - eaf8ce1 (clean checkout through the clock tree at 6 threads) with the global route hook
+     - global route without overflow; repair to 0 nets over and +0.371 ns, then 8,977 diodes and 460 jumpers, 26 nets over and +0.156 ns; clk_adc estimate 3.193 ns
+     - +0.156 (global route parasitics)
+     - 0
+     - +0.018 (global route parasitics)
+     - 0, 52 detoured nets (15 trees within their pins' box)
+     - detailed route running
+     - not read
+     - :doc:`grt-21`
+

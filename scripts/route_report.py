@@ -183,11 +183,14 @@ if nets_with_guides == 0:
 marker_pattern = re.compile(
     r"violation type: (\w+) congestion\n\s*srcs: (.*)\n\s*comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\n"
     r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+# The router writes no congestion report when its route ends without overflow, which the final
+# tables below must then show
 try:
     congestion_text = open(congestion_file).read()
+    congestion_missing = None
 except OSError as error:
     congestion_text = ""
-    failures.append(f"congestion report: {error}")
+    congestion_missing = error
 markers = marker_pattern.findall(congestion_text)
 if congestion_text.count("violation type:") != len(markers):
     failures.append(f"congestion report: {congestion_text.count('violation type:')} markers, {len(markers)} read")
@@ -204,6 +207,8 @@ for part in log_text.split("Final congestion report")[1:]:
 if not tables:
     failures.append("global route log: no final congestion report")
 main_total = sum(tables[0].values()) if tables else 0
+if congestion_missing and main_total > 0:
+    failures.append(f"congestion report: {congestion_missing}")
 if main_total == 0 and markers:
     failures.append(f"congestion report: {len(markers)} edges, but the main route ended without overflow")
 if main_total > 0 and not markers:

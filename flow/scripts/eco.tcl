@@ -13,15 +13,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Cells as routed, so that only new, resized and moved ones are routed again later
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc as_routed {routed inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-}
+# Cells as routed
+source $::env(FLOW_SCRIPTS)/repair_common.tcl
+set routed [placement_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
@@ -69,39 +63,6 @@ dict for {name records} $worst {
   insert_buffer -buffer_cell $choice -load_pins $pin -buffer_name eco_shift_hold -net_name eco_shift_hold_net
 }
 utl::report "eco: $added delay cells for shift-mode hold"
-
-# Nets over a slew or capacitance limit on the extracted parasitics, by name. Macro inputs, held to
-# their views' 0.5 ns, are left to repair_design.
-proc nets_over_limits {} {
-  set over {}
-  foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    set report [sta::redirect_string_end]
-    foreach line [split $report "\n"] {
-      if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
-        continue
-      }
-      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
-        error "eco: unparsed line '$line' in the $check report"
-      }
-      if {$check eq "-max_slew" && $limit < 1.0} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        set net [get_nets -of_objects $pin]
-      } else {
-        set net [get_nets -quiet $name]
-      }
-      if {![llength $net]} {
-        error "eco: no net for $name in the $check report"
-      }
-      dict set over [get_full_name $net] $net
-    }
-  }
-  return $over
-}
 
 # A net routed far over its limits is split along its route by strong buffers before anything
 # else, one for each 1,200 um of guides. In eco-9 two monitor bus nets that the router took
@@ -240,28 +201,14 @@ foreach tie [$block getInsts] {
 }
 utl::report "eco: [dict size $crowded] cells within a site of a tie cell are free to move"
 
-# Legalise new, resized and crowded cells around the rest
-set locked {}
-foreach inst [$block getInsts] {
-  if {[as_routed $routed $inst] && ![dict exists $crowded [$inst getName]] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-source $::env(FLOW_SCRIPTS)/padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalise_changed $block $routed $crowded
 
 # Wires of every net on a new, resized or moved cell are routed again
 set changed 0
 set rerouted 0
 set old_guides {}
 foreach inst [$block getInsts] {
-  if {[as_routed $routed $inst]} {
+  if {[as_placed $routed $inst]} {
     continue
   }
   incr changed

@@ -11,13 +11,11 @@ set_global_routing_layer_adjustment met4 0.05
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
-# About 80 gcell edges in the bus gaps stayed over capacity through the router's extra iterations
-# (grt-5 to grt-7), so the global route is kept with them and detailed routing clears them. The
-# step also reroutes incrementally after its repairs, with no arguments of ours, so every call
-# that finishes a route keeps its congestion.
+# The main route must end without overflow, so it stops on any. The incremental
+# reroutes after repair keep whatever one-track overflow they make for detailed routing to clear.
 rename global_route ddc_stock_global_route
 proc global_route {args} {
-  if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
     lappend args -allow_congestion
   }
   ddc_stock_global_route {*}$args

@@ -1,0 +1,68 @@
+# Repair helpers shared by the global route stage and the ECO
+
+# Nets over a slew or capacitance limit on the present parasitics, by name. Macro inputs, held to
+# their views' 0.5 ns, are left to repair_design.
+proc nets_over_limits {} {
+  set over {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
+        error "repair: unparsed line '$line' in the $check report"
+      }
+      if {$check eq "-max_slew" && $limit < 1.0} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {![llength $net]} {
+        error "repair: no net for $name in the $check report"
+      }
+      dict set over [get_full_name $net] $net
+    }
+  }
+  return $over
+}
+
+# Master and location of every cell, so that only new, resized and moved ones are placed and
+# routed again
+proc placement_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc as_placed {cells inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# New and resized cells, and the cells named in free, are legalised around the rest. A legalisation
+# of the whole block moved every one of its 110,088 cells (grt-16).
+proc legalise_changed {block cells free args} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[as_placed $cells $inst] && ![dict exists $free [$inst getName]] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(FLOW_SCRIPTS)/padding.tcl
+  detailed_placement {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
