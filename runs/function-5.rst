@@ -71,8 +71,8 @@ counted.
      - 106,879
 
 The bench, mutant and coverage figures come from ``signoff run --only
-lock,design,bench,mutants,coverage`` on commit b342974, the change before
-its pending rows were removed. Four survivors are those of function-3 and
+lock,design,bench,mutants,coverage`` on the RTL and bench of commit 1448f91,
+run before its pending rows were removed. Four survivors are those of function-3 and
 function-4, with their reasons there: the lost resets of ``low_carry`` (28)
 and of the reload request synchronizer's first stage (16), the enable of
 ``own_seconds`` (99), and the stamp at a second's end (24). The fifth (98)

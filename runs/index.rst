@@ -760,7 +760,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - not read
      - :doc:`grt-21`
    * - function-5
-     - 608eef5 (bench checks), b342974 (RTL change, with its pending rows)
+     - 608eef5 (bench checks), 1448f91 (RTL change)
      - bench checks for a full context queue and a slip with a packet open fail on the old RTL in four runs; with the RTL change 18 of 18 bench runs pass, mutants 27 of 30 and 18 of 20, coverage 97.7% and 96.9%; 106,879 cells
      - not timed
      - not timed
