@@ -89,6 +89,32 @@ All figures are on the global route's parasitics at ss (setup) and ff
 leaves its pins' box by more than 470 um. The 26 nets over their limits
 after the antenna repair are in ``grt_over_limits.rpt`` of the stage.
 
+The 37 detoured nets of trial-1 that leave their pins' box stay in the
+report, by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Cause
+   * - 15 (``u_coefficient_sram/net*``, 1,028 to 1,470 um)
+     - inputs on the coefficient SRAM's south edge whose placement buffers
+       sit north of the macro, so the route goes round its west end
+   * - 6 (``u_packet_fifo/u_sram/net*``, 1,194 to 1,297 um)
+     - read data of the FIFO's port 1, which faces the south outer row, to
+       logic in the band, round the FIFO's west or east end
+   * - 4 (net7994, net7986, net3331, u_cfir/net7314)
+     - port 1 nets of the south-row macros, through the south outer row
+       and the bus gap
+   * - 2 (net3634, net9291)
+     - port 1 nets of the north-row macros, through the north outer row
+   * - 10 (sine_write_enable[0], net421, mixer_valid, u_cic/net5795,
+       net9153, net287, net8279, net8283, net9064, net8928)
+     - control and buffer nets with loads on both sides of the coefficient
+       SRAM, round its ends (at most 1,697 um)
+
+The picture of trial-1's route is ``runs/images/trial-1-grt.png``.
+
 The antenna repair is not lighter. Our ``check_antennas`` on grt-20's route
 found 743 nets over the ratio, and most of them are two-pin nets of the
 placement repair's buffer chains, with a median of 655 um of guides, that
