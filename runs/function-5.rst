@@ -82,7 +82,13 @@ last word of a packet is never its first.
 
 Of the 322 more cells, the packetizer takes 60, the FIFO 31 and the new
 synchronizer 4. The other 227 come from modules whose RTL did not change,
-where ABC's results differ.
+where ABC's results differ. The floorplan of commit 26ac004, in the landing
+checks' flow, reports 45.0% utilization on the frozen outline (44.8%
+before):
+
+.. code-block:: text
+
+   free core area         2019492 um2, utilization 45.0%
 
 Weaknesses left
 ---------------
