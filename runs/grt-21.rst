@@ -137,5 +137,9 @@ Not run
 -------
 
 trial-1's detailed route and ECO run after this record. The hook's check
-of setup and of the nets over their limits has not yet been seen to stop a
-stage.
+of setup and of the nets over their limits was seen to stop on grt-20's
+route without repair, in the same harness:
+
+.. code-block:: text
+
+   Error: gate_trial.tcl, 4 grt_repair: setup -0.584 ns at ss and 43 nets over their limits on the global route's parasitics (at most 50), so detailed routing does not start

@@ -49,14 +49,4 @@ close $report
 
 # Detailed routing starts only from a route with setup met at ss and at most a few dozen nets
 # over their limits, which is what the ECO is sized for
-sta::redirect_string_begin
-report_worst_slack -max -digits 3
-set text [sta::redirect_string_end]
-if {![regexp {worst slack max (-?[0-9.]+)} $text -> setup]} {
-  error "grt_repair: unparsed worst slack '$text'"
-}
-if {$setup < 0 || [dict size $over] > 50} {
-  write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
-  error [format "grt_repair: setup %s ns at ss and %d nets over their limits on the global route's parasitics (at most 50), so detailed routing does not start" \
-    $setup [dict size $over]]
-}
+route_ready_for_detail $over

@@ -66,3 +66,20 @@ proc legalise_changed {block cells free args} {
   }
   check_placement -verbose
 }
+
+# Stops the stage unless setup at ss is met and at most 50 nets are over their limits; the
+# database is kept for the reports
+proc route_ready_for_detail {over} {
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> setup]} {
+    error "grt_repair: unparsed worst slack '$text'"
+  }
+  if {$setup < 0 || [dict size $over] > 50} {
+    write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+    error [format "grt_repair: setup %s ns at ss and %d nets over their limits on the global route's parasitics (at most 50), so detailed routing does not start" \
+      $setup [dict size $over]]
+  }
+  utl::report "grt_repair: setup $setup ns at ss and [dict size $over] nets over their limits, so detailed routing can start"
+}
