@@ -52,7 +52,7 @@ counted.
      - with the change
    * - bench, items
      - 18 of 18, with the old slip check
-     - 18 of 18 runs pass with the new checks
+     - 18 of 18 items, with the new checks
    * - unit testbenches
      - 15 of 15
      - 15 of 15 (59,734 checks at R = 16 and 271,602 at R = 256 in the

@@ -136,7 +136,12 @@ before its clock tree is taken as good.
 Not run
 -------
 
-trial-1's detailed route and ECO run after this record. The hook's check
+trial-1's detailed route went from 51,039 violations after the first
+iteration to 0 after 25 (make-signoff-6: 49,835 to 0 after 12), at 6
+threads from 13:31 to about 16:10 UTC, with one violation left over 14
+iterations before it cleared. Its first antenna round found 80 nets
+(make-signoff-6: 72). The antenna rounds and the ECO had not ended at the
+landing, so the routed block's setup, slew and capacitance are not read. The hook's check
 of setup and of the nets over their limits was seen to stop on grt-20's
 route without repair, in the same harness:
 

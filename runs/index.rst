@@ -756,12 +756,12 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0
      - +0.018 (global route parasitics)
      - 0, 52 detoured nets (15 trees within their pins' box)
-     - detailed route running
+     - 0 after 25 detailed route iterations (51,039 at the first); antenna rounds and ECO not ended at the landing
      - not read
      - :doc:`grt-21`
    * - function-5
      - 608eef5 (bench checks), 1448f91 (RTL change)
-     - bench checks for a full context queue and a slip with a packet open fail on the old RTL in four runs; with the RTL change 18 of 18 bench runs pass, mutants 27 of 30 and 18 of 20, coverage 97.7% and 96.9%; 106,879 cells
+     - bench checks for a full context queue and a slip with a packet open fail on the old RTL in four runs; with the RTL change 18 of 18 bench items pass, mutants 27 of 30 and 18 of 20, coverage 97.7% and 96.9%; 106,879 cells
      - not timed
      - not timed
      - not timed
@@ -769,4 +769,14 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - none
      - :doc:`function-5`
+   * - make-signoff-7
+     - 2b07c60 (clean checkout, 8 threads)
+     - make signoff stopped by the landing in the ECO's reroute; every stage to the routed block as make-signoff-6; the ECO cut 18 nets into pieces with 22 buffers and changed 225 cells
+     - -3.832 before the ECO (routed, extracted, as make-signoff-6)
+     - -388.8 before the ECO
+     - +0.032 before the ECO
+     - 214 on 150 edges (as make-signoff-6)
+     - 0 (router)
+     - 930,684 (placement)
+     - :doc:`make-signoff-7`
 
