@@ -60,7 +60,7 @@ GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SD
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk \
   $(addprefix flow/scripts/,padding.tcl route_antennas.tcl worker_edges.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
-  $(addprefix flow/scripts/,eco_report.tcl eco.tcl eco_guides.tcl repair_common.tcl padding.tcl worker_edges.tcl)
+  $(addprefix flow/scripts/,eco_report.tcl eco_figures.tcl eco.tcl eco_guides.tcl repair_common.tcl padding.tcl worker_edges.tcl)
 FINISH_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk
 
 CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
@@ -68,7 +68,7 @@ GRT_RUN = rm -f $(FLOW_RESULTS)/5_* && $(ORFS_BACKEND) do-5_1_grt && cp $(FLOW_R
 ROUTE_RUN = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
   $(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 # The timing ECO reads the routed database, writes 5_route.odb again for finishing, and reports
-# the shift-mode hold misses once more on its result
+# the shift-mode hold misses and the functional figures once more on its result's extraction
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
   ECO_DB=$(abspath $(FLOW_BUILD)/routed.odb) ECO_OUT=$(abspath $(ECO_DIR))/routed \
@@ -76,7 +76,9 @@ ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_r
   ECO_OUT=$(abspath $(ECO_DIR))/routed $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco && \
   cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
   ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/eco \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_eco
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_eco && \
+  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/eco \
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures
 FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && $(ORFS_BACKEND) do-finish do-gds
 
 views:

@@ -72,6 +72,21 @@ limits after repair, among them the CIC net's first piece and the
 coefficient SRAM's read data output sram_output_net9948, whose buffer now
 goes to the driver's pin. The reroute had not ended at the landing.
 
+The ECO's stage now ends with ``eco_figures.tcl``, which reads the ECO's
+result with the extraction that the stage makes after its reroute, in
+functional mode, and reports setup, hold and the nets over their limits.
+On make-signoff-6's ECO result it read the sign-off's figures closely:
+
+.. code-block:: text
+
+   worst slack max -1.278
+   worst slack min 0.076
+   tns max -55.210
+   eco_figures: 10 nets over their slew or capacitance limit
+
+against -1.289 ns and -55.78 ns from the sign-off command. The sign-off
+counts pins (192 slew pins at ss), and a net with diodes has many.
+
 The run shows the ECO's limit on this routed block. It treats a detoured net
 only after the route, 225 cells at a time, while the cause sits in the
 global route (runs grt-20 and grt-21), which the head now removes.

@@ -121,9 +121,10 @@ func and slew and capacitance at ss, whose causes in make-signoff-6 were
 the global route's detours and the ECO's repair without parasitics. The
 head removes the detours at their cause (no overflow, no net over 1,697 um
 of guides in trial-1) and repairs on the global route's parasitics, but no
-full run has it yet. The ECO still reports only shift-mode hold after its
-own reroute; its setup, slew and capacitance figures after the reroute come
-from the sign-off command. The integration notes give the pin positions of
+full run has it yet. The ECO now reports setup, hold and the nets over their
+limits on its own extraction after its reroute (read on make-signoff-6's
+ECO result: -1.278 ns against the sign-off's -1.289 ns), in no full run
+yet. The integration notes give the pin positions of
 make-signoff-3, and every west and east pin now sits 0.68 um lower (review
 row F3). Release 1.0 waits for a `make signoff` of one commit whose
 sign-off has no miss beyond the pending rows' best figures.
