@@ -1,4 +1,4 @@
-# Repair helpers shared by the global route stage and the ECO
+# Repair procedures shared by the global route stage and the ECO
 
 # Nets over a slew or capacitance limit on the present parasitics, by name. Macro inputs, held to
 # their views' 0.5 ns, are left to repair_design.
