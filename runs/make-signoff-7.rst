@@ -34,7 +34,7 @@ checks' flow (2 threads) shared the machine with it.
      - 3 h 23 min 23 s
      - 49,835 violations to 0 in the same iterations as make-signoff-6
    * - ECO
-     - stopped in its reroute
+     - stopped in its antenna rounds
      - 63 shift-mode hold delay cells; 18 long nets cut into pieces with 22 buffers; 114 cells resized and 11 buffers from repair_design; 7 nets still over their limits; 225 cells changed; 117 nets back on their old guides
    * - finish, sign-off command and project checks
      - not reached
@@ -70,7 +70,9 @@ reroute, on nets that the new buffers drive without parasitics, so it is
 not a result. The same seven nets as in make-signoff-6 stayed over their
 limits after repair, among them the CIC net's first piece and the
 coefficient SRAM's read data output sram_output_net9948, whose buffer now
-goes to the driver's pin. The reroute had not ended at the landing.
+goes to the driver's pin. The reroute reached 0 violations, and the landing
+stopped the run in its antenna rounds (11 nets in the first, as in
+make-signoff-6).
 
 The ECO's stage now ends with ``eco_figures.tcl``, which reads the ECO's
 result with the extraction that the stage makes after its reroute, in
