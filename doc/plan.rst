@@ -981,6 +981,15 @@ The latest gated branch (cts-9) takes 1.59 ns to the gate output and
 and 0.18 ns more in shift mode, where the clk_scan repeater stands 216 um
 from its pin. The skew is 0.26 ns on clk_adc and 0.22 ns on clk_pkt.
 
+The tree's nets above the registers and macros route on met3 and met4,
+whose wires have about a sixth of the resistance per micron of met1 and
+met2. The global router keeps to that range only where met3 and met4 have
+room. In make-signoff-8 it took channel 0's root net over 426 um of met2
+and 128 um of met1 in the west band, and its sinks came 0.3 ns later than
+balanced. After the global route, and again in the ECO, every guide of
+such a net that runs along met1 or met2 is therefore moved to met3 or met4,
+and the detailed router makes room there (clock-route-1).
+
 Power grid
 ----------
 

@@ -56,11 +56,11 @@ ORFS_BACKEND := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CTS_INPUTS := $(FLOW_STAMPS)/place.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,clock_tree.tcl clock_branches.tcl clock_balance.tcl padding.tcl post_cts.tcl sram_buffers.tcl)
 GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
-  $(addprefix flow/scripts/,route_setup.tcl padding.tcl grt_repair.tcl grt_setup.tcl repair_common.tcl)
+  $(addprefix flow/scripts/,route_setup.tcl padding.tcl grt_repair.tcl grt_setup.tcl repair_common.tcl clock_guides.tcl)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk \
   $(addprefix flow/scripts/,padding.tcl route_antennas.tcl worker_edges.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
-  $(addprefix flow/scripts/,eco_report.tcl eco_figures.tcl eco.tcl eco_guides.tcl repair_common.tcl padding.tcl worker_edges.tcl)
+  $(addprefix flow/scripts/,eco_report.tcl eco_figures.tcl eco.tcl eco_guides.tcl repair_common.tcl padding.tcl worker_edges.tcl clock_guides.tcl)
 FINISH_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk
 
 CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb

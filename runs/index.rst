@@ -820,3 +820,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not read
      - :doc:`eco-13`
 
+   * - clock-route-1
+     - 728dd1e with clock_guides.tcl, on make-signoff-8's ECO result (4 threads)
+     - upper clock nets that the global route spilled onto met1 and met2 (19 nets, 3,885 um of guides) moved to met3 and met4 and routed again to 0 violations; clk_adc insertion at ss 3.613 to 3.469 ns in func and 3.495 to 3.360 ns in shift, skew 0.576 to 0.449 ns
+     - +0.318 (ECO's figures)
+     - 0
+     - +0.101
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`clock-route-1`

@@ -233,6 +233,8 @@ global_route -end_incremental -allow_congestion
 # and broke the slew and capacitance limits. Such a net gets its old guides again, with a patch
 # from each pin that they miss, and the detailed router makes room along them.
 restore_detoured_guides $block $old_guides $corridors
+source $::env(FLOW_SCRIPTS)/clock_guides.tcl
+raise_clock_guides $block
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -41,5 +41,8 @@ close $report
 # Detailed routing starts only from a route with setup met at ss and at most a few dozen nets
 # over their limits, which is what the ECO is sized for
 route_ready_for_detail $over
+
+source $::env(FLOW_SCRIPTS)/clock_guides.tcl
+raise_clock_guides $block
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
