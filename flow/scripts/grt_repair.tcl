@@ -36,6 +36,7 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
+keep_main_congestion_report
 
 # The diodes load some long nets over their limits again. A second repair here stopped on
 # EST-0104 after the antenna repair (grt-21), so they are repaired in a session of its own
