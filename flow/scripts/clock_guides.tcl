@@ -19,7 +19,7 @@ proc register_clock_pin {iterm} {
   }
   return [dict get $::register_clock_pins $key]
 }
-set register_clock_pins {}
+set ::register_clock_pins {}
 
 proc upper_clock_net {net} {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {

@@ -17,9 +17,9 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 # reroute is given (make-signoff-8, and make-signoff-9, where one 2D edge of the repair's reroute
 # failed the route report). So the main route's report is copied as it ends, and after each
 # reroute whatever the router wrote there goes to a report of its own and the copy comes back.
-set main_congestion_report $::env(REPORTS_DIR)/congestion.rpt
-set main_congestion_copy $::env(REPORTS_DIR)/congestion_main.rpt
-set reroute_congestion_report $::env(REPORTS_DIR)/congestion_reroute.rpt
+set ::main_congestion_report $::env(REPORTS_DIR)/congestion.rpt
+set ::main_congestion_copy $::env(REPORTS_DIR)/congestion_main.rpt
+set ::reroute_congestion_report $::env(REPORTS_DIR)/congestion_reroute.rpt
 
 proc keep_main_congestion_report {} {
   set report $::main_congestion_report
