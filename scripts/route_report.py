@@ -183,7 +183,7 @@ if nets_with_guides == 0:
 # Overflow edges of the global route, by region and by the layer that their nets' guides use there
 marker_pattern = re.compile(
     r"violation type: (\w+) congestion\n\s*srcs: (.*)\n\s*comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\n"
-    r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)(?: on Layer (\S+))?")
 # The router writes no congestion report when its route ends without overflow, which the final
 # tables below must then show
 try:
@@ -210,8 +210,14 @@ if not tables:
 main_total = sum(tables[0].values()) if tables else 0
 if congestion_missing and main_total > 0:
     failures.append(f"congestion report: {congestion_missing}")
-if main_total == 0 and markers:
-    failures.append(f"congestion report: {len(markers)} edges, but the main route ended without overflow")
+# The router lists each edge by its tracks summed over the layers ("on Layer -"), and it can list
+# one there while its final table by layer shows no overflow (make-signoff-9: 19 nets on 18 tracks
+# at the core's east edge). Such edges are reported apart; an edge on a named layer contradicts
+# the table. A stale report is kept out by the global route wrapper, which deletes the report
+# before the main route and copies it as the route ends.
+flat_markers = [marker for marker in markers if marker[9] == "-"]
+if main_total == 0 and len(flat_markers) < len(markers):
+    failures.append(f"congestion report: {len(markers) - len(flat_markers)} edges on a layer, but the main route ended without overflow")
 if main_total > 0 and not markers:
     failures.append(f"congestion report: no edges, but the main route ended with {main_total} overflow")
 
@@ -228,7 +234,7 @@ if os.path.exists(reroute_file):
 by_region = collections.Counter()
 by_region_layer = collections.Counter()
 marked = []
-for kind, sources, capacity, used, overflow, xl, yl, xh, yh in markers:
+for kind, sources, capacity, used, overflow, xl, yl, xh, yh, layer_name in markers:
     xl, yl, xh, yh = map(float, (xl, yl, xh, yh))
     direction_layers = ["met1", "met3"] if kind == "Horizontal" else ["met2", "met4"]
     layer_votes = collections.Counter()
@@ -343,7 +349,7 @@ def png(rows_of_pixels, path):
 png(pixels, f"{out_dir}/congestion.png")
 
 print(f"route_report: {len(detours)} detoured signal nets, main route overflow {main_total} "
-      f"({len(markers)} edges in the congestion report), {reroute_edges} edges kept by the incremental reroutes, "
+      f"({len(markers)} edges in the congestion report, {len(flat_markers)} of them over the layers' sum only), {reroute_edges} edges kept by the incremental reroutes, "
       f"{nets_with_guides} nets with guides, gcell {gcell:.2f} um")
 for failure in failures:
     print(f"route_report: FAIL {failure}")
