@@ -830,3 +830,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - not read
      - :doc:`clock-route-1`
+   * - make-signoff-9
+     - 728dd1e (clean checkout, 8 threads)
+     - make signoff, stopped after 47 minutes by the route report: one 2D edge that the repair's reroute kept had been written over the main route's congestion report; the global route stage ended at +0.166 ns setup, +0.057 ns hold and no net over its limits
+     - +0.166 (global route's parasitics)
+     - 0
+     - +0.057
+     - 0 (main route)
+     - not run
+     - 930,541 (placement)
+     - :doc:`make-signoff-9`
