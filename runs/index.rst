@@ -840,3 +840,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 930,541 (placement)
      - :doc:`make-signoff-9`
+   * - make-signoff-9b
+     - 19adc3d and 7429934 in make-signoff-9's build folder, resumed at the global route (8 threads)
+     - trial, not a sign-off: the global route raised 23 upper clock nets' guides (4,533 um); clk_adc 3.321 ns on the global route's parasitics read from the guides; the detailed route reached 0 violations in 1 h 24 min and ran its antenna rounds
+     - +0.166 (global route's parasitics)
+     - 0
+     - +0.057
+     - 0 (main route)
+     - 0 (router, before the antenna rounds)
+     - 930,541 (placement)
+     - :doc:`make-signoff-9b`

@@ -39,11 +39,20 @@ and mutants among them. What did not pass:
 * our clock figures fail on clk_adc: 3.620 ns of insertion delay in func and
   3.501 ns in shift at ss, against 3.5 ns, with the skew at 0.575 ns.
 
-The head adds to make-signoff-8's commits the clock tree rules of cts-13
-([runs/cts-13.rst](runs/cts-13.rst)), which take the clk_adc insertion
-0.08 ns lower at the global route, not enough to close it alone, and a
-second ECO round ([runs/eco-13.rst](runs/eco-13.rst)), after which the
-ECO's extraction finds no net over its limits. No full run has either yet. Every miss is listed in [signoff/pending](signoff/pending).
+The next full run, make-signoff-9 ([runs/make-signoff-9.rst](runs/make-signoff-9.rst)),
+`make signoff` of commit 728dd1e from a clean checkout, stopped after 47
+minutes in the global route report, before detailed routing, so it gave no
+verdict. The main route had listed one edge over the layers' summed tracks
+while its table by layer showed no overflow. The head keeps the main
+route's congestion report apart from the reroutes' and reports such edges
+apart. It also holds the tree's upper clock nets to met3 and met4 after the
+global route and in the ECO (clock-route-1,
+[runs/clock-route-1.rst](runs/clock-route-1.rst)). Rerouted so,
+make-signoff-8's ECO result reads 3.469 ns of clk_adc insertion at ss
+instead of 3.613 ns. The clock tree rules of cts-13
+([runs/cts-13.rst](runs/cts-13.rst)) and the second ECO round of eco-13
+([runs/eco-13.rst](runs/eco-13.rst)) are in no full run yet either. Every
+miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -104,11 +113,13 @@ port; the scan shift and four-state reset simulations; and the release
 notes, which say what release 1.0 will hold.
 
 Open, each listed in [signoff/pending](signoff/pending): the clk_adc
-insertion delay at ss (3.620 ns), whose latest sink in make-signoff-8 sits
-behind a root net that the route took over met1 and met2, and
-slew and capacitance at ss on the few nets that the ECO's reroute leaves
-over their limits, which a second ECO round now repairs (eco-13, on
-make-signoff-8's ECO result, in no full run yet). Release 1.0 waits for a `make signoff` of one commit
+insertion delay at ss (3.620 ns in make-signoff-8), whose latest sink sat
+behind a root net that the global route had spilled onto met1 and met2,
+which the head now moves back to met3 and met4 (clock-route-1, 3.469 ns on
+make-signoff-8's ECO result); and slew and capacitance at ss on the few
+nets that the ECO's reroute leaves over their limits, which a second ECO
+round now repairs (eco-13, on make-signoff-8's ECO result). Neither fix is
+in a full run yet. Release 1.0 waits for a `make signoff` of one commit
 from a clean checkout whose sign-off passes with every project check.
 
 ## Tools
