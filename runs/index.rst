@@ -842,7 +842,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`make-signoff-9`
    * - make-signoff-9b
      - 19adc3d and 7429934 in make-signoff-9's build folder, resumed at the global route (8 threads)
-     - trial, not a sign-off: the global route raised 23 upper clock nets' guides (4,533 um); clk_adc 3.321 ns on the global route's parasitics read from the guides; the detailed route reached 0 violations in 1 h 24 min and ran its antenna rounds
+     - trial, not a sign-off: the global route raised 23 upper clock nets' guides (4,533 um); clk_adc 3.321 ns on the global route's parasitics read from the guides; the detailed route reached 0 violations in 1 h 24 min; stopped by the landing in its third antenna round (2 nets)
      - +0.166 (global route's parasitics)
      - 0
      - +0.057

@@ -49,11 +49,13 @@ Detailed route
 
 The detailed route began at 51,861 violations (make-signoff-8: 50,563) and
 reached 0 at 04:05, 1 h 24 min after it started. Its antenna rounds then
-ran (66 nets in the first, 13 in the second).
+found 66, 13 and 2 nets over the ratio, and each round's reroute ended at 0
+violations.
 
 Not run
 -------
 
-The trial was stopped by the landing at the end of the session, during the
-route stage's antenna rounds or the ECO. It has no extraction, no ECO
-result, no sign-off and no clock figures after routing.
+The landing at the end of the session stopped the trial in the route
+stage's third antenna round, after 2 h 50 min. It has no routed database,
+no extraction, no ECO result, no sign-off and no clock figures after
+routing.
