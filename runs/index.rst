@@ -842,11 +842,11 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`make-signoff-9`
    * - make-signoff-9b
      - 19adc3d and 7429934 in make-signoff-9's build folder, resumed at the global route (8 threads)
-     - trial, not a sign-off: the global route raised 23 upper clock nets' guides (4,533 um); clk_adc 3.321 ns on the global route's parasitics read from the guides; the detailed route reached 0 violations in 1 h 24 min; stopped by the landing in its third antenna round (2 nets)
-     - +0.166 (global route's parasitics)
+     - trial, not a sign-off: the global route raised 23 upper clock nets' guides (4,533 um); clk_adc 3.321 ns on the global route's parasitics read from the guides; the detailed route reached 0 violations in 1 h 24 min; routed and extracted before the ECO, clk_adc 3.347 ns in func and 3.270 ns in shift at ss, skew 0.434 ns; stopped by the landing in the ECO
+     - +0.572 (routed, ECO's extraction, before the ECO)
      - 0
-     - +0.057
+     - +0.095
      - 0 (main route)
-     - 0 (router, before the antenna rounds)
+     - 0 (router)
      - 930,541 (placement)
      - :doc:`make-signoff-9b`

@@ -49,13 +49,39 @@ Detailed route
 
 The detailed route began at 51,861 violations (make-signoff-8: 50,563) and
 reached 0 at 04:05, 1 h 24 min after it started. Its antenna rounds then
-found 66, 13 and 2 nets over the ratio, and each round's reroute ended at 0
-violations.
+found 66, 13 and 2 nets over the ratio, each round's reroute ended at 0
+violations, and the stage ended with no antenna net.
+
+After routing
+-------------
+
+The route stage wrote its database at 05:18, after 2 h 37 min, and the ECO
+stage's extraction of it (the kit's maximum RC at ss) gives, with
+``clock_figures.tcl`` on that SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss, routed and extracted, before the ECO
+     - make-signoff-8
+     - make-signoff-9b
+   * - clk_adc insertion / skew, func (ns)
+     - 3.613 / 0.576 (after its ECO)
+     - 3.347 / 0.434
+   * - clk_adc insertion / skew, shift (ns)
+     - 3.495 / 0.576 (after its ECO)
+     - 3.270 / 0.434
+   * - clk_pkt insertion / skew, func (ns)
+     - 2.934 / 0.237 (after its ECO)
+     - 2.983 / 0.300
+
+The ECO's first session read setup +0.572 ns and hold +0.095 ns on the
+flow's constraints on that extraction, with 88 shift-mode hold links below
+0.03 ns for its delay cells (54 cells).
 
 Not run
 -------
 
-The landing at the end of the session stopped the trial in the route
-stage's third antenna round, after 2 h 50 min. It has no routed database,
-no extraction, no ECO result, no sign-off and no clock figures after
-routing.
+The landing at the end of the session stopped the trial in the ECO's first
+round. It has no ECO result, no sign-off, and no clock figures at ff or on
+the sign-off's own extraction.

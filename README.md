@@ -49,7 +49,12 @@ apart. It also holds the tree's upper clock nets to met3 and met4 after the
 global route and in the ECO (clock-route-1,
 [runs/clock-route-1.rst](runs/clock-route-1.rst)). Rerouted so,
 make-signoff-8's ECO result reads 3.469 ns of clk_adc insertion at ss
-instead of 3.613 ns. The clock tree rules of cts-13
+instead of 3.613 ns. A trial of the head in make-signoff-9's build folder,
+resumed at the global route (make-signoff-9b,
+[runs/make-signoff-9b.rst](runs/make-signoff-9b.rst)), routed to 0
+violations and read 3.347 ns in func and 3.270 ns in shift, skew 0.434 ns,
+on its routed extraction before the ECO; the landing stopped it in the
+ECO, so it has no sign-off. The clock tree rules of cts-13
 ([runs/cts-13.rst](runs/cts-13.rst)) and the second ECO round of eco-13
 ([runs/eco-13.rst](runs/eco-13.rst)) are in no full run yet either. Every
 miss is listed in [signoff/pending](signoff/pending).
