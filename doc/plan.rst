@@ -377,7 +377,12 @@ Crossings
 The receiver always instantiates the synchronizer, and a crossing carries a
 level or a held value, never a pulse. Each crossing is bounded in the
 constraints by a maximum delay of about one destination period, without
-clock latency, and its hold check is removed. No crossing is cut by a false
+clock latency, and its hold check is removed. The reference toggle has a
+tighter bound of 3 ns, a quarter of a clk_adc period. The sample time is
+loaded as if the toggle were captured 2.5 periods after its clk_ref edge,
+and a toggle delay d, counted with the insertion delays of both trees, puts
+each load d - 0.5 to d + 0.5 periods off, so d must stay well under half a
+period. The clock figures report d at each corner on the routed block. No crossing is cut by a false
 path or a clock group. The only clock groups are the exclusive ones between
 clk_scan and the functional clocks behind the domain muxes.
 
