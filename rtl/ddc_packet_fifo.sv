@@ -2,16 +2,16 @@
 //
 // Each queue holds whole packets of a fixed length in slots. The clk_adc side
 // writes a packet from its header at the queue's committed address, counts
-// it at its last word and publishes the count of committed packets in Gray
-// code, and the clk_pkt side publishes the count of packets read back, so each
-// side knows the other's progress without a pointer crossing. A header that
-// finds its queue full is dropped with the rest of its packet. The drop is
-// counted at the packet's last word, so a packet abandoned on the way is not
-// counted, and the number of drops goes into bits 19:16 of the stream's next
-// stored header, with the stream index in bits 27:24 for the transmitter. The
-// context queue keeps one slot for each channel's restart context, and a data
-// packet of a channel whose last restart context was dropped is dropped at its
-// last word.
+// it at its last word and, once that word is in the macro, publishes the count
+// of committed packets in Gray code. The clk_pkt side publishes the count of
+// packets read back, so each side knows the other's progress without a
+// pointer crossing. A header that finds its queue full is dropped with the
+// rest of its packet. The drop is counted at the packet's last word, so a
+// packet abandoned on the way is not counted, and the number of drops goes
+// into bits 19:16 of the stream's next stored header, with the stream index in
+// bits 27:24 for the transmitter. The context queue keeps one slot for each
+// channel's restart context, and a data packet of a channel whose last restart
+// context was dropped is dropped at its last word.
 module ddc_packet_fifo
   import ddc_pkg::*;
 (
@@ -144,6 +144,7 @@ module ddc_packet_fifo
     logic [8:0]    committed_pointer;
     logic [3:0]    committed_count;
     logic [3:0]    committed_count_next;
+    logic [3:0]    publish_count;
     logic [3:0]    read_count;
     logic [3:0]    read_count_gray;
     logic [3:0]    occupancy;
@@ -179,6 +180,7 @@ module ddc_packet_fifo
         write_pointer <= BASE;
         committed_pointer <= BASE;
         committed_count <= '0;
+        publish_count <= '0;
         committed_gray[4*q +: 4] <= '0;
         in_packet <= 1'b0;
         dropping <= 1'b0;
@@ -188,6 +190,15 @@ module ddc_packet_fifo
                        ^read_count_gray[3:2],
                        ^read_count_gray[3:1],
                        ^read_count_gray[3:0]};
+
+        // The last word is registered for the macro at the commit edge, taken
+        // by the macro at the next edge and written in the low phase after it.
+        // The count is therefore published two edges after the commit, so a
+        // clk_adc stop in between never announces a word that is not yet
+        // written. Only the FIFO reset clears this delay, so a packet committed
+        // before a clk_adc reset still goes out.
+        publish_count <= committed_count;
+        committed_gray[4*q +: 4] <= publish_count ^ (publish_count >> 1);
 
         // A clk_adc reset abandons the packet in assembly; the next header
         // goes to the committed address again
@@ -207,7 +218,6 @@ module ddc_packet_fifo
               if (!queue_unannounced[q]) begin
                 committed_pointer <= address_next;
                 committed_count <= committed_count_next;
-                committed_gray[4*q +: 4] <= committed_count_next ^ (committed_count_next >> 1);
               end
             end
           end
