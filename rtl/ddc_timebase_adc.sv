@@ -2,11 +2,11 @@
 //
 // The sample time counts 390,625/32 ps a cycle, with the picoseconds split
 // into a low and a high half whose carry is one cycle late, and the second's
-// wrap is known a cycle ahead. Every reference time that arrives is compared
-// with the count captured in the same cycle: the toggle flips at a clk_ref
-// edge and ddc_sync plus the capture register take 2 to 3 clk_adc periods, so
-// we expect the reference plus 2.5 periods. The first arrival after reset,
-// and any later one more than a period off, loads the count 4 cycles later.
+// wrap is known a cycle ahead. Each reference time is captured 2 to 3 periods
+// after its toggle flips, together with the count, and the two are compared
+// over four cycles. The first check after reset loads the count, and after
+// that two checks in a row that are more than a period off load it from the
+// second one.
 module ddc_timebase_adc
   import ddc_pkg::*;
 (
@@ -62,7 +62,9 @@ module ddc_timebase_adc
   logic       toggle_sync;
   logic       toggle_last;
   logic [1:0] settle_count;
+  logic       toggle_change;
   logic       capture;
+  logic [3:0] check_valid;
 
   ddc_sync u_toggle_sync (
     .clk  (clk),
@@ -71,7 +73,12 @@ module ddc_timebase_adc
     .q    (toggle_sync)
   );
 
-  assign capture = (settle_count == 2'd3) && (toggle_sync != toggle_last);
+  // A toggle change is captured only while no check runs, and a change that
+  // comes during a check cancels it. Changes are 7 or more cycles apart while
+  // clk_adc runs, so a second one this soon means lost edges, and the held
+  // words may belong to the newer tick or have moved as they were captured.
+  assign toggle_change = (settle_count == 2'd3) && (toggle_sync != toggle_last);
+  assign capture = toggle_change && (check_valid == '0);
 
   logic [31:0] captured_seconds;
   logic [39:0] captured_picoseconds;
@@ -87,9 +94,7 @@ module ddc_timebase_adc
     end
   end
 
-  // Check and load pipeline. A capture comes at most every 7 cycles, so the
-  // captured values stay put while the 4 stages run.
-  logic [3:0]  check_valid;
+  // Check and load pipeline
   logic [23:0] expected_low;
   logic [23:0] load_low;
   logic [31:0] captured_seconds_next;
@@ -107,6 +112,8 @@ module ddc_timebase_adc
   logic        load_wrap_next;
   logic        load_wrap_after;
   logic        in_range;
+  logic        check_done;
+  logic        slip_suspected;
   logic        load;
 
   always_ff @(posedge clk) begin
@@ -146,13 +153,21 @@ module ddc_timebase_adc
     end
   end
 
-  assign load = check_valid[3] && (!time_valid || !in_range);
+  // After lost edges the first check can come from a toggle change that
+  // waited out the gap, so its capture is late and a load from it would be
+  // off by up to the gap. The first check out of range therefore only marks
+  // a suspected slip, and the load is taken from the next check if that is
+  // out of range too. That check was captured at least five cycles after the
+  // first one, so its toggle change was seen after the gap.
+  assign check_done = check_valid[3] && !toggle_change;
+  assign load = check_done && (!time_valid || (!in_range && slip_suspected));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last <= 1'b0;
       settle_count <= '0;
       check_valid <= '0;
+      slip_suspected <= 1'b0;
       time_valid <= 1'b0;
       slip <= 1'b0;
       sample_seconds <= '0;
@@ -168,7 +183,16 @@ module ddc_timebase_adc
         settle_count <= settle_count + 2'd1;
       end
 
-      check_valid <= {check_valid[2:0], capture};
+      if (toggle_change) begin
+        check_valid <= {3'b000, capture};
+      end else begin
+        check_valid <= {check_valid[2:0], 1'b0};
+      end
+
+      if (check_done) begin
+        slip_suspected <= time_valid && !in_range && !slip_suspected;
+      end
+
       slip <= load && time_valid;
 
       if (load) begin

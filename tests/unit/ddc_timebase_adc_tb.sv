@@ -1,4 +1,4 @@
-// Sample time unit testbench: error against a driven reference time, lost edges, jumps and reset
+// Sample time unit testbench: error against a driven reference time, lost edges, jumps, reset and gaps
 `timescale 1fs/1fs
 module ddc_timebase_adc_tb;
 
@@ -99,6 +99,48 @@ module ddc_timebase_adc_tb;
     end
   endtask
 
+  // Drop a number of clk_adc edges, keeping the phase
+  task automatic lose_edges(input int count);
+    @(negedge clk);
+    gap = 1;
+    #(longint'(count) * HALF_NUM / 4 + HALF_NUM / 8 - 1000);
+    gap = 0;
+  endtask
+
+  // Gaps of every length at random phases of the reference. Each must give
+  // exactly one slip within 64 cycles, and from that slip on every sample
+  // time must be within a period of the reference.
+  task automatic sweep_gaps(input int shortest, input int longest, input int cases);
+    int latency;
+    int worst_latency;
+    int bad_cases;
+    int slips_expected;
+    for (int count = shortest; count <= longest; count++) begin
+      worst_latency = 0;
+      bad_cases = 0;
+      for (int n = 0; n < cases; n++) begin
+        checking = 0;
+        slips_expected = slips + 1;
+        lose_edges(count);
+        latency = 0;
+        while (slips != slips_expected && latency < 64) begin
+          @(posedge clk);
+          latency++;
+        end
+        checking = 1;
+        if (latency > worst_latency) worst_latency = latency;
+        repeat (1000 + $urandom_range(0, 1023)) @(posedge clk);
+        if (slips != slips_expected) begin
+          bad_cases++;
+          if (bad_cases < 3) $display("gap of %0d edges at %0t: %0d slips", count, $realtime, slips - slips_expected + 1);
+          slips = slips_expected;
+        end
+      end
+      $display("gap of %0d edges: slip within %0d cycles", count, worst_latency);
+      expect_result(bad_cases == 0, $sformatf("one slip for each gap of %0d edges (%0d of %0d cases wrong)", count, bad_cases, cases));
+    end
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     @(negedge clk);
@@ -149,6 +191,11 @@ module ddc_timebase_adc_tb;
     checking = 1;
     repeat (5000) @(posedge clk);
     expect_result(slips == 2, "no slip after the reset");
+
+    // Gaps of lost edges
+    worst = 0;
+    sweep_gaps(2, 32, 128);
+    $display("after gaps: worst error %0d/32 ps", worst);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
