@@ -173,13 +173,14 @@ Cycle counter and phases
 
 The cycle counter counts clk_adc cycles from 0 to 1023 and wraps. It reads 0
 in the first cycle after the clk_adc domain leaves reset: when ``rst_adc_n``
-rises between clk_adc edges e0 and e1 (with the loss hold already off), the
-counter reads 0 in the cycle that begins at edge e2, and the ADC sample
-captured at edge e3 is the first that the domain counts. In general, the ADC
-sample captured at the edge that ends a cycle in which the counter reads c
-has cycle number c and output phase ``p = c mod R``. Each run of 1,024 cycles
-from count 0 is an evaluation period, and its first cycle is a load cycle.
-A sample of phase R - 1 ends an output period: it is an output instant.
+rises between clk_adc edges e0 and e1 (with the loss hold already off and an
+``rst_adc_n`` that is not seen as a loss), the counter reads 0 in the cycle
+that begins at edge e2, and the ADC sample captured at edge e3 is the first
+that the domain counts. In general, the ADC sample captured at the edge that
+ends a cycle in which the counter reads c has cycle number c and output phase
+``p = c mod R``. Each run of 1,024 cycles from count 0 is an evaluation
+period, and its first cycle is a load cycle. A sample of phase R - 1 ends an
+output period: it is an output instant.
 
 NCO
 ~~~
@@ -240,6 +241,10 @@ For each CIC output m with N = ``FIR_TAPS`` taps (1 to min(R, 128)):
 
 ``h_k`` is bits 15:0 of word 128b + k of the coefficient memory, b being the
 active coefficient bank. CIC outputs from before a restart count as zero.
+The FIR pass of output m reads tap k at output phase k. It starts at the
+output phase 0 that follows output instant m by the pass lead, which is 33
+cycles at R = 16 and R + 1 cycles at larger R (33, 65, 129 and 257 for R = 32
+to 256).
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -298,16 +303,22 @@ and 7. Segment s of bank b starts at word 128b + 8s. Segment s covers
 ``2^SEGMENT_LENGTH_LOG2`` evaluation periods starting at
 ``EPHEMERIS_EPOCH`` seconds.
 
-An evaluation starts in every load cycle and is loaded in the next one,
-1,024 cycles later. After a clk_adc reset the first evaluation starts as
-soon as the registers have been reloaded and the sample time has been set
-(well within the first evaluation period), and it is loaded at count 0 of
-the second period. After a slip, an extra evaluation starts at once and is
-loaded at the next load cycle as well. An evaluation reads the sample time
-t at its start, and takes ``EPHEMERIS_EPOCH``, ``SEGMENT_LENGTH_LOG2``,
+An evaluation starts in every load cycle and is loaded in the next one, 1,024
+cycles later. After a clk_adc reset the first evaluation starts as soon as the
+registers have been reloaded and the sample time has been set (well within the
+first evaluation period), and it is loaded at count 0 of the second period. An
+evaluation takes up to 400 clk_adc cycles, and one that starts abandons any
+evaluation still in progress. After a slip, an extra evaluation starts at
+once. It is loaded, and the running channels restart, at the next load cycle
+if it has ended by then. Otherwise the evaluation started at that load cycle
+is loaded, and the channels restart, one load cycle later. No channel starts
+or restarts at a load cycle before that. An evaluation reads the sample time t
+at its start. t is the time of the sample of cycle number 0 of the load cycle,
+and for a slip's extra evaluation the reloaded sample time plus one sample
+period. The evaluation reads ``EPHEMERIS_EPOCH``, ``SEGMENT_LENGTH_LOG2``,
 ``SEGMENT_COUNT`` and the segment bank from the copy of the registers as it
-stands then, so a reload during an evaluation changes these only for the
-next one. It computes, with 64-bit wrapping arithmetic:
+stands at its start, so a reload during an evaluation changes these only for
+the next one. It computes, with 64-bit wrapping arithmetic:
 
 * ``U = (t.seconds - EPHEMERIS_EPOCH) * 80000 + floor(t.ps / 12,500,000)``,
   or 0 if t is before the epoch, saturated at 2^32 - 1 before s and u are
@@ -399,11 +410,17 @@ Context packets
        drop, ``[3]`` repeat, other bits 0
 
 A channel sends a context packet (a) after every restart, with the stamp of
-the run's first data packet, with bit 0 set and bit 1 set if the restart
-came from a slip; (b) at the first evaluation load after a drop
-or repeat, with bit 2 or 3 set and the time of the load; and (c) at every
-``CONTEXT_INTERVAL``-th evaluation load (never when it is 0). One packet
-covers any number of these reasons that fall on the same load.
+the run's first data packet, with bit 0 set and bit 1 set if the restart falls
+on the first evaluation load after a slip; (b) at the first evaluation load
+after a drop or repeat, with bit 2 or 3 set and the time of the load; and (c)
+at every ``CONTEXT_INTERVAL``-th evaluation load while its clock gate is open,
+other than the load of its own restart (never when it is 0). The loads are
+counted from the clk_adc reset, for all channels together, and a context is
+due when the count since the last due one reaches ``CONTEXT_INTERVAL``. One
+packet covers any number of these reasons that fall on the same load. A
+restart context packet follows the header of the run's first data packet into
+the FIFO, so a load's context packet of the channel made before that leaves
+first.
 
 Packet count and drops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -527,7 +544,8 @@ table gives one.
      - ``SEGMENT_COUNT``
      - ``[4:0]``
      - 1
-     - segments in the bank, 1 to 16
+     - segments in the bank; values outside 1 to 16 are taken as the
+       nearest limit
    * - 0x006
      - ``PPS_SECONDS``
      - ``[31:0]``
@@ -589,23 +607,29 @@ or its acknowledge still 1) is ignored. A write to a coefficient or segment
 bank that is selected, or that the clk_adc side still reports as active, is
 ignored. A bank swap (a write to ``BANK_SELECT``) takes effect at the next
 output phase 0 for the coefficients, or the next evaluation for the segments,
-after the clk_adc side has reloaded the configuration. Until the clk_adc side
-reports the swap back to the clk_pkt side, both banks count as busy, so a
-load that follows a swap at once is ignored. A write to ``PPS_SECONDS``
-applies to the next PPS that comes at least 1 us after the write.
+after the clk_adc side has reloaded the configuration. Every output uses one
+coefficient bank whole. The first to use the new bank is the first whose FIR
+pass starts at that phase 0, which is the output whose instant lies one pass
+lead before it (see Compensation FIR). Until the clk_adc side reports the swap
+back to the clk_pkt side, both banks count as busy, so a load that follows a
+swap at once is ignored. A write to ``PPS_SECONDS`` applies to the next PPS
+that comes at least 1 us after the write.
 
-The clk_adc side works from a copy of the registers. It reloads the whole
-copy in one handshake after every clk_adc reset, before it takes its first
-sample, and whenever a register has been written since its last reload.
-While a reload is in progress (a few clk_pkt and clk_adc cycles),
-``s_axis_tready`` is low. Two writes to one register that arrive before the
-clk_adc side has reloaded its copy leave only the second, and the copy never
-holds the first. This is always so while clk_adc is stopped, and for two
-writes at most four clk_pkt cycles apart, such as two address-data pairs
-next to each other in one control packet, because a reload stalls
-``s_axis`` no sooner than that. A ``DECIM_LOG2`` written away and back in
-one control packet therefore restarts nothing. Writes further apart can
-each be loaded, in order.
+The clk_adc side works from a copy of the registers. It reloads the whole copy
+in one handshake after every clk_adc reset, before it takes its first sample,
+and whenever a register has been written since its last reload. While a reload
+is in progress (a few clk_pkt and clk_adc cycles), ``s_axis_tready`` is low.
+Two writes to one register of the copy that arrive before the clk_adc side has
+reloaded its copy leave only the second, and the copy never holds the first.
+This is always so while clk_adc is stopped, and for two writes at most four
+clk_pkt cycles apart, such as two address-data pairs next to each other in one
+control packet, because a reload stalls ``s_axis`` no sooner than that. A
+``DECIM_LOG2`` written away and back in one control packet therefore restarts
+nothing. Writes further apart can each be loaded, in order. ``RUN`` is not
+part of the copy. Each run level reaches the clk_adc side a few cycles after
+its write, so ``RUN`` written 0 and back to 1 while clk_adc runs stops the
+channel and restarts it (see Channel stop and restart). While clk_adc is
+stopped only the last level counts.
 
 Channel stop and restart
 ------------------------
@@ -626,25 +650,32 @@ level that changes again before the acknowledge follows is acted on after
 the acknowledge. A channel started again while it stops therefore finishes
 its data packet, closes its gate and restarts at the first load cycle after
 that. A channel stopped again while it starts still restarts at its load
-cycle and then stops at once, sending nothing, so its sine/cosine table is
-written only after that load cycle.
+cycle and then stops at once, sending nothing.
 
 A reload that changes ``DECIM_LOG2`` or ``FIR_TAPS`` while a channel runs
 restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
 no new data packet. A data packet that is open at a slip is discarded, and
-never counted, because its samples after the lost edges would follow a
-stamp that is off by the gap. A slip is seen only at the next reference
-time that clk_adc receives, up to one clk_ref period and the crossing
-latency after the lost edges, so a data packet that ends in that time is
-sent with its stamp as it was. A data packet that is open at such a reload
-is finished if its last sample comes before the restart, and it is
-discarded, and never counted, if not. A channel that is stopping at the load
-cycle of such a restart is not restarted. It finishes its data packet, with
-the samples after the reload at the new setting, and stops. Note that after
-a change of R the samples of a packet so finished come from the old filter
-state at the new R, so a receiver that changes R while running must discard
-the data packets stamped before the time of the restart's context packet.
+never counted, because its samples after the lost edges would follow a stamp
+that is off by the gap. A slip is seen only at the next reference time that
+clk_adc receives, up to one clk_ref period and the crossing latency after the
+lost edges, so a data packet that ends in that time is sent with its stamp as
+it was. A data packet is open until its last sample has reached the
+packetizer, the pass lead plus N + 28 cycles after that sample's output
+instant (N + 61 at R = 16 and 32, R + N + 29 at larger R). After a slip, too,
+the channels open no new data packet until the restart. A channel that is
+stopping at a slip is not restarted. Its open data packet is discarded and it
+stops. A data packet that is open at such a reload is finished if its last
+sample comes before the restart, and it is discarded, and never counted, if
+not. A channel that is stopping at the load cycle of such a restart is not
+restarted. It finishes its data packet and stops. An output takes the new N if
+its FIR pass starts after the reload, and the old N if its pass has ended
+before it. A pass in progress at a reload that lowers N reads no coefficient
+for its taps from the new N onwards, so its output is undefined. Note that
+after a change of R the samples of a packet so finished come from the old
+filter state at the new R, so a receiver that changes R while running must
+discard the data packets stamped before the time of the restart's context
+packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, and at every slip for each running channel.
@@ -684,7 +715,15 @@ that every clock, pipeline and handshake that it clears has seen it.
      - Clears the registers (so every run level becomes 0), the control
        parser, the transmitter, the packet counts, the monitor stages and the
        whole packet FIFO. The clk_adc side abandons every packet in assembly,
-       and each queue then accepts only packets started after the reset.
+       and each queue then accepts only packets started after the reset. A
+       packet counts as started when its first word enters the FIFO, a few
+       clk_adc cycles after its load or its first sample, so the context
+       packet of a load up to about 2 clk_adc cycles before the end of the
+       reset can still be sent. A running channel then stops as for
+       ``RUN`` = 0. The data packet that it finishes is discarded if it was
+       started before the end of the reset, which is always so for a reset
+       longer than 40 clk_adc cycles. Until its gate closes, up to 32R cycles
+       later, it can still send the context packets of its loads.
        ``m_axis_tvalid`` is low during the reset and ``s_axis_tready`` is low
        during the reset and for 4 clk_pkt cycles after it.
    * - ``rst_ref_n``
@@ -702,9 +741,11 @@ show a change, which needs clk_adc to run for about 1.6 us. A clk_adc stop
 that the monitor misses (shorter than about 0.4 us) is caught as a slip when
 the next reference time arrives.
 
-The clk_adc activity count runs in the clk_adc domain and is held by
-``rst_adc_n``, so an ``rst_adc_n`` longer than the loss threshold (about
-0.4 us) is also seen as a loss. The domain then leaves reset when the loss
+The clk_adc activity count runs in the clk_adc domain. It is cleared by
+``rst_adc_n`` and steps again 8 cycles after its synchronized release, so an
+``rst_adc_n`` of 15 clk_adc cycles or more can be seen as a loss (a shorter
+one only when a synchronizer resolves late), and one of more than about
+0.4 us always is. The domain then leaves reset when the loss
 hold ends, about 1.9 us after ``rst_adc_n`` rises, and not two edges after
 it as under "Cycle counter and phases".
 

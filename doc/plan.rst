@@ -457,9 +457,13 @@ periods at the next clk_ref tick, and any gap of two or more edges is seen
 at the first tick after it. A single lost edge shows as 0.5 to 1.5 periods,
 depending on the phase of the two clocks at that tick. The phase moves by
 0.192 of a clk_adc period at each tick, so the slip is seen within a few
-ticks, and until then the stamps are about one period off, inside the limit
-of two. On a slip the sample time is loaded again, an extra evaluation
-starts at once, and every running channel restarts at the next load cycle.
+ticks, unless the lost edge leaves the sample time within one period of the
+reference, which is then no slip. Until the slip is seen the stamps are
+about one period off, inside the limit of two. On a slip the sample time is
+loaded again and an extra evaluation starts at once. Every running channel
+restarts at the next load cycle if that evaluation (384 cycles) has ended by
+then. Otherwise the evaluation that starts at that load cycle abandons it,
+and the channels restart one load cycle later with that evaluation.
 The packetizer discards the data packet in assembly at the slip without
 counting it, because its samples after the lost edges would follow a stamp
 that is off by the gap.
