@@ -337,6 +337,7 @@ module ddc
   logic [NC-1:0] gate_enable;
   logic [NC-1:0] channel_running;
   logic [NC-1:0] channel_stopping;
+  logic [NC-1:0] channel_restart_request;
   logic          restart_slip;
   logic          output_instant;
   logic [TAG_WIDTH-1:0] instant_tag;
@@ -358,6 +359,7 @@ module ddc
     .evaluation_done         (evaluation_done),
     .run_level               (run_level),
     .packet_busy             (packet_busy),
+    .restart_request         (channel_restart_request),
     .cycle_count             (cycle_count),
     .phase                   (phase),
     .load                    (load),
@@ -452,7 +454,8 @@ module ddc
       .sample_deliver     (sample_deliver[c]),
       .sample_repeat      (sample_repeat[c]),
       .event_drop         (event_drop[c]),
-      .event_repeat       (event_repeat[c])
+      .event_repeat       (event_repeat[c]),
+      .restart_request    (channel_restart_request[c])
     );
   end
 

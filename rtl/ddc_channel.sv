@@ -36,7 +36,8 @@ module ddc_channel
   output logic        sample_deliver,
   output logic        sample_repeat,
   output logic        event_drop,
-  output logic        event_repeat
+  output logic        event_repeat,
+  output logic        restart_request
 );
 
   // Cycles from a sample at the channel input to its NCO word, and from
@@ -140,25 +141,26 @@ module ddc_channel
 
   // Farrow resampler
   ddc_farrow u_farrow (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .restart       (restart),
-    .load          (load),
-    .load_delay    (load_delay),
-    .decim_log2    (decim_log2),
-    .fir_taps      (fir_taps),
-    .fir_valid     (fir_valid),
-    .fir_i         (fir_i),
-    .fir_q         (fir_q),
-    .fir_tag       (fir_tag),
-    .sample_valid  (sample_valid),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q),
-    .sample_tag    (sample_tag),
-    .sample_deliver(sample_deliver),
-    .sample_repeat (sample_repeat),
-    .event_drop    (event_drop),
-    .event_repeat  (event_repeat)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .load           (load),
+    .load_delay     (load_delay),
+    .decim_log2     (decim_log2),
+    .fir_taps       (fir_taps),
+    .fir_valid      (fir_valid),
+    .fir_i          (fir_i),
+    .fir_q          (fir_q),
+    .fir_tag        (fir_tag),
+    .sample_valid   (sample_valid),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .sample_tag     (sample_tag),
+    .sample_deliver (sample_deliver),
+    .sample_repeat  (sample_repeat),
+    .event_drop     (event_drop),
+    .event_repeat   (event_repeat),
+    .restart_request(restart_request)
   );
 
 endmodule

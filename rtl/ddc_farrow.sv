@@ -1,8 +1,10 @@
 // Farrow resampler: cubic Lagrange interpolation at a delay of 1 + mu outputs
-// over the last four FIR outputs, with the whole output periods W applied by
-// dropping or repeating one output when W steps. The eight products of an
-// output share one multiplier: four dependent steps, I and Q interleaved, four
-// cycles apart, so a new output can start every 16 cycles.
+// over the last four FIR outputs. A step of W by one drops an output or adds a
+// repeat, and a larger step asks the sequencer for a restart at the load. The
+// eight products of an output share one multiplier: four dependent steps, I and
+// Q interleaved, four cycles apart, so a new output can start every 16 cycles.
+// At a repeat the first pass keeps the previous mu, and a second pass with the
+// new mu runs in the free slots two cycles behind it.
 module ddc_farrow
   import ddc_pkg::*;
 (
@@ -27,7 +29,8 @@ module ddc_farrow
   output logic        sample_deliver,
   output logic        sample_repeat,
   output logic        event_drop,
-  output logic        event_repeat
+  output logic        event_repeat,
+  output logic        restart_request
 );
 
   localparam int WHOLE_WIDTH = 28;
@@ -79,6 +82,7 @@ module ddc_farrow
   logic                   boundary;
   logic [15:0]            active_mu;
   logic [WHOLE_WIDTH-1:0] active_whole;
+  logic [15:0]            previous_mu;
   logic [15:0]            next_mu;
   logic [WHOLE_WIDTH-1:0] next_whole;
   logic                   next_pending;
@@ -123,15 +127,34 @@ module ddc_farrow
     if (restart) begin
       active_mu <= delay_mu;
       active_whole <= delay_whole;
+      next_whole <= delay_whole;
     end else begin
       if (load) begin
         next_mu <= delay_mu;
         next_whole <= delay_whole;
       end
       if (promote) begin
+        previous_mu <= active_mu;
         active_mu <= next_mu;
         active_whole <= next_whole;
       end
+    end
+  end
+
+  // Jump of W against the last load. The evaluation is out about 380 cycles
+  // after the load cycle, so the request is steady well before the next one.
+  logic [WHOLE_WIDTH-1:0] whole_change;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_change <= '0;
+      restart_request <= 1'b0;
+    end else if (restart) begin
+      whole_change <= '0;
+      restart_request <= 1'b0;
+    end else begin
+      whole_change <= delay_whole - next_whole;
+      restart_request <= (whole_change != '0) && (whole_change != WHOLE_WIDTH'(1)) && (whole_change != '1);
     end
   end
 
@@ -221,7 +244,8 @@ module ddc_farrow
     second_difference <= wide0 + wide2 - (wide1 <<< 1);
   end
 
-  // Second stage: I at step 1, Q at step 2
+  // Second stage: I at step 1, Q at step 2. Both rails hold x1 from step 3,
+  // because at R = 16 the repeat pass reads it up to step 3 of the next output.
   logic signed [19:0] u1;
   logic signed [19:0] u2;
   logic signed [19:0] u3;
@@ -243,12 +267,14 @@ module ddc_farrow
       u1_i <= u1;
       u2_i <= u2;
       u3_i <= u3;
-      hold_x1_i <= x1_i;
     end
     if (step == 4'd2) begin
       u1_q <= u1;
       u2_q <= u2;
       u3_q <= u3;
+    end
+    if (step == 4'd3) begin
+      hold_x1_i <= x1_i;
       hold_x1_q <= x1_q;
     end
   end
@@ -256,15 +282,53 @@ module ddc_farrow
   // Operand select. Steps 2-3, 6-7, 10-11 and 14-15 issue v2, v1, v0 and g,
   // I first, each from the result of the step four cycles before. The mu of
   // this output holds until the next input, at step 15 at the earliest.
+  logic                          first_issue;
+  logic                          first_q;
+  logic [1:0]                    first_op;
   logic                          issue;
   logic                          issue_q;
   logic [1:0]                    issue_op;
+  logic [15:0]                   issue_mu;
   logic signed [VALUE_WIDTH-1:0] result;
   logic signed [VALUE_WIDTH-1:0] select_a;
 
-  assign issue = step[1];
-  assign issue_q = step[0];
-  assign issue_op = step[3:2];
+  assign first_issue = step[1];
+  assign first_q = step[0];
+  assign first_op = step[3:2];
+
+  // Repeat pass, two cycles behind. Its g products fall on steps 0 and 1 of
+  // the next output at R = 16, where the first pass issues nothing.
+  logic       second_pending;
+  logic       second_issue;
+  logic       second_delay_q;
+  logic       second_q;
+  logic [1:0] second_delay_op;
+  logic [1:0] second_op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+      second_issue <= 1'b0;
+    end else if (restart) begin
+      second_pending <= 1'b0;
+      second_issue <= 1'b0;
+    end else begin
+      second_pending <= first_issue && job_repeat;
+      second_issue <= second_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_delay_q <= first_q;
+    second_delay_op <= first_op;
+    second_q <= second_delay_q;
+    second_op <= second_delay_op;
+  end
+
+  assign issue = first_issue || second_issue;
+  assign issue_q = second_issue ? second_q : first_q;
+  assign issue_op = second_issue ? second_op : first_op;
+  assign issue_mu = (second_issue || !job_repeat) ? active_mu : previous_mu;
 
   always_comb begin
     select_a = result;
@@ -275,8 +339,7 @@ module ddc_farrow
 
   // Shared multiplier: operands, a partial product for each nibble of b,
   // product, result. The addend is picked beside the product, two cycles
-  // after the issue. At R = 16 the next output replaces the held x1 only one
-  // cycle after the g products have picked it.
+  // after the issue.
   logic signed [VALUE_WIDTH-1:0]   operand_a;
   logic [15:0]                     operand_b;
   logic [1:0]                      operand_op;
@@ -320,7 +383,7 @@ module ddc_farrow
   always_ff @(posedge clk) begin
     if (issue) begin
       operand_a <= select_a;
-      operand_b <= (issue_op == 2'd3) ? ONE_SIXTH : active_mu;
+      operand_b <= (issue_op == 2'd3) ? ONE_SIXTH : issue_mu;
       operand_op <= issue_op;
       operand_q <= issue_q;
     end
@@ -376,7 +439,8 @@ module ddc_farrow
     end
   end
 
-  // Output: the job is copied at step 15, before the next input replaces it
+  // Output: the job is copied at step 15, before the next input replaces it.
+  // After a first pass with a repeat the next g is the repeated output.
   logic [TAG_WIDTH-1:0] output_tag;
   logic        output_deliver;
   logic        output_drop;
@@ -419,16 +483,15 @@ module ddc_farrow
       repeat_due <= 1'b0;
     end else if (result_final && result_q) begin
       sample_valid <= !output_drop;
-      sample_repeat <= 1'b0;
-      event_drop <= output_drop;
-      event_repeat <= 1'b0;
-      repeat_due <= output_repeat;
-    end else begin
-      sample_valid <= repeat_due;
       sample_repeat <= repeat_due;
-      event_drop <= 1'b0;
+      event_drop <= output_drop;
       event_repeat <= repeat_due;
-      repeat_due <= 1'b0;
+      repeat_due <= output_repeat && !repeat_due;
+    end else begin
+      sample_valid <= 1'b0;
+      sample_repeat <= 1'b0;
+      event_drop <= 1'b0;
+      event_repeat <= 1'b0;
     end
   end
 

@@ -4,7 +4,7 @@
 // output instants, and start an ephemeris evaluation in every load cycle, once
 // after reset and once at every slip. The next load cycle loads a finished
 // evaluation into the channels and restarts those that start, those running
-// through a slip and those running through a change of R or of the tap count.
+// through a slip, a change of R or of the tap count, or a jump of their delay.
 // Every pulse that belongs to a load cycle is registered at the edge that
 // begins it, so the channel clock gate is already open for the edge that ends
 // the load cycle.
@@ -26,6 +26,7 @@ module ddc_sequencer
   input  logic                    evaluation_done,
   input  logic [NUM_CHANNELS-1:0] run_level,
   input  logic [NUM_CHANNELS-1:0] packet_busy,
+  input  logic [NUM_CHANNELS-1:0] restart_request,
   output logic [9:0]              cycle_count,
   output logic [7:0]              phase,
   output logic                    load,
@@ -177,7 +178,7 @@ module ddc_sequencer
     end else begin
       for (int c = 0; c < NC; c++) begin
         channel_restart[c] <= load_next & (channel_starting[c]
-                              | (gate_enable[c] & ~stop_requested[c] & restart_all_pending));
+                              | (gate_enable[c] & ~stop_requested[c] & (restart_all_pending | restart_request[c])));
 
         if (channel_starting[c]) begin
           if (load_next) begin
@@ -205,7 +206,7 @@ module ddc_sequencer
   assign run_ack = gate_enable;
 
   // No new packet while a stop or a restart is pending
-  assign channel_stopping = gate_enable & (stop_requested | {NC{restart_all_pending}});
+  assign channel_stopping = gate_enable & (stop_requested | {NC{restart_all_pending}} | restart_request);
 
   // Checks, which sample the reset as a plain signal
   /* verilator lint_off SYNCASYNCNET */

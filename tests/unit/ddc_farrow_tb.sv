@@ -101,6 +101,7 @@ module ddc_farrow_tb;
   longint      history_i [4];
   longint      history_q [4];
   logic [15:0] current_mu = '0;
+  logic [15:0] previous_mu = '0;
   longint      current_whole = 0;
   longint      previous_whole = 0;
   logic [63:0] delay_in_force = '0;
@@ -205,6 +206,7 @@ module ddc_farrow_tb;
       end
       history_i[0] = longint'($signed(value_i));
       history_q[0] = longint'($signed(value_q));
+      previous_mu = current_mu;
       current_mu = delay_in_force[16 + log2 +: 16];
       previous_whole = current_whole;
       current_whole = whole_of(delay_in_force);
@@ -217,14 +219,20 @@ module ddc_farrow_tb;
       if (instants > 1 && current_whole == previous_whole - 1) begin
         item.kind = KIND_DROP;
         expected.push_back(item);
+      end else if (instants > 1 && current_whole == previous_whole + 1) begin
+        // A repeat keeps the previous mu for the first output and takes the new one for the second
+        item.kind = KIND_OUTPUT;
+        item.i = interpolate(history_i[0], history_i[1], history_i[2], history_i[3], longint'(previous_mu));
+        item.q = interpolate(history_q[0], history_q[1], history_q[2], history_q[3], longint'(previous_mu));
+        expected.push_back(item);
+        item.kind = KIND_REPEAT;
+        item.i = interpolate(history_i[0], history_i[1], history_i[2], history_i[3], longint'(current_mu));
+        item.q = interpolate(history_q[0], history_q[1], history_q[2], history_q[3], longint'(current_mu));
+        item.due = due + 2;
+        expected.push_back(item);
       end else begin
         item.kind = KIND_OUTPUT;
         expected.push_back(item);
-        if (instants > 1 && current_whole == previous_whole + 1) begin
-          item.kind = KIND_REPEAT;
-          item.due = due + 1;
-          expected.push_back(item);
-        end
       end
       pending_i[cycle + input_latency] = value_i;
       pending_q[cycle + input_latency] = value_q;
