@@ -150,10 +150,13 @@ Every clk_adc cycle advances the sample time by exactly 390,625/32 ps
 (12,207.03125 ps), kept with five fraction bits. The sample time is compared
 with the reference time sent across at every clk_ref edge, allowing for the
 known crossing latency. After a clk_adc reset it is loaded from the first
-reference time received. Later, a difference of more than one sample period
-is a slip (clk_adc lost edges without stopping long enough to be detected as
-a loss): the sample time is loaded again and every running channel is
-restarted as described under Restart. The sample time of every ADC sample is
+reference time received. Later, two reference times in a row that differ
+from the sample time by more than one sample period are a slip (clk_adc lost
+edges without stopping long enough to be detected as a loss). The sample time
+is loaded again from the second of them, and every running channel is
+restarted as described under Restart. A reference time is compared only when
+no earlier one is still being compared, and one that arrives during a
+comparison cancels it. The sample time of every ADC sample is
 within one sample period of its reference time. Note that this requires
 clk_adc to be locked to the station reference, because a free-running
 sample clock drifts past one period and then slips.
@@ -266,10 +269,13 @@ for I and Q:
 
 This is cubic Lagrange interpolation at a delay of 1 + mu outputs. A new mu
 and W take effect at the next output instant after the evaluation that gave
-them. When W grows by one, the output at that instant is followed by one
-repeated output (the same g again). When W falls by one, that instant's
+them. When W grows by one, that instant gives two outputs. The first is
+interpolated with the previous mu and the second, the repeated output, with
+the new mu, so each output lies one output period after the one before it. When W falls by one, that instant's
 output is dropped. Each drop or repeat is reported in the channel's next
-context packet. A change of W by more than one is applied as a restart.
+context packet. A change of W by more than one restarts the channel at the load cycle of
+that evaluation, with a restart context packet, and the channel opens no new
+data packet between the end of the evaluation and the restart.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -657,10 +663,10 @@ restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
 no new data packet. A data packet that is open at a slip is discarded, and
 never counted, because its samples after the lost edges would follow a stamp
-that is off by the gap. A slip is seen only at the next reference time that
-clk_adc receives, up to one clk_ref period and the crossing latency after the
-lost edges, so a data packet that ends in that time is sent with its stamp as
-it was. A data packet is open until its last sample has reached the
+that is off by the gap. A slip is seen only at the second reference time
+that clk_adc receives after the lost edges, up to 30 clk_adc cycles after
+them, so a data packet that ends in that time is sent with its stamp as it
+was. A data packet is open until its last sample has reached the
 packetizer, the pass lead plus N + 28 cycles after that sample's output
 instant (N + 61 at R = 16 and 32, R + N + 29 at larger R). After a slip, too,
 the channels open no new data packet until the restart. A channel that is
@@ -678,7 +684,9 @@ discard the data packets stamped before the time of the restart's context
 packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
-channel whose run level is 1, and at every slip for each running channel.
+channel whose run level is 1, at every slip for each running channel, and at
+every load that changes W by more than one for each running channel that is
+not stopping.
 At a restart the channel's NCO phase, CIC, FIR and resampler are cleared and
 the FIR taps from before the restart are masked. The NCO frequency and rate
 and the resampler delay are loaded from the latest evaluation, which after a

@@ -392,7 +392,10 @@ from flops that the clk_adc reset clears asynchronously, so they can change
 inside the setup window of the FIFO's registers. Writes and commits therefore
 pass three clk_adc stages that only the FIFO reset clears, and a synchronized
 copy of the clk_adc reset cancels them in the last stage and rewinds each
-write address to its committed address. The committed state never sees an
+write address to its committed address. Each queue publishes its committed
+count two clk_adc edges after the commit. By then the macro has taken the
+packet's last word and written it, so a clk_adc stop can never announce a
+word that is not yet in the memory. The committed state never sees an
 asynchronous edge of the clk_adc reset. The other way, the FIFO flags each
 channel whose last restart context it dropped, and the FIFO reset clears
 these flags at any time. The packetizer therefore reads them through a
@@ -453,14 +456,17 @@ each reference time that it receives with its own count, allowing for the
 crossing's latency. The toggle and its synchronizer take 2 to 3 clk_adc
 periods, so the comparison expects 2.5 periods, and a difference of more
 than one period either way is a slip. A gap of 8 edges shows as about 8
-periods at the next clk_ref tick, and any gap of two or more edges is seen
-at the first tick after it. A single lost edge shows as 0.5 to 1.5 periods,
+periods at the next clk_ref tick, and any gap of two or more edges is found
+at the first tick after it and acted on at the next one, because the first
+capture after a gap may come from a toggle change that waited out the gap. A single lost edge shows as 0.5 to 1.5 periods,
 depending on the phase of the two clocks at that tick. The phase moves by
 0.192 of a clk_adc period at each tick, so the slip is seen within a few
 ticks, unless the lost edge leaves the sample time within one period of the
 reference, which is then no slip. Until the slip is seen the stamps are
 about one period off, inside the limit of two. On a slip the sample time is
-loaded again and an extra evaluation starts at once. Every running channel
+loaded again, from the second check out of range, and an extra evaluation
+starts at once. A toggle change that comes while a check runs cancels that
+check. Every running channel
 restarts at the next load cycle if that evaluation (384 cycles) has ended by
 then. Otherwise the evaluation that starts at that load cycle abandons it,
 and the channels restart one load cycle later with that evaluation.
@@ -520,7 +526,7 @@ in clk_adc periods from the return of clk_adc.
    * - channel pipeline from the output instant to the packetizer
      - not yet measured
      -
-   * - commit (three stages), Gray count crossing, two-cycle SRAM read and
+   * - commit (three stages and a two-edge publish), Gray count crossing, two-cycle SRAM read and
        11 + 37 words at 75 MHz
      - about 60
      - about 2,115

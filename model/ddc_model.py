@@ -441,17 +441,20 @@ def run_channel(adc, table, decim_log2, coefficients, loads, outputs, loop_contr
             window = fir_history + [(0, 0)] * (4 - len(fir_history))
 
             step = 0
+            previous_mu = mu
             if pending_delay is not None:
                 mu, new_whole = resampler_split(pending_delay, decim_log2)
                 step, whole = new_whole - whole, new_whole
                 pending_delay = None
-            out_i = farrow(*[value[0] for value in window], mu)
-            out_q = farrow(*[value[1] for value in window], mu)
 
-            copies = [] if step < 0 else [False] if step == 0 else [False, True]
+            # A repeat gives the instant two outputs, the first still at the previous mu,
+            # so that each output lies one output period after the one before it
+            copies = [] if step < 0 else [(False, mu)] if step == 0 else [(False, previous_mu), (True, mu)]
             if step < 0:
                 run.dropped.append(instant)
-            for repeat in copies:
+            for repeat, output_mu in copies:
+                out_i = farrow(*[value[0] for value in window], output_mu)
+                out_q = farrow(*[value[1] for value in window], output_mu)
                 if instant >= first_deliverable and len(run.delivered) < outputs:
                     run.delivered.append(Output(out_i, out_q, instant, sample, repeat))
                 trims = loop.update(out_i, out_q)

@@ -70,6 +70,7 @@ module ddc_sequencer_tb;
     .evaluation_done         (evaluation_done),
     .run_level               (run_level),
     .packet_busy             (packet_busy),
+    .restart_request         ('0),
     .cycle_count             (cycle_count),
     .phase                   (phase),
     .load                    (load),
