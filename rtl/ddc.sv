@@ -141,6 +141,7 @@ module ddc
   logic               config_changed;
   logic               config_request;
   logic               config_ack;
+  logic               config_valid;
   logic [NC-1:0]      run_level;
   logic [NC-1:0]      run_ack;
   logic               coefficient_bank_active;
@@ -178,6 +179,7 @@ module ddc
     .config_ack              (config_ack),
     .run_level               (run_level),
     .run_ack                 (run_ack),
+    .config_valid            (config_valid),
     .coefficient_bank_active (coefficient_bank_active),
     .segment_bank_active     (segment_bank_active),
     .table_write_address     (table_write_address),
@@ -203,7 +205,6 @@ module ddc
   logic [31:0]        mirror_ephemeris_epoch;
   logic [48*NC-1:0]   mirror_freq_offset;
   logic [32*NC-1:0]   mirror_carrier_factor;
-  logic               config_valid;
   logic               config_updated;
 
   ddc_config_mirror u_config_mirror (

@@ -40,7 +40,8 @@ module ddc_ctrl_rx
   output logic [NUM_CHANNELS-1:0]       run_level,
   input  logic [NUM_CHANNELS-1:0]       run_ack,
 
-  // Banks in use on the clk_adc side
+  // Banks in use on the clk_adc side, judged while its copy is valid
+  input  logic                          config_valid,
   input  logic                          coefficient_bank_active,
   input  logic                          segment_bank_active,
 
@@ -67,6 +68,7 @@ module ddc_ctrl_rx
 
   // Synchronisers
   logic                    config_request_sync;
+  logic                    copy_valid_sync;
   logic [NUM_CHANNELS-1:0] run_ack_sync;
   logic                    coefficient_active_sync;
   logic                    segment_active_sync;
@@ -77,6 +79,13 @@ module ddc_ctrl_rx
     .rst_n(rst_n),
     .d    (config_request),
     .q    (config_request_sync)
+  );
+
+  ddc_sync u_copy_valid_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (config_valid),
+    .q    (copy_valid_sync)
   );
 
   ddc_sync #(.WIDTH(NUM_CHANNELS)) u_run_ack_sync (
@@ -315,6 +324,38 @@ module ddc_ctrl_rx
     end
   end
 
+  // Banks of the clk_adc copy. While the copy is invalid the clk_adc side
+  // uses no bank, so only the selected banks are busy. Once it is valid, the
+  // banks handed over in the last reload are busy at once. The banks that
+  // clk_adc reports count three cycles later, because it takes the copy's
+  // banks one clk_adc cycle after the copy turns valid, and their crossing can
+  // be a period slower and resolve a cycle later than that of the valid.
+  logic       copy_coefficient_bank;
+  logic       copy_segment_bank;
+  logic [2:0] copy_valid_history;
+  logic       report_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_coefficient_bank <= 1'b0;
+      copy_segment_bank <= 1'b0;
+      copy_valid_history <= '0;
+    end else begin
+      copy_valid_history <= {copy_valid_history[1:0], copy_valid_sync};
+
+      // Last cycle of the acknowledge, after the capture
+      if (config_ack && !config_request_sync) begin
+        copy_coefficient_bank <= cfg_coefficient_bank;
+        copy_segment_bank <= cfg_segment_bank;
+      end
+    end
+  end
+
+  // After a packet reset the reports count only after five cycles. No write
+  // can land before that, since ready is low for four cycles and a packet
+  // needs five words ahead of its first data word.
+  assign report_valid = copy_valid_sync && copy_valid_history[2];
+
   // Table writes
   logic [NUM_CHANNELS-1:0] channel_stopped;
   logic                    coefficient_bank_idle;
@@ -322,9 +363,11 @@ module ddc_ctrl_rx
 
   assign channel_stopped = ~run_level & ~run_ack_sync;
   assign coefficient_bank_idle = (register_address[7] != cfg_coefficient_bank)
-                              && (register_address[7] != coefficient_active_sync);
+                              && !(copy_valid_sync && register_address[7] == copy_coefficient_bank)
+                              && !(report_valid && register_address[7] == coefficient_active_sync);
   assign segment_bank_idle = (register_address[7] != cfg_segment_bank)
-                          && (register_address[7] != segment_active_sync);
+                          && !(copy_valid_sync && register_address[7] == copy_segment_bank)
+                          && !(report_valid && register_address[7] == segment_active_sync);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

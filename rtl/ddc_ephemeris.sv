@@ -220,8 +220,6 @@ module ddc_ephemeris
       channel <= '0;
       divide_count <= '0;
       evaluation_done <= 1'b0;
-      bank <= 1'b0;
-      segment_bank_active <= 1'b0;
     end else begin
       evaluation_done <= 1'b0;
       if (phase != PHASE_IDLE) begin
@@ -238,8 +236,6 @@ module ddc_ephemeris
         step <= '0;
         channel <= '0;
         divide_count <= 5'd17;
-        bank <= mirror_segment_bank;
-        segment_bank_active <= mirror_segment_bank;
       end else begin
         case (phase)
           PHASE_FETCH_A: begin
@@ -293,6 +289,34 @@ module ddc_ephemeris
           default: ;
         endcase
       end
+    end
+  end
+
+  // Segment bank. Each evaluation takes the copy's bank, and until the first
+  // one after reset the bank follows the copy, so that clk_pkt sees the bank
+  // that the first evaluation will read. The bank has no reset and holds
+  // through a reset of this domain, because clk_pkt judges it only while the
+  // copy is valid and a change at reset could reach clk_pkt before the copy's
+  // valid falls.
+  logic released;
+  logic evaluated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      evaluated <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (evaluate) begin
+        evaluated <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate || (released && !evaluated)) begin
+      bank <= mirror_segment_bank;
+      segment_bank_active <= mirror_segment_bank;
     end
   end
 

@@ -73,16 +73,34 @@ module ddc_sequencer
     if (!rst_n) begin
       cycle_count <= '0;
       instant_tag <= '0;
-      coefficient_bank_active <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 10'd1;
       if (output_instant) begin
         instant_tag <= instant_tag + TAG_WIDTH'(1);
       end
-      // Bank swap at phase 0
-      if (phase_next == 8'd0) begin
-        coefficient_bank_active <= mirror_coefficient_bank;
-      end
+    end
+  end
+
+  // Coefficient bank. The first copy after reset is taken at once, and every
+  // later swap at phase 0. The bank has no reset and holds through a reset of
+  // this domain, because clk_pkt judges it only while the copy is valid and a
+  // change at reset could reach clk_pkt before the copy's valid falls.
+  logic coefficient_bank_taken;
+  logic coefficient_bank_load;
+
+  assign coefficient_bank_load = coefficient_bank_taken ? (phase_next == 8'd0) : config_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_bank_taken <= 1'b0;
+    end else begin
+      coefficient_bank_taken <= config_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coefficient_bank_load) begin
+      coefficient_bank_active <= mirror_coefficient_bank;
     end
   end
 

@@ -64,11 +64,11 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Clock-domain crossings, by the schemes of the plan's crossing table
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_monitor.activity_gray", "u_config_mirror.config_request", "u_ctrl_rx.config_ack",
+from = ["u_clock_monitor.activity_gray", "u_config_mirror.config_request", "u_config_mirror.config_valid", "u_ctrl_rx.config_ack",
   "u_ctrl_rx.config_changed", "u_ctrl_rx.pps_seconds_request", "u_ctrl_rx.run_level", "u_ephemeris.bank",
   "u_packet_fifo.committed_gray", "u_packet_fifo.read_gray", "u_sequencer.channel_running",
   "u_sequencer.coefficient_bank_active", "u_timebase_ref.ref_toggle", "u_timebase_ref.u_request_sync.q"]
-reason = "Gray counts of committed packets, reads and clk_adc activity, handshake levels, run levels, bank selects and the reference toggle, each into a two-stage synchroniser"
+reason = "Gray counts of committed packets, reads and clk_adc activity, handshake levels, the valid level of the clk_adc copy, run levels, bank selects and the reference toggle, each into a two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"
