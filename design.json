@@ -91,7 +91,9 @@
       "+test=fifo",
       "+test=delay_ramp",
       "+test=delay_ramp +case=delay_fall",
-      "+test=far_epoch"
+      "+test=far_epoch",
+      "+test=delay_jump",
+      "+test=repeat_timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3359,6 +3359,8 @@ module ddc_tb;
     end
   endtask
 
+  `include "ddc_tb_resampler.svh"
+
   // End of run
   task automatic finish_run();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -3419,6 +3421,8 @@ module ddc_tb;
       "fifo": test_fifo();
       "far_epoch": test_far_epoch();
       "delay_ramp": test_delay_ramp();
+      "delay_jump": test_delay_jump();
+      "repeat_timing": test_repeat_timing();
       default: check("known_test", 1'b0, {"unknown test ", test_name});
     endcase
     finish_run();
