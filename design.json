@@ -93,7 +93,9 @@
       "+test=delay_ramp +case=delay_fall",
       "+test=far_epoch",
       "+test=delay_jump",
-      "+test=repeat_timing"
+      "+test=repeat_timing",
+      "+test=stopped_bank_load",
+      "+test=stop_at_publish"
     ]
   },
   "spec": "doc/interface.rst",

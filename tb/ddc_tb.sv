@@ -3385,6 +3385,8 @@ module ddc_tb;
     $finish;
   endtask
 
+  `include "ddc_tb_stopped_clock.svh"
+
   initial begin : main
     real limit_us;
     void'($value$plusargs("test=%s", test_name));
@@ -3423,6 +3425,8 @@ module ddc_tb;
       "delay_ramp": test_delay_ramp();
       "delay_jump": test_delay_jump();
       "repeat_timing": test_repeat_timing();
+      "stopped_bank_load": test_stopped_bank_load();
+      "stop_at_publish": test_stop_at_publish();
       default: check("known_test", 1'b0, {"unknown test ", test_name});
     endcase
     finish_run();
