@@ -95,7 +95,8 @@
       "+test=delay_jump",
       "+test=repeat_timing",
       "+test=stopped_bank_load",
-      "+test=stop_at_publish"
+      "+test=stop_at_publish",
+      "+test=slip_capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3360,6 +3360,7 @@ module ddc_tb;
   endtask
 
   `include "ddc_tb_resampler.svh"
+  `include "ddc_tb_slip_capture.svh"
 
   // End of run
   task automatic finish_run();
@@ -3427,6 +3428,7 @@ module ddc_tb;
       "repeat_timing": test_repeat_timing();
       "stopped_bank_load": test_stopped_bank_load();
       "stop_at_publish": test_stop_at_publish();
+      "slip_capture": test_slip_capture();
       default: check("known_test", 1'b0, {"unknown test ", test_name});
     endcase
     finish_run();
