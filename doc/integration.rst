@@ -386,7 +386,9 @@ its start, plus the channel's pipeline latency. For the next pass, the
 coefficients and segments are loaded into the bank that is not selected, and
 only after the clk_adc side has reported the last swap back, which takes a
 few cycles of both clocks while clk_adc runs. After a swap and until that
-report, both banks are busy and every load is ignored. A sine/cosine table
+report, both banks are busy and every load is ignored, unless the clk_adc
+domain is in reset, as it is while clk_adc is stopped. Then only the selected
+bank is busy. A sine/cosine table
 can only be loaded while its channel is stopped.
 
 Power and IR drop

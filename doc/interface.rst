@@ -618,7 +618,12 @@ coefficient bank whole. The first to use the new bank is the first whose FIR
 pass starts at that phase 0, which is the output whose instant lies one pass
 lead before it (see Compensation FIR). Until the clk_adc side reports the swap
 back to the clk_pkt side, both banks count as busy, so a load that follows a
-swap at once is ignored. A write to ``PPS_SECONDS`` applies to the next PPS
+swap at once is ignored. A reset of the clk_adc domain frees every bank that
+is not selected. While the domain is in reset (``rst_adc_n`` low, or clk_adc
+lost), the clk_adc side uses no bank, so only the selected banks are busy, and
+a swap that it has not yet reported back is complete. When the domain leaves
+reset, its first reload takes the banks that are selected at that moment, and
+the rules above apply from then on. A write to ``PPS_SECONDS`` applies to the next PPS
 that comes at least 1 us after the write.
 
 The clk_adc side works from a copy of the registers. It reloads the whole copy
