@@ -171,8 +171,12 @@ if {$functional_clocks} {
   set_max_delay -ignore_clock_latency 12.207 -from [get_clocks clk_ref] -to [get_clocks clk_adc]
   # The reference toggle gets a quarter period of its own. The sample time is loaded as if the
   # capture came 2.5 clk_adc periods after the clk_ref edge, so the toggle's delay, with the
-  # insertion delays of both trees, must stay well inside half a period.
-  set_max_delay -ignore_clock_latency 3.0 -from [get_cells u_timebase_ref/ref_toggle*] -to [get_clocks clk_adc]
+  # insertion delays of both trees, must stay well inside half a period. The flow sets it once
+  # the tree is built, because the scan replacement after the floorplan drops an exception that
+  # names a register.
+  if {$ddc_mode ne "flow" || ([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_max_delay -ignore_clock_latency 3.0 -from [get_cells u_timebase_ref/ref_toggle*] -to [get_clocks clk_adc]
+  }
   # clk_ref to clk_adc: no hold check between unrelated clocks
   set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_adc]
 
