@@ -850,3 +850,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - 930,541 (placement)
      - :doc:`make-signoff-9b`
+   * - make-signoff-10
+     - b66873a (clean checkout, 8 threads)
+     - make signoff and make handoff: SIGNOFF OPEN with 28 checks passing and electrical open on two monitor bus nets (17 slew and 2 capacitance pins at ss); the project's checks pass 5 of 5, clk_adc insertion 3.349 ns in func and 3.278 ns in shift at ss, skew 0.434 ns; RTL from before the repairs of function-6
+     - +0.555 (routed, extracted)
+     - 0
+     - +0.084
+     - 0 (main route)
+     - 0
+     - 975,805
+     - :doc:`make-signoff-10`
+   * - function-6
+     - 3fd9aac (bench and unit testbenches)
+     - five RTL repairs (W jumps as restarts, bank loads during a clk_adc reset, the repeat pair's timing, the FIFO's publish point, the reference time capture after lost edges) with five new bench runs that fail on b66873a; 23 of 23 bench items and 15 of 15 unit testbenches pass; the reference toggle gets a 3 ns bound
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not run
+     - :doc:`function-6`

@@ -17,16 +17,16 @@ ddc,bench_restart_stamp_error_periods,0.473
 ddc,bench_samples_per_r_cycles,1
 ddc,bench_workload_end_ns,113045
 ddc,bench_workload_start_ns,68793
-ddc,cell_area_um2,974905
+ddc,cell_area_um2,975805
 ddc,core_area_um2,3.44831e+06
 ddc,die_area_um2,3.52778e+06
-ddc,excepted_endpoints,24453
+ddc,excepted_endpoints,24413
 ddc,exceptions,25
-ddc,hold_slack_ns,0.032041
+ddc,hold_slack_ns,0.08407
 ddc,max_delays_ns,165.54
 ddc,period_ns,12.207
-ddc,power_mw,130.302
-ddc,setup_slack_ns,0.457288
+ddc,power_mw,130.316
+ddc,setup_slack_ns,0.55544
 ddc,synth_cells,106872
-ddc,timed_endpoints,70457
-ddc,wire_length_um,3.64169e+06
+ddc,timed_endpoints,70437
+ddc,wire_length_um,3.65139e+06
