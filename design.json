@@ -86,17 +86,12 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=decim256",
-      "+test=tables",
+      "+test=tables +then=stopped_bank_load",
       "+test=carrier_loop",
-      "+test=fifo",
-      "+test=delay_ramp",
-      "+test=delay_ramp +case=delay_fall",
-      "+test=far_epoch",
-      "+test=delay_jump",
-      "+test=repeat_timing",
-      "+test=stopped_bank_load",
-      "+test=stop_at_publish",
-      "+test=slip_capture"
+      "+test=fifo +then=stop_at_publish",
+      "+test=delay_ramp +then=delay_jump",
+      "+test=delay_ramp +case=delay_fall +then=repeat_timing",
+      "+test=far_epoch +then=slip_capture"
     ]
   },
   "spec": "doc/interface.rst",

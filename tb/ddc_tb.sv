@@ -3388,32 +3388,29 @@ module ddc_tb;
 
   `include "ddc_tb_stopped_clock.svh"
 
-  initial begin : main
-    real limit_us;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
-    if (random_state == 0) random_state = 1;
+  // A run can hold a second test (+then=NAME), which starts as from power-up: every domain in
+  // reset for longer than each minimum and the loss monitor's release, and the bench's own
+  // records cleared
+  task automatic fresh_start();
+    monitor_on = 1'b0;
+    control_abort = 1'b1;
+    rst_ref_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    rst_adc_n = 1'b0;
+    pkt_reset_ps = now_ps();
+    #5000;
+    for (int c = 0; c < CHANNELS; c++) held_words[c].delete();
     shadow_reset();
     checker_reset();
-    for (int s = 0; s < 3; s++) mon_history[s] = '0;
-    limit_us = (test_name == "reset_min") ? 3000.0 : 1500.0;
-    fork
-      begin
-        #(limit_us * 1000.0);
-        $display("BENCH FAIL watchdog: %s still running after %0.0f us", test_name, limit_us);
-        $display("state: resets adc %0d pkt %0d ref %0d, control busy %0d, s_axis_tready %0d, m_axis_tvalid %0d",
-                 rst_adc_n, rst_pkt_n, rst_ref_n, control_busy, s_axis_tready, m_axis_tvalid);
-        for (int c = 0; c < CHANNELS; c++)
-          $display("state: channel %0d runs %0d of %0d, %0d packets in the run, restart context pending %0d",
-                   c, run_count[c], runs_expected[c], run_packets[c], restart_pending[c]);
-        failures += 1;
-        finish_run();
-      end
-    join_none
-    $display("run %s seed %d clk_adc period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
+    pkt_run_cycles = 0;
+    pkt_reset_cycles = 0;
+    packet_words.delete();
+    axis_stalled = 1'b0;
+    cycle_base_known = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "restart": test_restart();
       "resets": test_resets();
@@ -3429,8 +3426,45 @@ module ddc_tb;
       "stopped_bank_load": test_stopped_bank_load();
       "stop_at_publish": test_stop_at_publish();
       "slip_capture": test_slip_capture();
-      default: check("known_test", 1'b0, {"unknown test ", test_name});
+      default: check("known_test", 1'b0, {"unknown test ", name});
     endcase
+  endtask
+
+  initial begin : main
+    real limit_us;
+    string second_test;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    second_test = "";
+    void'($value$plusargs("then=%s", second_test));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 1;
+    shadow_reset();
+    checker_reset();
+    for (int s = 0; s < 3; s++) mon_history[s] = '0;
+    limit_us = (test_name == "reset_min") ? 3000.0 : 1500.0;
+    if (second_test != "") limit_us += 1500.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog: %s still running after %0.0f us", test_name, limit_us);
+        $display("state: resets adc %0d pkt %0d ref %0d, control busy %0d, s_axis_tready %0d, m_axis_tvalid %0d",
+                 rst_adc_n, rst_pkt_n, rst_ref_n, control_busy, s_axis_tready, m_axis_tvalid);
+        for (int c = 0; c < CHANNELS; c++)
+          $display("state: channel %0d runs %0d of %0d, %0d packets in the run, restart context pending %0d",
+                   c, run_count[c], runs_expected[c], run_packets[c], restart_pending[c]);
+        failures += 1;
+        finish_run();
+      end
+    join_none
+    $display("run %s seed %d clk_adc period %0.3f ns", test_name, seed, period_ns);
+    run_test(test_name);
+    if (second_test != "") begin
+      $display("run %s after %s", second_test, test_name);
+      fresh_start();
+      run_test(second_test);
+    end
     finish_run();
   end
 
