@@ -73,6 +73,9 @@ ROUTE_RUN = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_
 # the shift-mode hold misses and the functional figures once more on its result's extraction.
 # A second round then repairs, on that extraction, what the first round's reroute left: in
 # make-signoff-8 the first round left 3 nets over their limits, and the second none (eco-13).
+# Each reroute can move neighbouring wires too: in make-signoff-10 the second round's reroute
+# left two monitor bus nets over their limits that no round had seen before. Further rounds
+# therefore follow, up to four in all, while the last extraction shows a net over its limits.
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
   ECO_DB=$(abspath $(FLOW_BUILD)/routed.odb) ECO_OUT=$(abspath $(ECO_DIR))/routed \
@@ -88,7 +91,17 @@ ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_r
   ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/second \
     $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_second && \
   ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/second \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_second
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_second && \
+  previous=second && for round in third fourth; do \
+    grep -q '^eco_figures: 0 nets over' $(FLOW_LOGS)/eco_figures_$$previous.log && break; \
+    ECO_OUT=$(abspath $(ECO_DIR))/$$previous $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco_$$round && \
+    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
+    ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/$$round \
+      $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_$$round && \
+    ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/$$round \
+      $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_$$round || exit 1; \
+    previous=$$round; \
+  done
 FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && $(ORFS_BACKEND) do-finish do-gds
 
 views:
