@@ -57,10 +57,25 @@ Faults and repairs
 Bench checks
 ------------
 
-Five runs were added to the bench, written from the specification apart
+Five tests were added to the bench, written from the specification apart
 from the repairs: ``delay_jump``, ``repeat_timing``,
-``stopped_bank_load``, ``stop_at_publish`` and ``slip_capture``. On the RTL
-of commit b66873a each fails and the twelve older runs pass:
+``stopped_bank_load``, ``stop_at_publish`` and ``slip_capture``. As runs of
+their own they made seventeen, and the sign-off's design check allows
+twelve:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/runs: 17 runs (at most 12)
+
+A run therefore takes a second test (``+then=NAME``), which starts with
+every domain held in reset for 5 us and the bench's records cleared, and
+each new test follows an existing one: ``tables`` then
+``stopped_bank_load``, ``fifo`` then ``stop_at_publish``, ``delay_ramp``
+then ``delay_jump``, ``delay_ramp`` with ``delay_fall`` then
+``repeat_timing``, and ``far_epoch`` then ``slip_capture``. As runs of their
+own, on the RTL of commit b66873a, each new test failed and the twelve
+older runs passed:
 
 .. code-block:: text
 
@@ -70,13 +85,20 @@ of commit b66873a each fails and the twelve older runs pass:
    BENCH FAIL check data_matches_model: channel 0 sample 31 of instant 13128: 1a4ffb94, expected 16d6f53f
    BENCH FAIL check load_time_within_one_period: channel 0 periodic context of the load cycle at edge 36648 is -5.44 periods from its reference, 8 edges after gap 10 of 11 edges after edge 36640, 26.0 ns after a clk_ref edge and 7 edges before a load cycle
 
-On commit 3fd9aac, with the repairs, the bench passes 23 of 23 items and
-the unit testbenches 15 of 15:
+On commit 3fd9aac, with the repairs, the seventeen runs passed (23 of 23
+items) and the unit testbenches 15 of 15. In the twelve paired runs of
+commit 6d4c612 the bench passes 18 of 18 items with the repairs, and on the
+RTL of b66873a the five paired runs fail on the new tests' own checks:
 
 .. code-block:: text
 
-   PASS  bench        23 of 23 items passed, 58 s
-   unit: 15 passed, 0 failed
+   PASS  bench        18 of 18 items passed, 71 s
+   FAIL  bench        13 of 18 items passed, 69 s
+           fail run/test=tables,then=stopped_bank_load: BENCH FAIL check context_delay: channel 0 00000000008bb2c9, expected 0000015ee2a2eac3
+           fail run/test=fifo,then=stop_at_publish: BENCH FAIL check data_matches_model: channel 0 sample 31 of instant 76542: ed5a1548, expected e8ddffa5
+           fail run/test=delay_ramp,then=delay_jump: BENCH FAIL check delay_jump_restarts_channel: channel 0 went on through the load at edge 32323
+           fail run/test=delay_ramp,case=delay_fall,then=repeat_timing: BENCH FAIL check repeat_keeps_output_timing: output 170 of the run steps by 0.550 rad (then 0.000)
+           fail run/test=far_epoch,then=slip_capture: BENCH FAIL check load_time_within_one_period: channel 0 periodic context of the load cycle at edge 56627 is -5.20 periods from its reference
 
 The restart run's figures moved a little (38,097 cycles against 37,819,
 worst stamp error 0.391 periods against 0.473), and the restart table of

@@ -862,7 +862,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`make-signoff-10`
    * - function-6
      - 3fd9aac (bench and unit testbenches)
-     - five RTL repairs (W jumps as restarts, bank loads during a clk_adc reset, the repeat pair's timing, the FIFO's publish point, the reference time capture after lost edges) with five new bench runs that fail on b66873a; 23 of 23 bench items and 15 of 15 unit testbenches pass; the reference toggle gets a 3 ns bound
+     - five RTL repairs (W jumps as restarts, bank loads during a clk_adc reset, the repeat pair's timing, the FIFO's publish point, the reference time capture after lost edges) with five new bench tests, second tests of five of the twelve runs, that fail on b66873a; 18 of 18 bench items and 15 of 15 unit testbenches pass; the reference toggle gets a 3 ns bound
      - not timed
      - not timed
      - not timed
@@ -870,3 +870,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - not run
      - :doc:`function-6`
+   * - eco-14
+     - ea1eaa8's extra ECO round, run by hand in make-signoff-10's build folder (4 threads)
+     - a third ECO round on the second round's extraction, which listed the two monitor bus nets over their limits; 2 cells resized, 0 nets over on its own extraction; sign-off's electrical check then finds no slew pin and 1 capacitance pin 0.04 fF over (u_ephemeris/_07855_/Y)
+     - +0.556 (sign-off, ss)
+     - 0
+     - +0.084
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`eco-14`

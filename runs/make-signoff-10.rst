@@ -123,12 +123,11 @@ input of ``mon_out[57]`` and ten antenna diodes (``ANTENNA_799`` to
    u_monitor_pipe/mon_out[65]$_DFF_PN0_/Q  206.918991  237.061478  -30.142487 (VIOLATED)
    u_monitor_pipe/stage_1[57]$_DFF_PN0_/Q  115.365997  126.147194  -10.781198 (VIOLATED)
 
-Both ECO rounds read their own extraction and flagged neither net (each
-left one other net over its limits). The cause was not found in this
-session. The scan connection from one monitor register to another and the
-ten diodes point to a long net that the repair at the global route sized for
-a shorter one. The next layout should read these two nets in the ECO's
-extraction and in sign-off's side by side.
+Neither net was over its limits before the ECO's second round. That
+round's reroute moved both, and the extraction that the stage runs after it
+listed them, but no round followed to repair them. The ECO stage now runs
+further rounds while its last extraction shows a net over its limits, and a
+third round on this folder left no slew pin over (eco-14).
 
 What was not done
 -----------------

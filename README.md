@@ -22,8 +22,8 @@ clk_adc domain is in reset, the output pair at a repeat keeps its timing,
 the packet FIFO publishes a packet only once its last word is in the SRAM,
 and the reference time is captured and loaded once after lost clk_adc
 edges. The reference toggle into clk_adc now has a 3 ns bound of its own.
-The bench passes 23 of 23 items on the head, five of them new runs that fail
-on the RTL from before the repairs.
+The bench passes 18 of 18 items on the head, and its twelve runs now hold
+five new tests, each of which fails on the RTL from before the repairs.
 
 The latest full run is make-signoff-10
 ([runs/make-signoff-10.rst](runs/make-signoff-10.rst)): `make signoff` and
@@ -83,7 +83,7 @@ database too, and none of them was read.
 Closed: the specification (the Coquimbo-DDC interface specification and
 design plan, under doc/); the review table; the reference model and its
 vectors; the RTL with its changes after freeze, the five repairs of
-function-6 among them; the self-checking testbench (23 of 23 items pass on
+function-6 among them; the self-checking testbench (18 of 18 items pass on
 the head); constraints for the `func` and `shift` modes, with the reference
 toggle's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
@@ -97,7 +97,12 @@ what release 1.0 will hold.
 
 Open: the layout of the repaired RTL, which no full run has yet; and slew
 and capacitance at ss on two nets of the monitor bus (make-signoff-10),
-which is listed in [signoff/pending](signoff/pending). Release 1.0 waits for
+which is listed in [signoff/pending](signoff/pending). The ECO's second
+reroute moved those nets and its extraction listed them with no round left,
+so the ECO stage now runs further rounds while a net is over its limits. A
+third round on make-signoff-10's folder left no slew pin and one
+capacitance pin 0.04 fF over its limit (eco-14,
+[runs/eco-14.rst](runs/eco-14.rst)). Release 1.0 waits for
 a `make signoff` of one commit from a clean checkout whose sign-off passes
 with every project check.
 
