@@ -111,6 +111,15 @@ make-signoff-10's clock tree (0.148 ns late at ss). On make-signoff-10's
 final database and sign-off extraction it reads 0.051 ns late and 0.549 ns
 early at ss, against 6.104 ns either way.
 
+The landing check (``make ci``) of commit ea1eaa8 then ran the bench,
+coverage and mutants through the sign-off command on the repaired RTL:
+line coverage 97.8% (1,659 of 1,697) and branch coverage 97.1% (728 of
+750), with 27 of 30 and 18 of 20 mutants caught. The five survivors are the
+same five as in make-signoff-10's draw (a synchronizer stage and a carry
+register that are never reset, a stamp condition in the packetizer, and
+two conditions in the FIFO and the sample time), so no new test was written
+for them here.
+
 Weaknesses and what was not run
 -------------------------------
 

@@ -68,8 +68,8 @@ alone and are estimates.
 | Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-6 |
 | Restart run: stamp error of the first sample | <= 2 periods | 0.391 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | function-6 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | 97.7% and 96.9% on the RTL from before the repairs | make-signoff-10 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 on the RTL from before the repairs | make-signoff-10 |
+| Line and branch coverage | >= 90% | 97.8% and 97.1% | function-6 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | function-6 |
 | Scan shift through every chain | no wrong bit | 8 chains, 13,351 flops, 0 errors on the final netlist | make-signoff-10 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-10 |
 
