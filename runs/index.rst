@@ -880,3 +880,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - not read
      - :doc:`eco-14`
+   * - grt-22
+     - 990275c (clean checkout, 8 threads), to the global route
+     - the repaired RTL of function-6 through the global route and its report: 107,580 synthesized cells, utilization 46.3%, no overflow, 0 nets over their limits, 22 upper clock nets raised; the first attempt stopped in the floorplan on the toggle bound's register, which the scan replacement dropped
+     - +0.116 (global route's parasitics)
+     - 0
+     - +0.055
+     - 0 (main route)
+     - not run
+     - 935,771 (placement)
+     - :doc:`grt-22`
