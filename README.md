@@ -32,16 +32,18 @@ has the RTL from before the repairs. Its sign-off ended SIGNOFF OPEN with 28
 checks passing, and only electrical open: 17 slew pins and 2 capacitance
 pins at ss, all on two nets of the monitor bus. Our own checks passed 5 of
 5, and the clk_adc insertion delay now meets its limit (3.349 ns at ss).
-The repaired RTL of the head has not been laid out yet, so no layout figure
-below is of the head. Every miss is listed in [signoff/pending](signoff/pending).
+The repaired RTL of the head has been taken only through the global route
+(grt-22, [runs/grt-22.rst](runs/grt-22.rst): setup +0.116 ns at ss, no
+overflow), so no routed figure below is of the head. Every miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)).
 make-signoff-10 ran commit b66873a, whose RTL is that from before the five
 repairs, so its layout figures are not of the head. function-6 ran the
-bench and unit testbenches of commit 3fd9aac, which has the repairs and the
-head's RTL. SRAM timing and power rest on the macros' typical-corner model
+bench and unit testbenches of commits 3fd9aac and 6d4c612, which have the
+repairs and the head's RTL, and takes coverage and mutants from the landing
+check of commit ea1eaa8. SRAM timing and power rest on the macros' typical-corner model
 alone and are estimates.
 
 | Target | Limit | Measured | Run |
