@@ -115,10 +115,22 @@ The landing check (``make ci``) of commit ea1eaa8 then ran the bench,
 coverage and mutants through the sign-off command on the repaired RTL:
 line coverage 97.8% (1,659 of 1,697) and branch coverage 97.1% (728 of
 750), with 27 of 30 and 18 of 20 mutants caught. The five survivors are the
-same five as in make-signoff-10's draw (a synchronizer stage and a carry
-register that are never reset, a stamp condition in the packetizer, and
-two conditions in the FIFO and the sample time), so no new test was written
-for them here.
+same five as in make-signoff-10's draw. Reading them gave no new test:
+
+* 99 (the sample time's own seconds taken in every cycle) and 98 (the
+  first-word term of the FIFO's drop) change nothing at the ports. The
+  first needs a reference time that is never a multiple of 100,000 ps, and
+  the packetizer never writes a word that is both first and last.
+* 28 (the sample time's low carry never reset) feeds only the count before
+  the first load, which nothing reads.
+* 17 (the copy request's first synchronizer stage never reset) moves the
+  reload one clk_pkt cycle earlier after ``rst_pkt_n``, inside the few
+  cycles that the specification allows.
+* 24 (a stamp condition in the packetizer, channel 1) acts only when a data
+  packet's first sample is a repeated output within R sample periods of a
+  second boundary. The bench reaches a second boundary only by running
+  clk_ref through 10^7 edges, about 17 minutes of simulation, so it stays a
+  survivor.
 
 Weaknesses and what was not run
 -------------------------------
