@@ -5,32 +5,41 @@
 proc nets_over_limits {} {
   set over {}
   foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    set report [sta::redirect_string_end]
-    foreach line [split $report "\n"] {
-      if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
-        continue
-      }
-      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name limit]} {
-        error "repair: unparsed line '$line' in the $check report"
-      }
-      if {$check eq "-max_slew" && $limit < 1.0} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        set net [get_nets -of_objects $pin]
-      } else {
-        set net [get_nets -quiet $name]
-      }
-      if {![llength $net]} {
-        error "repair: no net for $name in the $check report"
-      }
-      dict set over [get_full_name $net] $net
-    }
+    add_limit_misses over $check -violators
   }
+
+  # The violators' list leaves out capacitance misses under 1 fF (u_ephemeris/_07855_/Y at 15.61
+  # against 15.57 fF in eco-14, which sign-off failed), so the worst pins are read as well.
+  add_limit_misses over -max_capacitance -max_count 200
   return $over
+}
+
+proc add_limit_misses {over_name check args} {
+  upvar 1 $over_name over
+  sta::redirect_string_begin
+  report_check_types $check {*}$args -digits 5
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\((VIOLATED|MET)\)$} $line -> name limit status]} {
+      error "repair: unparsed line '$line' in the $check report"
+    }
+    if {$status eq "MET" || ($check eq "-max_slew" && $limit < 1.0)} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {![llength $net]} {
+      error "repair: no net for $name in the $check report"
+    }
+    dict set over [get_full_name $net] $net
+  }
 }
 
 # Master and location of every cell, so that only new, resized and moved ones are placed and
