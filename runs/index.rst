@@ -890,3 +890,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not run
      - 935,771 (placement)
      - :doc:`grt-22`
+   * - make-signoff-11
+     - 43a9411 (clean checkout, 8 threads), ``make signoff``
+     - the repaired RTL through the detailed route (0 violations after three antenna rounds) into the ECO's first round, which was ended in its reroute so that the work could land; no sign-off; first use of the capacitance listing that sees misses under 1 fF
+     - +0.261 (ECO's extraction of the routed block, ss)
+     - 0
+     - +0.059
+     - 0 (global route)
+     - 0 (router, before the ECO)
+     - not read
+     - :doc:`make-signoff-11`

@@ -25,16 +25,20 @@ edges. The reference toggle into clk_adc now has a 3 ns bound of its own.
 The bench passes 18 of 18 items on the head, and its twelve runs now hold
 five new tests, each of which fails on the RTL from before the repairs.
 
-The latest full run is make-signoff-10
+The latest full run to sign-off is make-signoff-10
 ([runs/make-signoff-10.rst](runs/make-signoff-10.rst)): `make signoff` and
 `make handoff` of commit b66873a from a clean checkout at 8 threads, which
 has the RTL from before the repairs. Its sign-off ended SIGNOFF OPEN with 28
 checks passing, and only electrical open: 17 slew pins and 2 capacitance
 pins at ss, all on two nets of the monitor bus. Our own checks passed 5 of
 5, and the clk_adc insertion delay now meets its limit (3.349 ns at ss).
-The repaired RTL of the head has been taken only through the global route
-(grt-22, [runs/grt-22.rst](runs/grt-22.rst): setup +0.116 ns at ss, no
-overflow), so no routed figure below is of the head. Every miss is listed in [signoff/pending](signoff/pending).
+The repaired RTL has been routed once, by make-signoff-11
+([runs/make-signoff-11.rst](runs/make-signoff-11.rst), commit 43a9411): the
+detailed route ended with no violation after three antenna rounds, with
+setup +0.261 ns and hold +0.059 ns at ss on the ECO's extraction before any
+change, and the run was ended in the ECO's first round, so it has no
+sign-off and no final figure. No routed figure in the table below is of the
+head's RTL. Every miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -90,23 +94,25 @@ the head); constraints for the `func` and `shift` modes, with the reference
 toggle's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
 buffers beside the SRAM pins, repair on the global route's parasitics before
-and after the antenna repair, and a timing ECO stage in two rounds that
+and after the antenna repair, and a timing ECO stage of two to four rounds that
 routes clean; setup, hold, recovery and removal at every corner in both
 modes; the clock insertion and skew targets; DRC and LVS of the GDS; the
 hand-off target; the frozen outline and a buffer at every port; the scan
 shift and four-state reset simulations; and the release notes, which say
 what release 1.0 will hold.
 
-Open: the layout of the repaired RTL, which no full run has yet; and slew
-and capacitance at ss on two nets of the monitor bus (make-signoff-10),
-which is listed in [signoff/pending](signoff/pending). The ECO's second
-reroute moved those nets and its extraction listed them with no round left,
-so the ECO stage now runs further rounds while a net is over its limits. A
-third round on make-signoff-10's folder left no slew pin and one
-capacitance pin 0.04 fF over its limit (eco-14,
-[runs/eco-14.rst](runs/eco-14.rst)). Release 1.0 waits for
-a `make signoff` of one commit from a clean checkout whose sign-off passes
-with every project check.
+Open: the layout and sign-off of the repaired RTL, which make-signoff-11
+took through the detailed route and into the ECO; and slew and capacitance
+at ss (make-signoff-10), which is listed in
+[signoff/pending](signoff/pending). The ECO's second reroute moved two
+monitor bus nets and its extraction listed them with no round left, so the
+ECO stage now runs further rounds while a net is over its limits. A third
+round on make-signoff-10's folder left one capacitance pin 0.04 fF over its
+limit (eco-14, [runs/eco-14.rst](runs/eco-14.rst)), which the ECO did not
+see because the check's violators' listing leaves out misses under 1 fF;
+the ECO now also reads the full listing of the worst capacitance pins.
+Release 1.0 waits for a `make signoff` of one commit from a clean checkout
+whose sign-off passes with every project check.
 
 ## Tools
 
