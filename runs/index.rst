@@ -892,7 +892,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`grt-22`
    * - make-signoff-11
      - 43a9411 (clean checkout, 8 threads), ``make signoff``
-     - the repaired RTL through the detailed route (0 violations after three antenna rounds) into the ECO's first round, which was ended in its reroute so that the work could land; no sign-off; first use of the capacitance listing that sees misses under 1 fF
+     - the repaired RTL through the detailed route (0 violations after three antenna rounds) and the ECO's first round (setup +0.253 ns, hold +0.107 ns, 2 nets over their limits on its extraction) and stopped in the second round's reroute so that the work could land; no sign-off; first use of the capacitance listing that sees misses under 1 fF
      - +0.261 (ECO's extraction of the routed block, ss)
      - 0
      - +0.059

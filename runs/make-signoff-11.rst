@@ -1,5 +1,5 @@
-make-signoff-11: ``make signoff`` of commit 43a9411, ended in the ECO
-=====================================================================
+make-signoff-11: ``make signoff`` of commit 43a9411, stopped in the ECO
+=======================================================================
 
 ``make signoff`` ran on a fresh clone with an empty build folder, at 8
 threads pinned to 8 cores, from 02:40 UTC. The clone was made at commit
@@ -7,9 +7,9 @@ threads pinned to 8 cores, from 02:40 UTC. The clone was made at commit
 reads the one file that differs (``repair_common.tcl``, read from the global
 route on), so every stage ran with the inputs of 43a9411. It is the first
 full run of the RTL with the five repairs of function-6 and the first with
-the ECO's further rounds. It reached the ECO's first round and was ended
-there, in that round's detailed route, about five hours in, so that the
-session's work could land. It gives no sign-off and no final figure.
+the ECO's further rounds. It finished the ECO's first round and was stopped
+at 08:22 in the second round's detailed route, so that the work could land.
+It gives no sign-off and no final figure.
 
 Stages
 ------
@@ -30,8 +30,9 @@ Stages
    * - detailed route with three antenna rounds
      - 3 h 10 min (03:15 to 06:25)
    * - ECO, first round
-     - from 06:25; its detailed route alone took 57 min, and its antenna
-       reroute was still running at 07:45
+     - 1 h 18 min (06:25 to 07:43), 57 min of it in the detailed route
+   * - ECO, second round
+     - from 07:46, stopped at 08:22 in its detailed route
 
 The global route matched grt-22, which ran the same RTL:
 
@@ -84,7 +85,28 @@ behind the difference were not read in this run.
 
 The ECO's detailed route then ran 57 min, while make-signoff-10's whole
 first round took 26 min. Most of its iterations used about one core (CPU
-time close to elapsed time). The cause was not looked for.
+time close to elapsed time). The cause was not looked for. The round's own
+extraction afterwards:
+
+.. code-block:: text
+
+   eco_report: 1 shift-mode hold links below 0.03 ns over both corners
+   worst slack max 0.253
+   worst slack min 0.107
+   eco_figures: 2 nets over their slew or capacitance limit
+   eco_figures: over its limits: net10451
+   eco_figures: over its limits: net524
+
+The second round took those two nets and the one hold link:
+
+.. code-block:: text
+
+   eco: 1 delay cells for shift-mode hold
+   eco: 1 long nets split along their route, 1 buffers
+   eco: 4 cells new, resized or moved, 8 wires destroyed
+
+Its detailed route was at one violation in its eleventh iteration when the
+run was stopped.
 
 The ECO's check of capacitance
 ------------------------------

@@ -36,7 +36,7 @@ The repaired RTL has been routed once, by make-signoff-11
 ([runs/make-signoff-11.rst](runs/make-signoff-11.rst), commit 43a9411): the
 detailed route ended with no violation after three antenna rounds, with
 setup +0.261 ns and hold +0.059 ns at ss on the ECO's extraction before any
-change, and the run was ended in the ECO's first round, so it has no
+change, and the run was stopped in the ECO's second round, so it has no
 sign-off and no final figure. No routed figure in the table below is of the
 head's RTL. Every miss is listed in [signoff/pending](signoff/pending).
 
