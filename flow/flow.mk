@@ -42,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: views synth floorplan place cts grt route eco finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
+.PHONY: views synth floorplan place cts grt route eco-first eco-second eco finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
 
 VIEWS_RUN = python3 scripts/make_flow_views.py --out $(FLOW_VIEWS)
 SYNTH_RUN = rm -f $(FLOW_RESULTS)/1_* && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
@@ -59,8 +59,11 @@ GRT_INPUTS := $(FLOW_STAMPS)/cts.sha flow/config.mk flow/backend.mk $(BACKEND_SD
   $(addprefix flow/scripts/,route_setup.tcl padding.tcl grt_repair.tcl grt_setup.tcl repair_common.tcl clock_guides.tcl)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt.sha flow/config.mk flow/backend.mk \
   $(addprefix flow/scripts/,padding.tcl route_antennas.tcl worker_edges.tcl)
-ECO_INPUTS := $(FLOW_STAMPS)/route.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
+ECO_SETTINGS := flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
   $(addprefix flow/scripts/,eco_report.tcl eco_figures.tcl eco.tcl eco_guides.tcl repair_common.tcl padding.tcl worker_edges.tcl clock_guides.tcl)
+ECO_FIRST_INPUTS := $(FLOW_STAMPS)/route.sha $(ECO_SETTINGS)
+ECO_SECOND_INPUTS := $(FLOW_STAMPS)/eco_first.sha $(ECO_SETTINGS)
+ECO_INPUTS := $(FLOW_STAMPS)/eco_second.sha $(ECO_SETTINGS)
 FINISH_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk
 
 CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
@@ -76,33 +79,33 @@ ROUTE_RUN = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_
 # Each reroute can move neighbouring wires too: in make-signoff-10 the second round's reroute
 # left two monitor bus nets over their limits that no round had seen before. Further rounds
 # therefore follow, up to four in all, while the last extraction shows a net over its limits.
+# Each round is a stage of its own, with a stamp and a database, so that a stopped run takes up
+# again at the round that it did not finish (a round takes about an hour).
 ECO_DIR := $(FLOW_BUILD)/eco
-ECO_RUN = mkdir -p $(ECO_DIR) && cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
-  ECO_DB=$(abspath $(FLOW_BUILD)/routed.odb) ECO_OUT=$(abspath $(ECO_DIR))/routed \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_routed && \
-  ECO_OUT=$(abspath $(ECO_DIR))/routed $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco && \
-  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
-  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/eco \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_eco && \
-  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/eco \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures && \
-  ECO_OUT=$(abspath $(ECO_DIR))/eco $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco_second && \
-  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
-  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/second \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_second && \
-  ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/second \
-    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_second && \
-  previous=second && for round in third fourth; do \
+
+# $(call eco_report,DB,NAME): extraction of DB and its shift-mode hold misses, as ECO_DIR/NAME
+eco_report = ECO_DB=$(abspath $(1)) ECO_OUT=$(abspath $(ECO_DIR))/$(2) \
+  $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_$(2)
+
+# $(call eco_round,NAME,DB,FROM): one round on DB and its extraction FROM, saved as ECO_DIR/NAME.odb
+# with its own extraction and the nets over their limits on it
+eco_round = mkdir -p $(ECO_DIR) && cp $(2) $(FLOW_RESULTS)/5_route.odb && \
+  ECO_OUT=$(abspath $(ECO_DIR))/$(3) $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco_$(1) && \
+  cp $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/$(1).odb && \
+  $(call eco_report,$(ECO_DIR)/$(1).odb,$(1)) && \
+  ECO_DB=$(abspath $(ECO_DIR))/$(1).odb ECO_OUT=$(abspath $(ECO_DIR))/$(1) \
+    $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_$(1)
+
+ECO_FIRST_RUN = mkdir -p $(ECO_DIR) && $(call eco_report,$(FLOW_BUILD)/routed.odb,routed) && \
+  $(call eco_round,first,$(FLOW_BUILD)/routed.odb,routed)
+ECO_SECOND_RUN = $(call eco_round,second,$(ECO_DIR)/first.odb,first)
+ECO_RUN = previous=second && for round in third fourth; do \
     grep -q '^eco_figures: 0 nets over' $(FLOW_LOGS)/eco_figures_$$previous.log && break; \
-    ECO_OUT=$(abspath $(ECO_DIR))/$$previous $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco_$$round && \
-    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb && \
-    ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/$$round \
-      $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_report.tcl) RUN_LOG_NAME_STEM=eco_report_$$round && \
-    ECO_DB=$(abspath $(FLOW_BUILD)/eco.odb) ECO_OUT=$(abspath $(ECO_DIR))/$$round \
-      $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_$$round || exit 1; \
+    $(call eco_round,$$round,$(ECO_DIR)/$$previous.odb,$$previous) || exit 1; \
     previous=$$round; \
-  done
-FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && $(ORFS_BACKEND) do-finish do-gds
+  done && cp $(ECO_DIR)/$$previous.odb $(FLOW_BUILD)/eco.odb
+FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+  $(ORFS_BACKEND) do-finish do-gds
 
 views:
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(FLOW_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef,$(VIEWS_RUN))
@@ -147,7 +150,13 @@ flow-route-report-fault:
 	fi
 	grep 'FAIL no route guides' $(FLOW_BUILD)/fault/route_report.log
 
-eco: route
+eco-first: route
+	$(call flow_stage,eco_first,$(ECO_FIRST_INPUTS),$(ECO_DIR)/first.odb,$(ECO_FIRST_RUN))
+
+eco-second: eco-first
+	$(call flow_stage,eco_second,$(ECO_SECOND_INPUTS),$(ECO_DIR)/second.odb,$(ECO_SECOND_RUN))
+
+eco: eco-second
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,$(ECO_RUN))
 
 finish: eco
