@@ -900,3 +900,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (router, before the ECO)
      - not read
      - :doc:`make-signoff-11`
+   * - make-signoff-12
+     - a8d11ff (clean checkout, 8 threads), ``make signoff``
+     - the repaired RTL again, with the same figures as make-signoff-11 at every stage reached (global route, detailed route, ECO's first round: setup +0.253 ns, hold +0.107 ns, 2 nets over their limits); stopped in the ECO's second round so that the work could land; no sign-off; the stages' times, and the ECO rounds made stages of their own
+     - +0.261 (ECO's extraction of the routed block, ss)
+     - 0
+     - +0.059
+     - 0 (global route)
+     - 0 (router, before the ECO)
+     - not read
+     - :doc:`make-signoff-12`

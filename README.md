@@ -32,12 +32,15 @@ has the RTL from before the repairs. Its sign-off ended SIGNOFF OPEN with 28
 checks passing, and only electrical open: 17 slew pins and 2 capacitance
 pins at ss, all on two nets of the monitor bus. Our own checks passed 5 of
 5, and the clk_adc insertion delay now meets its limit (3.349 ns at ss).
-The repaired RTL has been routed once, by make-signoff-11
-([runs/make-signoff-11.rst](runs/make-signoff-11.rst), commit 43a9411): the
-detailed route ended with no violation after three antenna rounds, with
-setup +0.261 ns and hold +0.059 ns at ss on the ECO's extraction before any
-change, and the run was stopped in the ECO's second round, so it has no
-sign-off and no final figure. No routed figure in the table below is of the
+The repaired RTL has been routed twice, by make-signoff-11
+([runs/make-signoff-11.rst](runs/make-signoff-11.rst), commit 43a9411) and
+make-signoff-12 ([runs/make-signoff-12.rst](runs/make-signoff-12.rst), commit
+a8d11ff, the same flow inputs), with the same figures: the detailed route
+ended with no violation after three antenna rounds, with setup +0.261 ns and
+hold +0.059 ns at ss on the ECO's extraction before any change, and the ECO's
+first round left setup +0.253 ns, hold +0.107 ns and two nets over their
+limits. Both runs were stopped in the ECO's second round, so neither has a
+sign-off or a final figure. No routed figure in the table below is of the
 head's RTL. Every miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -102,7 +105,10 @@ shift and four-state reset simulations; and the release notes, which say
 what release 1.0 will hold.
 
 Open: the layout and sign-off of the repaired RTL, which make-signoff-11
-took through the detailed route and into the ECO; and slew and capacitance
+and make-signoff-12 took through the detailed route and into the ECO's
+second round (a full run needs about 6.5 h on this machine, and the ECO's
+first two rounds are now stages of their own, so a stopped run starts again
+at the round it had not finished); and slew and capacitance
 at ss (make-signoff-10), which is listed in
 [signoff/pending](signoff/pending). The ECO's second reroute moved two
 monitor bus nets and its extraction listed them with no round left, so the
