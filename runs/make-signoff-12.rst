@@ -1,12 +1,14 @@
-make-signoff-12: ``make signoff`` of commit a8d11ff, stopped in the ECO
-=======================================================================
+make-signoff-12: ``make signoff`` of commit a8d11ff, SIGNOFF FAIL on a stale pending row
+=========================================================================================
 
 ``make signoff`` ran on a fresh clone of commit a8d11ff with an empty build
 folder, at 8 threads pinned to 8 cores, from 16:23 UTC. Its flow inputs
 are those of make-signoff-11 (43a9411): the commits between them change
 records and the README only. It is the second full run of the repaired RTL.
-It finished the ECO's first round and was in the second round when the
-work had to land, so it gives no sign-off and no final figure.
+It ran to the end: the ECO's second round left no net over its limits, and
+sign-off passed 28 checks and failed one, electrical, only because the
+pending row for electrical had nothing left under it. Every project check
+passed.
 
 Stages
 ------
@@ -33,8 +35,14 @@ Stages
      - 19:48 to 21:21, 1 h 33 min (1 h 4 min of detailed route)
      - 1 h 18 min (57 min)
    * - ECO, second round
-     - from 21:21, stopped in its detailed route
+     - 21:21 to 22:14 (25 min of detailed route)
      - from 07:46, stopped in its detailed route
+   * - finishing, sign-off and project checks
+     - to 22:48
+     - not reached
+   * - ``make handoff``
+     - 22:48 to 23:05, passed
+     - not reached
 
 The run repeats make-signoff-11 line for line, as a run at a fixed thread
 count should:
@@ -80,21 +88,68 @@ round one or two more, so a full run would reach the end of sign-off after
 about 6.5 h on this machine (this run's stages, with make-signoff-10's
 times for finishing and sign-off).
 
+The ECO's second round and sign-off
+-----------------------------------
+
+.. code-block:: text
+
+   eco: 1 delay cells for shift-mode hold
+   eco: 1 long nets split along their route, 1 buffers
+   eco: 4 cells new, resized or moved, 8 wires destroyed
+   eco_report: 0 shift-mode hold links below 0.03 ns over both corners
+   worst slack max 0.252
+   worst slack min 0.107
+   eco_figures: 0 nets over their slew or capacitance limit
+
+   FAIL  electrical   19 of 20 items passed, 380 s
+           fail pending/*: nothing fails under the pending row ddc:electrical:*: remove the row
+   SIGNOFF FAIL ddc (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 4 passed, 1 failed in 31 min
+
+The four project checks (floorplan, clock figures, scan shift with 13,483
+flops on 8 chains and 0 errors, four-state reset) passed. The row has been
+removed, so the next sign-off of this database can pass; it was not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's report)
+     - make-signoff-10 (old RTL)
+     - make-signoff-12
+   * - setup slack, func, ss
+     - +0.555 ns
+     - +0.253 ns
+   * - hold slack, worst (shift, ff)
+     - +0.084 ns
+     - +0.050 ns
+   * - hold slack, func, ff
+     - +0.097 ns
+     - +0.095 ns
+   * - static IR drop
+     - 0.039%
+     - 0.059% (1.07 mV), an estimate
+   * - power, workload at R = 16
+     - 130.3 mW
+     - 131.3 mW, an estimate for the SRAMs
+   * - cell area
+     - 975,805 um2
+     - 983,313 um2
+
 Change after this run
 ---------------------
 
 The first two ECO rounds are now stages of their own, each with a stamp and
 a database (``build/flow/eco/first.odb`` and ``second.odb``), so that a run
 stopped in a later round no longer repeats the earlier ones (commit
-99b8d5d). In this run's build folder the first round's database,
-extraction and logs were copied to the new names and its stamp was written
-with the new rule's hash of the same inputs, so ``make signoff`` in that
-clone, moved to the head, starts at the second round.
+99b8d5d). In this run's build folder both rounds' databases were copied to the new
+names and their stamps were written with the new rule's hash of the same
+inputs.
 
 What was not done
 -----------------
 
-The ECO's second round, finishing, sign-off, the project's checks and
-``make handoff`` did not finish, so nothing of the repaired RTL is signed off
-or measured after the ECO. The causes of the longer main pass and of the
-one-core iterations were not read further.
+Sign-off was not run again without the stale row, the clock insertion and
+skew figures were not copied here from the clock figures' log (the check
+passed), and no layout picture or sign-off record table was taken from this
+run. The causes of the longer main pass and of the one-core iterations were
+not read further.

@@ -39,8 +39,11 @@ a8d11ff, the same flow inputs), with the same figures: the detailed route
 ended with no violation after three antenna rounds, with setup +0.261 ns and
 hold +0.059 ns at ss on the ECO's extraction before any change, and the ECO's
 first round left setup +0.253 ns, hold +0.107 ns and two nets over their
-limits. Both runs were stopped in the ECO's second round, so neither has a
-sign-off or a final figure. No routed figure in the table below is of the
+limits. make-signoff-12 then ran to the end: its sign-off passed 28 checks and
+failed electrical only because the pending row for electrical had nothing
+left under it, and our own checks passed 4 of 4. The row is removed, and
+sign-off of that database has not been run again, so the block is still
+not signed off. No routed figure in the table below is of the
 head's RTL. Every miss is listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
