@@ -107,19 +107,12 @@ hand-off target; the frozen outline and a buffer at every port; the scan
 shift and four-state reset simulations; and the release notes, which say
 what release 1.0 will hold.
 
-Open: the layout and sign-off of the repaired RTL, which make-signoff-11
-and make-signoff-12 took through the detailed route and into the ECO's
-second round (a full run needs about 6.5 h on this machine, and the ECO's
-first two rounds are now stages of their own, so a stopped run starts again
-at the round it had not finished); and slew and capacitance
-at ss (make-signoff-10), which is listed in
-[signoff/pending](signoff/pending). The ECO's second reroute moved two
-monitor bus nets and its extraction listed them with no round left, so the
-ECO stage now runs further rounds while a net is over its limits. A third
-round on make-signoff-10's folder left one capacitance pin 0.04 fF over its
-limit (eco-14, [runs/eco-14.rst](runs/eco-14.rst)), which the ECO did not
-see because the check's violators' listing leaves out misses under 1 fF;
-the ECO now also reads the full listing of the worst capacitance pins.
+Open: the sign-off of the repaired RTL. make-signoff-12 reached the end with
+every check passing except electrical, which failed only on a pending row
+that no longer had a miss under it; the row is removed and sign-off has not
+been run again on that database. A full run needs about 6.5 h on this
+machine, and the ECO's first two rounds are now stages of their own, so a
+stopped run starts again at the round it had not finished.
 Release 1.0 waits for a `make signoff` of one commit from a clean checkout
 whose sign-off passes with every project check.
 
