@@ -417,7 +417,8 @@ Context packets
 
 A channel sends a context packet (a) after every restart, with the stamp of
 the run's first data packet, with bit 0 set and bit 1 set if the restart falls
-on the first evaluation load after a slip; (b) at the first evaluation load
+on the load cycle at which a slip restarts the running channels (see
+Ephemeris); (b) at the first evaluation load
 after a drop or repeat, with bit 2 or 3 set and the time of the load; and (c)
 at every ``CONTEXT_INTERVAL``-th evaluation load while its clock gate is open,
 other than the load of its own restart (never when it is 0). The loads are
@@ -729,10 +730,17 @@ that every clock, pipeline and handshake that it clears has seen it.
        parser, the transmitter, the packet counts, the monitor stages and the
        whole packet FIFO. The clk_adc side abandons every packet in assembly,
        and each queue then accepts only packets started after the reset. A
-       packet counts as started when its first word enters the FIFO, a few
-       clk_adc cycles after its load or its first sample, so the context
-       packet of a load up to about 2 clk_adc cycles before the end of the
-       reset can still be sent. A running channel then stops as for
+       packet counts as started when its first word enters the FIFO, after
+       its load, or after its first sample has reached the packetizer (the
+       pass lead plus N + 28 cycles after that sample's output instant). The
+       shared engine writes the job in progress and the data headers of
+       lower channels first, so with two channels the first word of a data
+       packet enters at most 28 clk_adc cycles after that point. A context
+       packet can also wait for both headers, both restart context packets,
+       the lower channel's load context packet and the sample words written
+       meanwhile, so it enters 3 to 80 cycles after its load, and the
+       context packet of a load up to 80 cycles before the end of the reset
+       can still be sent. A running channel then stops as for
        ``RUN`` = 0. The data packet that it finishes is discarded if it was
        started before the end of the reset, which is always so for a reset
        longer than 40 clk_adc cycles. Until its gate closes, up to 32R cycles
