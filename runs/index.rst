@@ -901,12 +901,12 @@ before the clock tree. Area is the standard-cell area without macros.
      - not read
      - :doc:`make-signoff-11`
    * - make-signoff-12
-     - a8d11ff (clean checkout, 8 threads), ``make signoff``
-     - the repaired RTL again, with the same figures as make-signoff-11 at every stage reached (global route, detailed route, ECO's first round: setup +0.253 ns, hold +0.107 ns, 2 nets over their limits); stopped in the ECO's second round so that the work could land; no sign-off; the stages' times, and the ECO rounds made stages of their own
-     - +0.261 (ECO's extraction of the routed block, ss)
+     - a8d11ff (clean checkout, 8 threads), ``make signoff``, then ``make signoff`` again at 1b56490 on the same build
+     - the RTL with the first five repairs, with the same figures as make-signoff-11 up to the ECO's first round; the second round left 0 nets over their limits; the first sign-off failed only on a stale pending row, and the second gave SIGNOFF PASS with our own four checks passing; not the layout of the head's RTL, which has three more repairs
+     - +0.253 (sign-off, func, ss)
      - 0
-     - +0.059
+     - +0.050 (sign-off, shift, ff)
      - 0 (global route)
-     - 0 (router, before the ECO)
-     - not read
+     - 0 (sign-off's DRC deck and router)
+     - 983,313 um2 of cells
      - :doc:`make-signoff-12`

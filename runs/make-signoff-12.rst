@@ -145,11 +145,78 @@ stopped in a later round no longer repeats the earlier ones (commit
 names and their stamps were written with the new rule's hash of the same
 inputs.
 
+Sign-off again
+--------------
+
+With the stale row gone, ``make signoff`` was run once more in the same
+clone at commit 1b56490 (which changes only documents, records and the
+pending list against a8d11ff's flow inputs). Every flow stamp up to the
+ECO's second round matched, so the ECO stage copied its database, the
+finish stage ran again (about 7 minutes) and the sign-off command and our
+own checks followed, pinned to 8 cores:
+
+.. code-block:: text
+
+   flow: eco_first is up to date
+   flow: eco_second is up to date
+   == signoff: signoff run signoff/ddc.toml -j 8 --record
+      signoff: pass (1707 s)
+   == floorplan: make --no-print-directory flow-check-floorplan
+      floorplan: pass (7 s)
+   == clock-figures: make --no-print-directory clock-figures CLOCK_DB=build/flow/results/sky130hd/ddc/base/6_final.odb
+      clock-figures: pass (146 s)
+   == scan-sim: make --no-print-directory scan-sim SCAN_DB=build/flow/results/sky130hd/ddc/base/6_final.odb
+      scan-sim: pass (113 s)
+   == reset-sim: make --no-print-directory reset-sim
+      reset-sim: pass (14 s)
+   SIGNOFF PASS ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed in 33 min
+
+The figures are those of the run above (setup +0.253 ns at ss, worst hold
++0.050 ns in shift at ff). The clock figures at ss, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (mode)
+     - Earliest
+     - Insertion
+     - Skew
+   * - clk_adc (func)
+     - 2.824 ns
+     - 3.354 ns
+     - 0.530 ns
+   * - clk_pkt (func)
+     - 2.561 ns
+     - 2.896 ns
+     - 0.336 ns
+   * - clk_adc (shift)
+     - 2.918 ns
+     - 3.448 ns
+     - 0.530 ns
+   * - clk_pkt (shift)
+     - 2.690 ns
+     - 3.026 ns
+     - 0.336 ns
+
+The reference toggle reaches its synchroniser 0.413 ns late and 0.285 ns
+early after the clk_adc edge at ss (0.019 and 0.217 ns at ff), against
+6.104 ns either way. Removal is +0.129 ns at the worst (func, ff), and
+recovery +5.296 ns (func, ss). runs/signoff.csv now holds this sign-off's
+record, and the layout picture runs/images/make-signoff-12.png is drawn from
+its DEF by ``scripts/layout_picture.py``.
+
+This database is of the RTL with the first five repairs. Three more faults
+were found in it afterwards (a stopping channel at a jump of W, a lowered
+FIR_TAPS during a pass, and the sample time after two close clk_adc gaps),
+so it is not the layout of the repaired design, and no release was made
+from it.
+
 What was not done
 -----------------
 
-Sign-off was not run again without the stale row, the clock insertion and
-skew figures were not copied here from the clock figures' log (the check
-passed), and no layout picture or sign-off record table was taken from this
-run. The causes of the longer main pass and of the one-core iterations were
-not read further.
+The sign-off figures come from a run whose ECO rounds were adopted from the
+old stage names by hand-written stamps and whose sign-off was a second pass
+on the same database, not a single ``make signoff`` from a clean checkout.
+The causes of the longer main pass and of the one-core iterations were not
+read further. ``make handoff`` was not run again after the finish stage.
