@@ -247,7 +247,11 @@ active coefficient bank. CIC outputs from before a restart count as zero.
 The FIR pass of output m reads tap k at output phase k. It starts at the
 output phase 0 that follows output instant m by the pass lead, which is 33
 cycles at R = 16 and R + 1 cycles at larger R (33, 65, 129 and 257 for R = 32
-to 256).
+to 256). A pass takes N from the copy of the registers in the cycle of its
+phase 0 and keeps it to its end, so after a reload of ``FIR_TAPS`` every
+output is computed with either the old N or the new N. The first pass that
+starts after the reload takes the new N, and a pass in progress at the reload
+finishes with the old N.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -679,14 +683,10 @@ stopping at a slip is not restarted. Its open data packet is discarded and it
 stops. A data packet that is open at such a reload is finished if its last
 sample comes before the restart, and it is discarded, and never counted, if
 not. A channel that is stopping at the load cycle of such a restart is not
-restarted. It finishes its data packet and stops. An output takes the new N if
-its FIR pass starts after the reload, and the old N if its pass has ended
-before it. A pass in progress at a reload that lowers N reads no coefficient
-for its taps from the new N onwards, so its output is undefined. Note that
-after a change of R the samples of a packet so finished come from the old
-filter state at the new R, so a receiver that changes R while running must
-discard the data packets stamped before the time of the restart's context
-packet.
+restarted. It finishes its data packet and stops. Note that after a change of
+R the samples of a packet so finished come from the old filter state at the
+new R, so a receiver that changes R while running must discard the data
+packets stamped before the time of the restart's context packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, at every slip for each running channel, and at

@@ -104,7 +104,21 @@ module ddc_sequencer
     end
   end
 
-  assign coefficient_read_enable = (phase < mirror_fir_taps);
+  // Tap count of the pass in progress, taken at phase 0 as the FIR takes its
+  // own. Holding it to the end of the pass keeps its last taps reading
+  // coefficients when a reload lowers N. The count of the previous pass
+  // enables phase 0 itself, since N is never 0.
+  logic [7:0] pass_taps;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_taps <= 8'd1;
+    end else if (phase == 8'd0) begin
+      pass_taps <= mirror_fir_taps;
+    end
+  end
+
+  assign coefficient_read_enable = (phase < pass_taps);
   assign coefficient_read_address = {coefficient_bank_active, phase[6:0]};
 
   // Evaluation requests. Every load cycle wants one, reset wants the first

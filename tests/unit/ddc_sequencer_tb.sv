@@ -41,6 +41,7 @@ module ddc_sequencer_tb;
   logic          evaluation_done = 1'b0;
   logic [NC-1:0] run_level = '0;
   logic [NC-1:0] packet_busy = '0;
+  logic [NC-1:0] restart_request = '0;
   logic [9:0]    cycle_count;
   logic [7:0]    phase;
   logic          load;
@@ -70,7 +71,7 @@ module ddc_sequencer_tb;
     .evaluation_done         (evaluation_done),
     .run_level               (run_level),
     .packet_busy             (packet_busy),
-    .restart_request         ('0),
+    .restart_request         (restart_request),
     .cycle_count             (cycle_count),
     .phase                   (phase),
     .load                    (load),
@@ -148,6 +149,7 @@ module ddc_sequencer_tb;
   int   evaluate_count_at_zero = 0;
   int   restarts [NC];
   logic [1:0] expect_tag = '0;
+  logic [7:0] expect_pass_taps = 8'd1;
 
   always @(posedge clk) begin
     logic [7:0] mask;
@@ -155,6 +157,7 @@ module ddc_sequencer_tb;
     if (!rst_n) begin
       cycles_since_release <= 0;
       expect_tag <= '0;
+      expect_pass_taps <= 8'd1;
       check(cycle_count == 10'd0 && !load && !evaluate && gate_enable == '0, "outputs in reset");
     end else begin
       cycles_since_release <= cycles_since_release + 1;
@@ -167,7 +170,11 @@ module ddc_sequencer_tb;
       end
       check(coefficient_read_address[6:0] == phase[6:0]
             && coefficient_read_address[7] == coefficient_bank_active, "coefficient address");
-      check(coefficient_read_enable == (phase < fir_taps), "coefficient read enable");
+      // A pass reads the taps of the count in force at its phase 0
+      check(coefficient_read_enable == (phase < expect_pass_taps), "coefficient read enable");
+      if (phase == 8'd0) begin
+        expect_pass_taps <= fir_taps;
+      end
       if (load) begin
         loads++;
         check(cycle_count == 10'd0, "load in a load cycle");
@@ -278,11 +285,19 @@ module ddc_sequencer_tb;
     check(channel_restart == 2'b11 && restart_slip && cycles_since_release - restart_count == 2048 - 901,
           $sformatf("restart after the late slip at the second load cycle (%0d cycles)", cycles_since_release - restart_count));
 
-    // Change of R while running
+    // Change of R while running, then fewer taps during a pass
     wait_cycles(100);
     @(negedge clk);
     decim_log2 = 4'd6;
     fir_taps = 8'd64;
+    @(posedge clk iff (phase == 8'd0));
+    @(posedge clk iff (phase == 8'd10));
+    @(negedge clk);
+    fir_taps = 8'd40;
+    @(posedge clk iff (phase == 8'd50));
+    check(coefficient_read_enable, "a pass keeps the tap count of its start");
+    @(posedge clk iff (phase == 8'd45));
+    check(!coefficient_read_enable, "the next pass takes the lower tap count");
     wait_load();
     check(channel_restart == 2'b11 && !restart_slip, "restart after a change of R");
     check(channel_stopping == 2'b00, "no stop after the restart");
