@@ -279,7 +279,11 @@ the new mu, so each output lies one output period after the one before it. When 
 output is dropped. Each drop or repeat is reported in the channel's next
 context packet. A change of W by more than one restarts the channel at the load cycle of
 that evaluation, with a restart context packet, and the channel opens no new
-data packet between the end of the evaluation and the restart.
+data packet between the end of the evaluation and the restart. A channel that
+is stopping with its data packet still open at such a load restarts there too
+and then stops at once. That packet is discarded and never counted, and the
+channel sends no context packet for the load. W is compared at one R, so a
+change of R is not taken as a change of W.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -690,8 +694,8 @@ packets stamped before the time of the restart's context packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, at every slip for each running channel, and at
-every load that changes W by more than one for each running channel that is
-not stopping.
+every load that changes W by more than one for each running channel and each
+stopping channel whose data packet is open.
 At a restart the channel's NCO phase, CIC, FIR and resampler are cleared and
 the FIR taps from before the restart are masked. The NCO frequency and rate
 and the resampler delay are loaded from the latest evaluation, which after a

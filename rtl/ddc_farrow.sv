@@ -143,18 +143,34 @@ module ddc_farrow
 
   // Jump of W against the last load. The evaluation is out about 380 cycles
   // after the load cycle, so the request is steady well before the next one.
+  // W is compared only at the R of the last load, because a change of R
+  // rescales it, and the change restarts every channel that is not stopping.
   logic [WHOLE_WIDTH-1:0] whole_change;
+  logic [3:0]             whole_log2;
+  logic                   whole_comparable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_log2 <= 4'd4;
+    end else if (restart || load) begin
+      whole_log2 <= decim_log2;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       whole_change <= '0;
+      whole_comparable <= 1'b0;
       restart_request <= 1'b0;
     end else if (restart) begin
       whole_change <= '0;
+      whole_comparable <= 1'b0;
       restart_request <= 1'b0;
     end else begin
       whole_change <= delay_whole - next_whole;
-      restart_request <= (whole_change != '0) && (whole_change != WHOLE_WIDTH'(1)) && (whole_change != '1);
+      whole_comparable <= (decim_log2 == whole_log2);
+      restart_request <= (whole_change != '0) && (whole_change != WHOLE_WIDTH'(1)) && (whole_change != '1)
+                         && whole_comparable;
     end
   end
 

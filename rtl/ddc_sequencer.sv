@@ -209,8 +209,11 @@ module ddc_sequencer
       channel_restart <= '0;
     end else begin
       for (int c = 0; c < NC; c++) begin
+        // A jump of the delay also restarts a stopping channel whose packet is
+        // still open, so that packet is discarded and the gate then closes
         channel_restart[c] <= load_next & (channel_starting[c]
-                              | (gate_enable[c] & ~stop_requested[c] & (restart_all_pending | restart_request[c])));
+                              | (gate_enable[c] & ~stop_requested[c] & restart_all_pending)
+                              | (gate_enable[c] & restart_request[c] & (~stop_requested[c] | packet_busy[c])));
 
         if (channel_starting[c]) begin
           if (load_next) begin

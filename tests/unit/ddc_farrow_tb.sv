@@ -26,6 +26,7 @@ module ddc_farrow_tb;
   logic        sample_repeat;
   logic        event_drop;
   logic        event_repeat;
+  logic        jump_request;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -48,7 +49,8 @@ module ddc_farrow_tb;
     .sample_deliver(sample_deliver),
     .sample_repeat (sample_repeat),
     .event_drop    (event_drop),
-    .event_repeat  (event_repeat)
+    .event_repeat  (event_repeat),
+    .restart_request(jump_request)
   );
 
   int passed = 0;
@@ -286,6 +288,15 @@ module ddc_farrow_tb;
     end
   end
 
+  // Restart requests for a jump of W
+  int jump_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && jump_request) begin
+      jump_cycles++;
+    end
+  end
+
   // Output monitor, half a cycle after the edge
   always @(negedge clk) begin
     if (rst_n) begin
@@ -342,6 +353,7 @@ module ddc_farrow_tb;
   endtask
 
   initial begin
+    int jumps_before;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
 
@@ -357,9 +369,11 @@ module ddc_farrow_tb;
     run_periods(10);
     start_session(8, 128, 648, 1'b1, 1);
     run_periods(12);
-    // Steps of two are taken without a drop or repeat
+    // Steps of two are taken without a drop or repeat, and ask for a restart
+    jumps_before = jump_cycles;
     start_session(5, 7, 21, 1'b0, 2);
     run_periods(10);
+    check(jump_cycles > jumps_before, "steps of two ask for a restart");
     // No loads: the delay holds
     start_session(4, 9, 33, 1'b0, 1);
     skip_loads = 1'b1;
@@ -373,6 +387,11 @@ module ddc_farrow_tb;
     run_periods(2);
     generating = 1'b0;
     run_periods(1);
+    // A change of R alone is not a jump of W
+    jumps_before = jump_cycles;
+    decim_log2 <= 4'd5;
+    run_periods(2);
+    check(jump_cycles == jumps_before, "no restart request for a change of R");
 
     check(expected.size() == 0, "all expected outputs seen");
     check(drops_seen > 5 && repeats_seen > 5, "drops and repeats exercised");

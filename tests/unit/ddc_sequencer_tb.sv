@@ -328,6 +328,27 @@ module ddc_sequencer_tb;
     wait_cycles(10);
     check(restarts[1] == restart_count + 1 && gate_enable == 2'b01 && run_ack == 2'b01, "then stops again");
 
+    // Jump of the delay with channel 1 stopping and its packet open: both restart,
+    // and channel 1 stops once the restart has abandoned its packet
+    @(negedge clk);
+    run_level = 2'b11;
+    wait_load();
+    check(channel_restart == 2'b10, "channel 1 starts before the jump");
+    @(negedge clk);
+    packet_busy = 2'b10;
+    run_level = 2'b01;
+    wait_cycles(6);
+    check(channel_stopping == 2'b10 && gate_enable == 2'b11, "channel 1 stopping before the jump");
+    @(negedge clk);
+    restart_request = 2'b11;
+    wait_load();
+    check(channel_restart == 2'b11, "a jump restarts the stopping channel with its packet open");
+    @(negedge clk);
+    restart_request = 2'b00;
+    packet_busy = 2'b00;
+    wait_cycles(2);
+    check(gate_enable == 2'b01 && run_ack == 2'b01 && channel_stopping == 2'b00, "channel 1 stops after the jump");
+
     // Reset while running: channel 0 restarts 1024 cycles after the release
     @(negedge clk);
     rst_adc_n = 1'b0;
@@ -340,7 +361,7 @@ module ddc_sequencer_tb;
 
     check(loads > 8 && evaluate_count_at_zero >= loads - 1, $sformatf("%0d loads, %0d evaluations", loads, evaluations));
     for (int c = 0; c < NC; c++) begin
-      check(first_edge_restarts[c] == restarts[c] - 3,
+      check(first_edge_restarts[c] == restarts[c] - 4,
             $sformatf("channel %0d: %0d gated starts, %0d restarts", c, first_edge_restarts[c], restarts[c]));
     end
     $display("%0d passed, %0d failed", passed, failed);
