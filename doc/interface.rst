@@ -247,7 +247,11 @@ active coefficient bank. CIC outputs from before a restart count as zero.
 The FIR pass of output m reads tap k at output phase k. It starts at the
 output phase 0 that follows output instant m by the pass lead, which is 33
 cycles at R = 16 and R + 1 cycles at larger R (33, 65, 129 and 257 for R = 32
-to 256).
+to 256). A pass takes N from the copy of the registers in the cycle of its
+phase 0 and keeps it to its end, so after a reload of ``FIR_TAPS`` every
+output is computed with either the old N or the new N. The first pass that
+starts after the reload takes the new N, and a pass in progress at the reload
+finishes with the old N.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -275,7 +279,11 @@ the new mu, so each output lies one output period after the one before it. When 
 output is dropped. Each drop or repeat is reported in the channel's next
 context packet. A change of W by more than one restarts the channel at the load cycle of
 that evaluation, with a restart context packet, and the channel opens no new
-data packet between the end of the evaluation and the restart.
+data packet between the end of the evaluation and the restart. A channel that
+is stopping with its data packet still open at such a load restarts there too
+and then stops at once. That packet is discarded and never counted, and the
+channel sends no context packet for the load. W is compared at one R, so a
+change of R is not taken as a change of W.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -680,19 +688,15 @@ stopping at a slip is not restarted. Its open data packet is discarded and it
 stops. A data packet that is open at such a reload is finished if its last
 sample comes before the restart, and it is discarded, and never counted, if
 not. A channel that is stopping at the load cycle of such a restart is not
-restarted. It finishes its data packet and stops. An output takes the new N if
-its FIR pass starts after the reload, and the old N if its pass has ended
-before it. A pass in progress at a reload that lowers N reads no coefficient
-for its taps from the new N onwards, so its output is undefined. Note that
-after a change of R the samples of a packet so finished come from the old
-filter state at the new R, so a receiver that changes R while running must
-discard the data packets stamped before the time of the restart's context
-packet.
+restarted. It finishes its data packet and stops. Note that after a change of
+R the samples of a packet so finished come from the old filter state at the
+new R, so a receiver that changes R while running must discard the data
+packets stamped before the time of the restart's context packet.
 
 A restart happens when a channel starts, after every clk_adc reset for each
 channel whose run level is 1, at every slip for each running channel, and at
-every load that changes W by more than one for each running channel that is
-not stopping.
+every load that changes W by more than one for each running channel and each
+stopping channel whose data packet is open.
 At a restart the channel's NCO phase, CIC, FIR and resampler are cleared and
 the FIR taps from before the restart are masked. The NCO frequency and rate
 and the resampler delay are loaded from the latest evaluation, which after a
