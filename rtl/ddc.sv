@@ -244,10 +244,12 @@ module ddc
   // Reference time and sample time
   logic [31:0] ref_seconds;
   logic [39:0] ref_picoseconds;
-  logic        ref_toggle;
+  logic [2:0]  ref_tick;
+  logic [2:0]  tick_gray;
   logic [31:0] sample_seconds;
   logic [44:0] sample_picoseconds;
   logic        time_valid;
+  logic        slip_pending;
   logic        slip;
 
   ddc_timebase_ref u_timebase_ref (
@@ -259,7 +261,8 @@ module ddc
     .pps_seconds_ack    (pps_seconds_ack),
     .ref_seconds        (ref_seconds),
     .ref_picoseconds    (ref_picoseconds),
-    .ref_toggle         (ref_toggle)
+    .ref_tick           (ref_tick),
+    .tick_gray          (tick_gray)
   );
 
   ddc_timebase_adc u_timebase_adc (
@@ -267,10 +270,12 @@ module ddc
     .rst_n             (rst_adc_sync_n),
     .ref_seconds       (ref_seconds),
     .ref_picoseconds   (ref_picoseconds),
-    .ref_toggle        (ref_toggle),
+    .ref_tick          (ref_tick),
+    .tick_gray         (tick_gray),
     .sample_seconds    (sample_seconds),
     .sample_picoseconds(sample_picoseconds),
     .time_valid        (time_valid),
+    .slip_pending      (slip_pending),
     .slip              (slip)
   );
 
@@ -516,6 +521,7 @@ module ddc
     .channel_running        (channel_running),
     .channel_stopping       (channel_stopping),
     .restart_slip           (restart_slip),
+    .slip_pending           (slip_pending),
     .slip                   (slip),
     .load                   (load),
     .output_instant         (output_instant),

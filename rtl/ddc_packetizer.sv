@@ -26,6 +26,7 @@ module ddc_packetizer
   input  logic [NUM_CHANNELS-1:0]       channel_running,
   input  logic [NUM_CHANNELS-1:0]       channel_stopping,
   input  logic                          restart_slip,
+  input  logic                          slip_pending,
   input  logic                          slip,
   input  logic                          load,
   input  logic                          output_instant,
@@ -169,10 +170,13 @@ module ddc_packetizer
   logic [NC-1:0] stamp_old;
 
   // A restart abandons the open packet, and so does a slip, because the
-  // samples after the lost edges no longer follow its stamp
+  // samples after the lost edges no longer follow its stamp. From the check
+  // that finds the slip to its load every packet is abandoned as it opens.
+  // The slip pulse covers the cycle after the load, and from then on the
+  // sequencer's pending restart stops new packets.
   logic [NC-1:0] packet_abandon;
 
-  assign packet_abandon = channel_restart | ({NC{slip}} & (packet_busy | sample_open));
+  assign packet_abandon = channel_restart | ({NC{slip | slip_pending}} & (packet_busy | sample_open));
 
   // Restart contexts that the FIFO dropped. The flag is cleared by the FIFO
   // reset at any time, so it passes a synchroniser.

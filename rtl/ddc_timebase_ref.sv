@@ -2,8 +2,9 @@
 //
 // The time steps by 100,000 ps at every clk_ref edge and restarts the second
 // at a PPS, taking the seconds written to PPS_SECONDS since the last PPS if
-// there are any. Every update flips ref_toggle, which clk_adc synchronises to
-// capture the held time.
+// there are any. Every update also steps a 3-bit tick number, held in binary
+// beside the time (ref_tick) and in Gray code for the clk_adc synchroniser
+// (tick_gray), so that clk_adc can tell which tick a captured time belongs to.
 module ddc_timebase_ref
   import ddc_pkg::*;
 (
@@ -20,7 +21,8 @@ module ddc_timebase_ref
   // Time of the edge that began this cycle
   output logic [31:0] ref_seconds,
   output logic [39:0] ref_picoseconds,
-  output logic        ref_toggle
+  output logic [2:0]  ref_tick,
+  output logic [2:0]  tick_gray
 );
 
   localparam logic [39:0] TICK_PS = 40'(REF_TICK_PS);
@@ -51,6 +53,11 @@ module ddc_timebase_ref
     end
   end
 
+  // Tick number
+  logic [2:0] tick_next;
+
+  assign tick_next = ref_tick + 3'd1;
+
   // PPS edge: the last sample resets to 1 so that a PPS already high at
   // reset release is not taken as an edge
   logic pps_last;
@@ -63,13 +70,15 @@ module ddc_timebase_ref
       request_seen <= 1'b0;
       pending_valid <= 1'b0;
       pps_last <= 1'b1;
-      ref_toggle <= 1'b0;
+      ref_tick <= '0;
+      tick_gray <= '0;
       ref_seconds <= '0;
       ref_picoseconds <= '0;
     end else begin
       request_seen <= request_sync;
       pps_last <= ref_pps;
-      ref_toggle <= !ref_toggle;
+      ref_tick <= tick_next;
+      tick_gray <= tick_next ^ (tick_next >> 1);
 
       if (capture) begin
         pending_valid <= 1'b1;

@@ -64,7 +64,8 @@ module ddc_ctrl_rx_tb;
   logic        ref_pps = 1'b0;
   logic [31:0] ref_seconds;
   logic [39:0] ref_picoseconds;
-  logic        ref_toggle;
+  logic [2:0]  ref_tick;
+  logic [2:0]  tick_gray;
 
   ddc_ctrl_rx u_ctrl_rx (
     .clk(clk_pkt), .rst_n(rst_pkt_n), .*

@@ -56,6 +56,7 @@ module ddc_packet_path_tb;
   logic [NC-1:0]       slip_hold = '0;
   logic [NC-1:0]       stopping;
   logic                restart_slip = 1'b0;
+  logic                slip_pending = 1'b0;
   logic                slip = 1'b0;
   logic                load = 1'b0;
   logic                output_instant = 1'b0;
@@ -102,6 +103,7 @@ module ddc_packet_path_tb;
     .channel_running        (channel_running),
     .channel_stopping       (stopping),
     .restart_slip           (restart_slip),
+    .slip_pending           (slip_pending),
     .slip                   (slip),
     .load                   (load),
     .output_instant         (output_instant),

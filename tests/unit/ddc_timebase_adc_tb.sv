@@ -1,4 +1,4 @@
-// Sample time unit testbench: error against a driven reference time, lost edges, jumps, reset and gaps
+// Sample time unit testbench: error against a driven reference time, lost edges, jumps, reset, gaps and pairs of gaps
 `timescale 1fs/1fs
 module ddc_timebase_adc_tb;
 
@@ -12,10 +12,12 @@ module ddc_timebase_adc_tb;
   logic clk_ref = 1'b0;
   logic [31:0] ref_seconds;
   logic [39:0] ref_picoseconds;
-  logic        ref_toggle = 1'b0;
+  logic [2:0]  ref_tick = '0;
+  logic [2:0]  tick_gray = '0;
   logic [31:0] sample_seconds;
   logic [44:0] sample_picoseconds;
   logic        time_valid;
+  logic        slip_pending;
   logic        slip;
 
   ddc_timebase_adc dut (.*);
@@ -47,6 +49,7 @@ module ddc_timebase_adc_tb;
   longint base_ps = 64'd999_999_000_000 - 64'd100_000 * 5000;
   longint ref_total_ps;   // seconds * 1e12 + ps of the last edge
   realtime ref_edge_time;
+  logic [2:0] tick_next;
   initial begin
     ref_total_ps = base_seconds * 64'd1_000_000_000_000 + base_ps;
     ref_seconds = 32'(base_seconds);
@@ -59,27 +62,114 @@ module ddc_timebase_adc_tb;
       ref_edge_time = $realtime;
       ref_seconds <= 32'(ref_total_ps / 64'd1_000_000_000_000);
       ref_picoseconds <= 40'(ref_total_ps % 64'd1_000_000_000_000);
-      ref_toggle <= !ref_toggle;
+      tick_next = ref_tick + 3'd1;
+      ref_tick <= tick_next;
+      tick_gray <= tick_next ^ (tick_next >> 1);
       #(REF_HALF);
       clk_ref = 1'b0;
     end
   end
 
-  // Check every sample time against the reference time of its edge
+  // Gaps by the count of the first edge after them, for the slip checks
+  longint adc_edges = 0;
+  longint gap_end [$];
+  int     gap_lost [$];
+  bit     load_checks = 0;
+  int     bad_loads = 0;
+  int     lone_slips = 0;
+  int     late_loads = 0;
+  int     single_edge_slips = 0;
+  int     count_errors = 0;
+  longint slip_start = 0;
+  longint worst_seen = 0;
+  longint worst_load = 0;
+
+  // A slip starts within about a tick and the capture latency of a gap, and
+  // its load comes in time for the bench's 48 edges of stale load contexts.
+  // A single lost edge shows as 0.5 to 1.5 periods, so its slip may come
+  // many ticks later, when the phase of the two clocks moves it out of range.
+  localparam longint SLIP_SEEN = 24;
+  localparam longint LOAD_SEEN = 48;
+
+  // A load is taken from the capture 14 edges before it was applied, so it
+  // may be off by edges lost since then and by nothing else
+  localparam longint LOAD_EDGES = 14;
+
+  function automatic bit single_edge();
+    return gap_lost.size() > 0 && gap_lost[gap_lost.size() - 1] == 1;
+  endfunction
+
+  function automatic void check_slip_start();
+    longint since;
+    since = gap_end.size() > 0 ? adc_edges - gap_end[gap_end.size() - 1] : adc_edges;
+    slip_start = adc_edges;
+    if (single_edge()) begin
+      single_edge_slips++;
+      return;
+    end
+    if (since > worst_seen) worst_seen = since;
+    if (since > SLIP_SEEN) begin
+      lone_slips++;
+      if (lone_slips < 4) $display("slip started at %0t, %0d edges after the last gap", $realtime, since);
+    end
+  endfunction
+
+  function automatic void check_load(input longint error);
+    longint lost;
+    longint since;
+    bit ok;
+    lost = 0;
+    ok = (error <= PERIOD_PS32 + 32) && (error >= -PERIOD_PS32 - 32);
+    for (int g = gap_end.size() - 1; g >= 0 && gap_end[g] > adc_edges - LOAD_EDGES; g--) begin
+      lost += gap_lost[g];
+      if (error + lost * PERIOD_PS32 <= PERIOD_PS32 + 32 && error + lost * PERIOD_PS32 >= -PERIOD_PS32 - 32) ok = 1;
+    end
+    if (!ok) begin
+      bad_loads++;
+      if (bad_loads < 4) $display("load at %0t is %0.2f periods from the reference", $realtime, real'(error) / PERIOD_PS32);
+    end
+    since = gap_end.size() > 0 ? adc_edges - gap_end[gap_end.size() - 1] : adc_edges;
+    if (single_edge()) return;
+    if (adc_edges - slip_start > worst_load) worst_load = adc_edges - slip_start;
+    if (since > LOAD_SEEN) begin
+      late_loads++;
+      if (late_loads < 4) $display("load at %0t, %0d edges after the last gap", $realtime, since);
+    end
+  endfunction
+
+  // Check every sample time against the reference time of its edge, and
+  // while a slip waits for its load, that the time runs on as counted
   int passed = 0;
   int failed = 0;
   int slips = 0;
   bit checking = 0;
   longint worst = 0;
   longint edges = 0;
+  bit     pending_last = 0;
+  bit     reset_last = 0;
+  longint own_last = 0;
   always @(posedge clk) begin
     longint true_ps32;
     longint own_ps32;
     longint error;
+    adc_edges++;
     true_ps32 = ref_total_ps * 32 + longint'(($realtime - ref_edge_time) * 32.0 / 1000.0);
     own_ps32 = longint'(sample_seconds) * SECOND_PS32 + longint'(sample_picoseconds);
     error = own_ps32 - true_ps32;
     if (slip) slips++;
+    if (rst_n && reset_last) begin
+      if (slip_pending && !pending_last && load_checks) check_slip_start();
+      if (slip && load_checks) check_load(error);
+      if ((pending_last && !slip && own_ps32 != own_last + PERIOD_PS32)
+          || slip != (pending_last && !slip_pending)) begin
+        count_errors++;
+        if (count_errors < 4) $display("at %0t: slip %0b, pending %0b to %0b, time stepped by %0d/32 ps", $realtime,
+                                       slip, pending_last, slip_pending, own_ps32 - own_last);
+      end
+    end
+    pending_last = slip_pending;
+    reset_last = rst_n;
+    own_last = own_ps32;
     if (checking && time_valid) begin
       edges++;
       if (error < 0) error = -error;
@@ -105,7 +195,12 @@ module ddc_timebase_adc_tb;
     gap = 1;
     #(longint'(count) * HALF_NUM / 4 + HALF_NUM / 8 - 1000);
     gap = 0;
+    gap_end.push_back(adc_edges + 1);
+    gap_lost.push_back(count);
   endtask
+
+  localparam int PAIR_FIRST [4] = '{5, 8, 9, 12};
+  localparam int PAIR_BETWEEN [7] = '{2, 5, 9, 13, 16, 20, 28};
 
   // Gaps of every length at random phases of the reference. Each must give
   // exactly one slip within 64 cycles, and from that slip on every sample
@@ -138,6 +233,36 @@ module ddc_timebase_adc_tb;
       end
       $display("gap of %0d edges: slip within %0d cycles", count, worst_latency);
       expect_result(bad_cases == 0, $sformatf("one slip for each gap of %0d edges (%0d of %0d cases wrong)", count, bad_cases, cases));
+    end
+  endtask
+
+  // Two gaps close together at random phases of the reference, then a quiet
+  // run. Each pair must give at least one slip and at most one a gap, each
+  // load must pass the load check, and from 64 cycles after the second gap
+  // every sample time must be within a period of the reference.
+  task automatic sweep_gap_pairs(input int first, input int between, input int shortest, input int longest,
+                                 input int most, input int cases);
+    int bad_cases;
+    int slips_before;
+    for (int second = shortest; second <= longest; second++) begin
+      bad_cases = 0;
+      for (int n = 0; n < cases; n++) begin
+        checking = 0;
+        slips_before = slips;
+        lose_edges(first);
+        repeat (between) @(posedge clk);
+        lose_edges(second);
+        repeat (64) @(posedge clk);
+        checking = 1;
+        repeat (1000 + $urandom_range(0, 1023)) @(posedge clk);
+        if (slips - slips_before < 1 || slips - slips_before > most) begin
+          bad_cases++;
+          if (bad_cases < 3) $display("gaps of %0d and %0d edges %0d apart at %0t: %0d slips", first, second, between,
+                                      $realtime, slips - slips_before);
+        end
+      end
+      expect_result(bad_cases == 0, $sformatf("1 to %0d slips for gaps of %0d and %0d edges %0d apart (%0d of %0d cases wrong)",
+                                              most, first, second, between, bad_cases, cases));
     end
   endtask
 
@@ -194,8 +319,25 @@ module ddc_timebase_adc_tb;
 
     // Gaps of lost edges
     worst = 0;
+    load_checks = 1;
     sweep_gaps(2, 32, 128);
     $display("after gaps: worst error %0d/32 ps", worst);
+
+    // Two gaps close together: 8 edges, 16 running, 5 more, and 9, 13 and 3,
+    // then second gaps of 1 to 16 edges after first gaps of 5 to 12
+    worst = 0;
+    sweep_gap_pairs(8, 16, 5, 5, 2, 128);
+    sweep_gap_pairs(9, 13, 3, 3, 2, 128);
+    foreach (PAIR_FIRST[f]) begin
+      foreach (PAIR_BETWEEN[b]) sweep_gap_pairs(PAIR_FIRST[f], PAIR_BETWEEN[b], 1, 16, 2, 8);
+    end
+    $display("after pairs of gaps: worst error %0d/32 ps", worst);
+    $display("slips started within %0d edges of a gap, loads within %0d edges of their start, %0d slips after a single lost edge",
+             worst_seen, worst_load, single_edge_slips);
+    expect_result(bad_loads == 0, $sformatf("every load matches the reference (%0d wrong)", bad_loads));
+    expect_result(lone_slips == 0, $sformatf("every slip starts within %0d edges of a gap (%0d late)", SLIP_SEEN, lone_slips));
+    expect_result(late_loads == 0, $sformatf("every load within %0d edges of a gap (%0d late)", LOAD_SEEN, late_loads));
+    expect_result(count_errors == 0, $sformatf("the time runs as counted until the load of each slip (%0d wrong)", count_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -10,7 +10,8 @@ module ddc_timebase_ref_tb;
   logic pps_seconds_ack;
   logic [31:0] ref_seconds;
   logic [39:0] ref_picoseconds;
-  logic ref_toggle;
+  logic [2:0] ref_tick;
+  logic [2:0] tick_gray;
 
   ddc_timebase_ref dut (.*);
 
@@ -27,17 +28,20 @@ module ddc_timebase_ref_tb;
     end
   endtask
 
-  // Every edge steps 100,000 ps or restarts the second, and flips the toggle
+  // Every edge steps 100,000 ps or restarts the second, and steps the tick
+  // number, whose Gray copy always matches it
   longint expected;
-  logic   last_toggle;
+  logic [2:0] last_tick;
   int     step_errors = 0;
+  int     tick_errors = 0;
   bit     free_running = 0;
   always @(negedge clk) begin
     if (free_running) begin
       expected = (longint'(ref_seconds) * 64'd1_000_000_000_000 + longint'(ref_picoseconds));
-      if (ref_toggle == last_toggle) step_errors++;
+      if (ref_tick != last_tick + 3'd1) step_errors++;
     end
-    last_toggle = ref_toggle;
+    if (tick_gray != (ref_tick ^ (ref_tick >> 1))) tick_errors++;
+    last_tick = ref_tick;
   end
   longint previous;
   always @(negedge clk) begin
@@ -73,6 +77,7 @@ module ddc_timebase_ref_tb;
     repeat (10_000_010) @(negedge clk);
     expect_result(ref_seconds == 79 && ref_picoseconds == 1_000_000, "second wraps without PPS");
     expect_result(step_errors == 0, $sformatf("every edge steps once (%0d errors)", step_errors));
+    expect_result(tick_errors == 0, $sformatf("the Gray tick count matches the tick number (%0d errors)", tick_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
