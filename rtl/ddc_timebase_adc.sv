@@ -34,7 +34,7 @@ module ddc_timebase_adc
   localparam logic [44:0] WRAP_LATER = SECOND - 3 * STEP;
 
   // A load comes LOAD_AGE edges after the capture it is taken from
-  localparam logic [3:0] LOAD_AGE = 4'd13;
+  localparam longint LOAD_AGE = 13;
 
   // Expected count at the capture (2.5 periods), and after the load
   localparam logic [22:0] CAPTURE_OFFSET = 23'(5 * SAMPLE_PERIOD_PS32 / 2);
@@ -81,15 +81,18 @@ module ddc_timebase_adc
 
   assign tick_change = (settle_count == 2'd3) && (tick_sync != tick_last);
 
-  // Held words, sampled at every edge
+  // Held words, sampled at the tick change and one edge later
+  logic        tick_change_last;
   logic [31:0] sampled_seconds;
   logic [39:0] sampled_picoseconds;
   logic [2:0]  sampled_tick;
 
   always_ff @(posedge clk) begin
-    sampled_seconds <= ref_seconds;
-    sampled_picoseconds <= ref_picoseconds;
-    sampled_tick <= ref_tick;
+    if (tick_change || tick_change_last) begin
+      sampled_seconds <= ref_seconds;
+      sampled_picoseconds <= ref_picoseconds;
+      sampled_tick <= ref_tick;
+    end
   end
 
   // Capture: the count at the tick change, the held words one edge later,
@@ -212,11 +215,12 @@ module ddc_timebase_adc
   // during a slip it is held until the next capture confirms it by following
   // on regularly too, or fails to.
   assign candidate_held = candidate_valid && (slip_pending || !time_valid);
-  assign load = candidate_valid && (candidate_age == LOAD_AGE) && (!time_valid || confirmed);
+  assign load = candidate_valid && (candidate_age == 4'(LOAD_AGE)) && (!time_valid || confirmed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_last <= '0;
+      tick_change_last <= 1'b0;
       settle_count <= '0;
       since_capture <= 4'd15;
       check_valid <= '0;
@@ -237,6 +241,7 @@ module ddc_timebase_adc
       wrap_after <= 1'b0;
     end else begin
       tick_last <= tick_sync;
+      tick_change_last <= tick_change;
       if (settle_count != 2'd3) begin
         settle_count <= settle_count + 2'd1;
       end
@@ -281,7 +286,7 @@ module ddc_timebase_adc
         candidate_valid <= load_allowed && (time_valid ? regular : capture_good);
         candidate_age <= 4'd4;
         confirmed <= 1'b0;
-      end else if (candidate_age == LOAD_AGE) begin
+      end else if (candidate_age == 4'(LOAD_AGE)) begin
         candidate_valid <= 1'b0;
       end
 

@@ -59,8 +59,8 @@ set skew_limit 0.6
 set insertion_limit 3.5
 set limits_apply [expr {$corner eq "ss_100C_1v60"}]
 
-# The reference toggle, at every corner, within half a clk_adc period of its clk_ref edge
-set toggle_limit [expr {12.207 / 2}]
+# The Gray tick count, at every corner, within half a clk_adc period of its clk_ref edge
+set tick_limit [expr {12.207 / 2}]
 
 set report [open $::env(TIMING_REPORT) w]
 proc say {text} {
@@ -228,23 +228,29 @@ dict for {tree figures} $measured {
 }
 say "STA skew is OpenSTA's report_clock_skew, for comparison only."
 
-# Reference toggle: its arrival at the first synchroniser stage less the clk_adc edge there,
-# each with its own tree
+# Gray tick count: each bit's arrival at its first synchroniser stage less the clk_adc edge
+# there, each with its own tree
 if {$mode eq "func"} {
-  set toggle [get_cells u_timebase_ref/ref_toggle*]
-  set path [find_timing_paths -from $toggle -to [get_clocks clk_adc] -path_delay max]
-  if {[llength $toggle] != 1 || [llength $path] != 1} {
-    lappend problems "reference toggle: [llength $toggle] registers and [llength $path] paths into clk_adc, not one"
-  } else {
+  set tick_bits [get_cells u_timebase_ref/tick_gray*]
+  if {[llength $tick_bits] != 3} {
+    lappend problems "tick count: [llength $tick_bits] registers, not 3"
+  }
+  say ""
+  foreach bit $tick_bits {
+    set name [get_full_name $bit]
+    set path [find_timing_paths -from $bit -to [get_clocks clk_adc] -path_delay max]
+    if {[llength $path] != 1} {
+      lappend problems "tick count: [llength $path] paths from $name into clk_adc, not one"
+      continue
+    }
     set data [get_property $path endpoint]
     set stage [get_full_name [$data instance]]
     set clock_pin [get_pins $stage/CLK]
     set late [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall]) - [get_property $clock_pin arrival_min_rise]}]
     set early [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall]) - [get_property $clock_pin arrival_max_rise]}]
-    say ""
-    say [format "reference toggle into %s: %.3f ns late, %.3f ns early, after the clk_adc edge (limit %.3f either way)" $stage $late $early $toggle_limit]
-    if {$late > $toggle_limit || $early < -$toggle_limit} {
-      lappend problems [format "reference toggle: %.3f to %.3f ns from the clk_adc edge, over %.3f" $early $late $toggle_limit]
+    say [format "tick count %s into %s: %.3f ns late, %.3f ns early, after the clk_adc edge (limit %.3f either way)" $name $stage $late $early $tick_limit]
+    if {$late > $tick_limit || $early < -$tick_limit} {
+      lappend problems [format "tick count %s: %.3f to %.3f ns from the clk_adc edge, over %.3f" $name $early $late $tick_limit]
     }
   }
 }

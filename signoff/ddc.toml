@@ -67,8 +67,8 @@ scheme = "synchroniser"
 from = ["u_clock_monitor.activity_gray", "u_config_mirror.config_request", "u_config_mirror.config_valid", "u_ctrl_rx.config_ack",
   "u_ctrl_rx.config_changed", "u_ctrl_rx.pps_seconds_request", "u_ctrl_rx.run_level", "u_ephemeris.bank",
   "u_packet_fifo.committed_gray", "u_packet_fifo.read_gray", "u_sequencer.channel_running",
-  "u_sequencer.coefficient_bank_active", "u_timebase_ref.ref_toggle", "u_timebase_ref.u_request_sync.q"]
-reason = "Gray counts of committed packets, reads and clk_adc activity, handshake levels, the valid level of the clk_adc copy, run levels, bank selects and the reference toggle, each into a two-stage synchroniser"
+  "u_sequencer.coefficient_bank_active", "u_timebase_ref.tick_gray", "u_timebase_ref.u_request_sync.q"]
+reason = "Gray counts of committed packets, reads, clk_adc activity and reference ticks, handshake levels, the valid level of the clk_adc copy, run levels and bank selects, each into a two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -105,9 +105,9 @@ reason = "the configuration is held in clk_pkt while the mirror reloads it on th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_timebase_ref.ref_seconds", "u_timebase_ref.ref_picoseconds"]
-to = ["u_timebase_adc.captured_seconds", "u_timebase_adc.captured_picoseconds"]
-reason = "the reference time is held for a clk_ref period and captured on the synchronised toggle"
+from = ["u_timebase_ref.ref_seconds", "u_timebase_ref.ref_picoseconds", "u_timebase_ref.ref_tick"]
+to = ["u_timebase_adc.sampled_seconds", "u_timebase_adc.sampled_picoseconds", "u_timebase_adc.sampled_tick"]
+reason = "the reference time and its tick number are held for a clk_ref period, sampled at each step of the synchronised Gray tick count and at the edge after, and used only when the tick number matches the count and the two samples agree"
 
 [[crossing]]
 scheme = "qualified"

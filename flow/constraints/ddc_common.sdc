@@ -166,16 +166,16 @@ if {$functional_clocks} {
   # clk_adc to clk_pkt: no hold check between unrelated clocks
   set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_pkt]
 
-  # clk_ref to clk_adc: the reference time in a held register with a synchronised toggle, and
-  # the loss reset. One clk_adc period.
+  # clk_ref to clk_adc: the reference time and tick number in held registers qualified by the
+  # synchronised Gray tick count, and the loss reset. One clk_adc period.
   set_max_delay -ignore_clock_latency 12.207 -from [get_clocks clk_ref] -to [get_clocks clk_adc]
-  # The reference toggle gets a quarter period of its own. The sample time is loaded as if the
-  # capture came 2.5 clk_adc periods after the clk_ref edge, so the toggle's delay, with the
-  # insertion delays of both trees, must stay well inside half a period. The flow sets it once
-  # the tree is built, because the scan replacement after the floorplan drops an exception that
-  # names a register.
+  # The three bits of the Gray tick count get a quarter period of their own. The sample time is
+  # loaded as if the capture came 2.5 clk_adc periods after the clk_ref edge, so the count's
+  # delay, with the insertion delays of both trees, must stay well inside half a period. The
+  # flow sets it once the tree is built, because the scan replacement after the floorplan drops
+  # an exception that names a register.
   if {$ddc_mode ne "flow" || ([info exists ::clock_tree_built] && $::clock_tree_built)} {
-    set_max_delay -ignore_clock_latency 3.0 -from [get_cells u_timebase_ref/ref_toggle*] -to [get_clocks clk_adc]
+    set_max_delay -ignore_clock_latency 3.0 -from [get_cells u_timebase_ref/tick_gray*] -to [get_clocks clk_adc]
   }
   # clk_ref to clk_adc: no hold check between unrelated clocks
   set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_adc]
