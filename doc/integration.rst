@@ -100,11 +100,13 @@ Clocks
 The four clocks are asynchronous to each other, and the block makes every
 crossing itself. The lock of clk_adc to the reference matters because the
 block counts sample time at exactly 390,625/32 ps a cycle and compares it
-with the reference at every clk_ref edge. Any difference of more than one
-sample period is treated as a slip and restarts every running channel (the
-interface specification, section "Sample time"). At a frequency error of
-1 ppm a free-running clk_adc drifts by one period in 12.2 ms, so the
-channels would restart about every 12 ms.
+with the reference at every clk_ref edge. A slip starts at the first
+comparison that finds the sample time more than one sample period from its
+reference time, and it ends when the sample time is loaded from the first
+confirmed reference time. No data packet is sent during a slip, and its end
+restarts every running channel (interface specification, "Sample time
+(clk_adc)"). At a frequency error of 1 ppm a free-running clk_adc drifts by
+one period in 12.2 ms, so the channels would restart about every 12 ms.
 
 When clk_adc stops, the block detects the loss from clk_ref within about
 0.6 us and holds its clk_adc domain in reset. Packets already complete in the

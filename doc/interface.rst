@@ -141,25 +141,46 @@ clk_ref edge at which ``ref_pps`` is sampled high after it was sampled low,
 the picoseconds become 0 and the seconds become the value written to
 ``PPS_SECONDS`` since the last PPS, or the old seconds plus one if nothing
 was written. Without a PPS, the picoseconds wrap to 0 after 999,999,900,000
-and the seconds step by one. After ``rst_ref_n`` the time is 0 s, 0 ps.
+and the seconds step by one. Every clk_ref edge also steps a 3-bit tick
+number, which wraps after 7. After ``rst_ref_n`` the time is 0 s, 0 ps and
+the tick number is 0.
 
 Sample time (clk_adc)
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every clk_adc cycle advances the sample time by exactly 390,625/32 ps
-(12,207.03125 ps), kept with five fraction bits. The sample time is compared
-with the reference time sent across at every clk_ref edge, allowing for the
-known crossing latency. After a clk_adc reset it is loaded from the first
-reference time received. Later, two reference times in a row that differ
-from the sample time by more than one sample period are a slip (clk_adc lost
-edges without stopping long enough to be detected as a loss). The sample time
-is loaded again from the second of them, and every running channel is
-restarted as described under Restart. A reference time is compared only when
-no earlier one is still being compared, and one that arrives during a
-comparison cancels it. The sample time of every ADC sample is
-within one sample period of its reference time. Note that this requires
-clk_adc to be locked to the station reference, because a free-running
-sample clock drifts past one period and then slips.
+(12,207.03125 ps), kept with five fraction bits. The reference time of every
+clk_ref edge is sent across with its tick number, and the sample time is
+compared with it, allowing for the known crossing latency. A reference time
+is received only if its tick number is the one announced by the tick count
+that clk_adc synchronizes and its words read the same on two clk_adc edges
+in a row. One that arrives while an earlier one is still being compared
+cancels that comparison. After a clk_adc reset the sample time is loaded
+from the first reference time received.
+
+A slip is a loss of clk_adc edges without a stop long enough to be detected
+as a loss. A slip starts at the first comparison that finds the sample time
+more than one sample period from its reference time, and it ends when the
+sample time is loaded from the first confirmed reference time, one whose
+neighbours arrived 8 or 9 clk_adc cycles from it with consecutive tick
+numbers. The load is applied 13 clk_adc cycles after the confirmed reference
+time was received, as that time plus the cycles counted since, and every
+running channel is then restarted as described under "Channel stop and
+restart". A slip starts within about 20 clk_adc cycles of the lost edges and
+normally ends two or three clk_ref periods after it starts. During a slip
+the sample time runs on as counted, so a load cycle in that time carries the
+counted time, and a comparison neither loads the sample time nor starts
+another slip.
+
+The sample time of every ADC sample outside a slip is within one sample
+period of its reference time. A single lost edge shows as 0.5 to 1.5
+periods, depending on the phase of the two clocks, so its slip can start
+several clk_ref periods later, or never if the time stays within one
+period. Edges lost in the few cycles between the edge of the confirming
+reference time and the load cannot be seen, and they start another slip at
+the next reference time. Note that all this requires clk_adc to be locked
+to the station reference, because a free-running sample clock drifts past
+one period and then slips.
 
 The time of an ADC sample is the sample time of the clk_adc edge that
 captured it at the ``adc_i`` and ``adc_q`` ports.
@@ -314,8 +335,8 @@ cycles later. After a clk_adc reset the first evaluation starts as soon as the
 registers have been reloaded and the sample time has been set (well within the
 first evaluation period), and it is loaded at count 0 of the second period. An
 evaluation takes up to 400 clk_adc cycles, and one that starts abandons any
-evaluation still in progress. After a slip, an extra evaluation starts at
-once. It is loaded, and the running channels restart, at the next load cycle
+evaluation still in progress. At the load that ends a slip, an extra
+evaluation starts at once. It is loaded, and the running channels restart, at the next load cycle
 if it has ended by then. Otherwise the evaluation started at that load cycle
 is loaded, and the channels restart, one load cycle later. No channel starts
 or restarts at a load cycle before that. An evaluation reads the sample time t
@@ -666,17 +687,20 @@ cycle and then stops at once, sending nothing.
 A reload that changes ``DECIM_LOG2`` or ``FIR_TAPS`` while a channel runs
 restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
-no new data packet. A data packet that is open at a slip is discarded, and
-never counted, because its samples after the lost edges would follow a stamp
-that is off by the gap. A slip is seen only at the second reference time
-that clk_adc receives after the lost edges, up to 30 clk_adc cycles after
-them, so a data packet that ends in that time is sent with its stamp as it
-was. A data packet is open until its last sample has reached the
-packetizer, the pass lead plus N + 28 cycles after that sample's output
-instant (N + 61 at R = 16 and 32, R + N + 29 at larger R). After a slip, too,
-the channels open no new data packet until the restart. A channel that is
-stopping at a slip is not restarted. Its open data packet is discarded and it
-stops. A data packet that is open at such a reload is finished if its last
+no new data packet. A slip starts at the first comparison that finds the
+sample time more than one sample period from its reference time, and it
+ends when the sample time is loaded from the first confirmed reference time
+(see "Sample time (clk_adc)"). A data packet that is open when a slip starts
+is discarded, and never counted, because its samples after the lost edges
+would follow a stamp that is off by the gap. So is every data packet that
+opens during the slip, and from its end the channels open no new data
+packet until the restart. A slip starts within about 20 clk_adc cycles of
+the lost edges, so a data packet that ends in that time is sent with its
+stamp as it was. A data packet is open until its last sample has reached
+the packetizer, the pass lead plus N + 28 cycles after that sample's output
+instant (N + 61 at R = 16 and 32, R + N + 29 at larger R). A channel that
+is stopping at a slip is not restarted. Its open data packet is discarded
+and it stops. A data packet that is open at such a reload is finished if its last
 sample comes before the restart, and it is discarded, and never counted, if
 not. A channel that is stopping at the load cycle of such a restart is not
 restarted. It finishes its data packet and stops. An output takes the new N if
@@ -751,8 +775,10 @@ A loss of clk_adc is detected from clk_ref when 4 consecutive clk_ref
 samples of the clk_adc activity count show no change from the sample before.
 The clk_adc domain is then held in reset until 16 consecutive samples each
 show a change, which needs clk_adc to run for about 1.6 us. A clk_adc stop
-that the monitor misses (shorter than about 0.4 us) is caught as a slip when
-the next reference time arrives.
+that the monitor misses (shorter than about 0.4 us) is caught as a slip. A
+slip starts at the first comparison that finds the sample time more than one
+sample period from its reference time, and it ends when the sample time is
+loaded from the first confirmed reference time (see "Sample time (clk_adc)").
 
 The clk_adc activity count runs in the clk_adc domain. It is cleared by
 ``rst_adc_n`` and steps again 8 cycles after its synchronized release, so an

@@ -366,7 +366,9 @@ Crossings
    * - FIFO reset into the packetizer (dropped restart context flags)
      - ``ddc_sync`` in the packetizer
    * - reference time, clk_ref to clk_adc
-     - held register, synchronized toggle
+     - held registers with the tick number, used when the tick number
+       matches a 3-bit Gray tick count through ``ddc_sync`` and two samples
+       in a row agree
    * - clk_adc activity, clk_adc to clk_ref
      - Gray count of clk_adc/8 through ``ddc_sync``
    * - loss hold, clk_ref to clk_adc
@@ -377,12 +379,13 @@ Crossings
 The receiver always instantiates the synchronizer, and a crossing carries a
 level or a held value, never a pulse. Each crossing is bounded in the
 constraints by a maximum delay of about one destination period, without
-clock latency, and its hold check is removed. The reference toggle has a
-tighter bound of 3 ns, a quarter of a clk_adc period. The sample time is
-loaded as if the toggle were captured 2.5 periods after its clk_ref edge,
-and a toggle delay d, counted with the insertion delays of both trees, puts
-each load d - 0.5 to d + 0.5 periods off, so d must stay well under half a
-period. The clock figures report d at each corner on the routed block. No crossing is cut by a false
+clock latency, and its hold check is removed. The three bits of the Gray
+tick count have a tighter bound of 3 ns, a quarter of a clk_adc period. The
+sample time is loaded as if the count were captured 2.5 periods after its
+clk_ref edge, and a delay d of the count, counted with the insertion delays
+of both trees, puts each load d - 0.5 to d + 0.5 periods off, so d must stay
+well under half a period. The clock figures report d for each bit at each
+corner on the routed block. No crossing is cut by a false
 path or a clock group. The only clock groups are the exclusive ones between
 clk_scan and the functional clocks behind the domain muxes.
 
@@ -451,28 +454,63 @@ resolution during that time only starts the count of 16 again.
 A short gap escapes the monitor. A resync that drops 8 edges (97.7 ns)
 removes one step, so the count rests for 195.3 ns. That gives at most two
 samples without a step, or three with a late resolution, so the monitor
-misses it. The sample time catches it instead. ``ddc_timebase_adc`` compares
-each reference time that it receives with its own count, allowing for the
-crossing's latency. The toggle and its synchronizer take 2 to 3 clk_adc
-periods, so the comparison expects 2.5 periods, and a difference of more
-than one period either way is a slip. A gap of 8 edges shows as about 8
-periods at the next clk_ref tick, and any gap of two or more edges is found
-at the first tick after it and acted on at the next one, because the first
-capture after a gap may come from a toggle change that waited out the gap. A single lost edge shows as 0.5 to 1.5 periods,
-depending on the phase of the two clocks at that tick. The phase moves by
-0.192 of a clk_adc period at each tick, so the slip is seen within a few
-ticks, unless the lost edge leaves the sample time within one period of the
-reference, which is then no slip. Until the slip is seen the stamps are
-about one period off, inside the limit of two. On a slip the sample time is
-loaded again, from the second check out of range, and an extra evaluation
-starts at once. A toggle change that comes while a check runs cancels that
-check. Every running channel
+misses it. The sample time catches it instead.
+
+``ddc_timebase_ref`` steps a 3-bit tick number with the reference time at
+every clk_ref edge and holds it beside the time in binary, with a Gray copy
+for the synchronizer. ``ddc_timebase_adc`` captures the held words at every
+step of the synchronized count. A capture is used only if its own tick
+number equals the count, so it can never take the words of a later tick
+after a gap, and only if the words read the same on two edges in a row, so
+no capture is taken while they change. The count and its synchronizer take
+2 to 3 clk_adc periods, so the comparison expects the sample time 2.5
+periods after the reference time. A stop that the monitor misses is shorter
+than 0.5 us even with a late resolution at both ends, so at most 5 ticks
+fall into it and the count moves by at most 6 between two clk_adc samples.
+Three bits are therefore enough, and a move of more than one tick is just a
+capture of the newest one.
+
+A slip starts at the first comparison that finds the sample time more than
+one sample period from its reference time, and it ends when the sample time
+is loaded from the first confirmed reference time, one whose neighbours
+arrived 8 or 9 clk_adc cycles from it with consecutive tick numbers. Ticks
+come 8.192 cycles apart, so a good capture is 8 or 9 cycles from the one
+before. A gap of two or more edges between two captures shortens that
+distance below 8, and so does a gap that delays the capture of a tick. The
+load is applied 13 cycles after the confirmed capture, 4 or 5 cycles after
+the capture of the tick after it, as its reference time plus the cycles
+counted since. The part of a gap that falls between a tick and its capture
+delays that capture by exactly the edges lost, so it cannot be seen until
+the next tick, and no load can be made correctly from the first capture
+after a gap. That is why the load waits for the tick after. Edges lost in
+the few cycles from the confirming tick to the load are still unseen, and
+they start a second slip at the next tick.
+
+A gap of 8 edges shows as about 8 periods at the next clk_ref tick, so its
+slip starts up to one clk_ref period and the crossing latency after the
+first lost edge, within about 20 cycles of the gap in the unit testbench.
+A single lost edge shows as 0.5 to 1.5 periods, depending on the phase of
+the two clocks at that tick. The phase moves by 0.192 of a clk_adc period
+at each tick, so the slip is seen within a few ticks, unless the lost edge
+leaves the sample time within one period of the reference, which is then no
+slip. Until the slip is seen the stamps are about one period off, inside
+the limit of two. The confirmation also passes one lost edge where the
+distance would otherwise have been 9, and then the load is 0.5 to 0.7
+periods late, which a later check can find as a slip of its own.
+
+From the start of the slip to its load the packetizer abandons every data
+packet as it opens and discards the one in assembly without counting it,
+because its samples after the lost edges would follow a stamp that is off
+by the gap. Comparisons during the slip neither load the time nor start a
+second slip, and the time runs on as counted, so a load cycle in that time
+carries the counted time in its context packet. The load gives the slip
+pulse, which starts an extra evaluation at once and holds the channels'
+restart. The pulse comes in the cycle after the load, and the sequencer's
+pending restart stops new packets from the cycle after that, so no packet
+can open between the end of the slip and the restart. Every running channel
 restarts at the next load cycle if that evaluation (384 cycles) has ended by
 then. Otherwise the evaluation that starts at that load cycle abandons it,
 and the channels restart one load cycle later with that evaluation.
-The packetizer discards the data packet in assembly at the slip without
-counting it, because its samples after the lost edges would follow a stamp
-that is off by the gap.
 Slip detection needs clk_adc locked to the station reference, since a
 free-running clock drifts by more than one period and then slips.
 

@@ -21,7 +21,10 @@ by more than one now restarts the channel, bank loads are taken while the
 clk_adc domain is in reset, the output pair at a repeat keeps its timing,
 the packet FIFO publishes a packet only once its last word is in the SRAM,
 and the reference time is captured and loaded once after lost clk_adc
-edges. The reference toggle into clk_adc now has a 3 ns bound of its own.
+edges. Since then the reference time carries a tick number, announced to
+clk_adc by a 3-bit Gray tick count in place of the toggle, and a slip starts
+at the first comparison out of range and is loaded from a confirmed tick.
+The tick count into clk_adc has a 3 ns bound of its own.
 The bench passes 18 of 18 items on the head, and its twelve runs now hold
 five new tests, each of which fails on the RTL from before the repairs.
 
@@ -64,7 +67,7 @@ alone and are estimates.
 | Recovery and removal at ss and ff, both modes | >= 0 | met, removal +0.141 ns at the worst (func, ff) | make-signoff-10 |
 | Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.434 and 0.293 ns (both modes), routed and extracted | make-signoff-10 |
 | Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.349 ns in func and 3.278 ns in shift, clk_pkt 2.980 and 3.047 ns | make-signoff-10 |
-| Reference toggle into clk_adc, with both trees | within half a clk_adc period (6.104 ns) | 0.051 ns late and 0.549 ns early at ss, -0.081 and -0.293 ns at ff (the check was run after the run, on its database) | make-signoff-10 |
+| Reference tick count into clk_adc (the toggle in make-signoff-10), with both trees | within half a clk_adc period (6.104 ns) | 0.051 ns late and 0.549 ns early at ss, -0.081 and -0.293 ns at ff (the check was run after the run, on its database) | make-signoff-10 |
 | Slew and capacitance at ss | within limits | 17 and 2 pins over, on two monitor bus nets (**miss**); none at tt and ff | make-signoff-10 |
 | Antenna rule | no net | none | make-signoff-10 |
 | Outline (die area goal) | die 2136.70 x 1651.04 um | 2136.70 x 1651.04 um | make-signoff-10 |
@@ -97,7 +100,7 @@ design plan, under doc/); the review table; the reference model and its
 vectors; the RTL with its changes after freeze, the five repairs of
 function-6 among them; the self-checking testbench (18 of 18 items pass on
 the head); constraints for the `func` and `shift` modes, with the reference
-toggle's own bound; the flow to GDS with scan replacement, eight stitched
+tick count's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
 buffers beside the SRAM pins, repair on the global route's parasitics before
 and after the antenna repair, and a timing ECO stage of two to four rounds that
