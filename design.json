@@ -81,11 +81,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=restart",
-      "+test=resets",
+      "+test=restart +then=gap_pair",
+      "+test=resets +then=taps_during_pass",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=decim256",
+      "+test=decim256 +then=stop_at_jump",
       "+test=tables +then=stopped_bank_load",
       "+test=carrier_loop",
       "+test=fifo +then=stop_at_publish",

@@ -797,6 +797,12 @@ module ddc_tb;
   logic [63:0] recorded_hertz [CHANNELS][$];
   logic [63:0] recorded_delay [CHANNELS][$];
 
+  // Data packets kept for a test's own checks, each with the instant of its first sample in the
+  // present run (-1 where the run's instants are not known)
+  bit          data_record = 1'b0;
+  logic [31:0] recorded_words [CHANNELS][$];
+  longint      recorded_first [CHANNELS][$];
+
   bit          phase_log_on = 1'b0;
   int          context_settle [CHANNELS] = '{0, 0};
   longint      stop_ps [CHANNELS] = '{0, 0};
@@ -1453,6 +1459,11 @@ module ddc_tb;
       for (int j = 0; j < PACKET_SAMPLES; j++) begin
         if (offset + j >= window_start && offset + j < window_start + window_length) window_samples[c] += 1;
       end
+    end
+
+    if (data_record) begin
+      foreach (words[k]) recorded_words[c].push_back(words[k]);
+      recorded_first[c].push_back((data_check[c] == CHECK_MODEL && run_data_ok[c]) ? run_next_n[c] : -1);
     end
 
     run_next_n[c] += PACKET_SAMPLES * r;
@@ -3387,6 +3398,9 @@ module ddc_tb;
   endtask
 
   `include "ddc_tb_stopped_clock.svh"
+  `include "ddc_tb_stop_at_jump.svh"
+  `include "ddc_tb_taps_during_pass.svh"
+  `include "ddc_tb_gap_pair.svh"
 
   // A run can hold a second test (+then=NAME), which starts as from power-up: every domain in
   // reset for longer than each minimum and the loss monitor's release, and the bench's own
@@ -3426,6 +3440,9 @@ module ddc_tb;
       "stopped_bank_load": test_stopped_bank_load();
       "stop_at_publish": test_stop_at_publish();
       "slip_capture": test_slip_capture();
+      "stop_at_jump": test_stop_at_jump();
+      "taps_during_pass": test_taps_during_pass();
+      "gap_pair": test_gap_pair();
       default: check("known_test", 1'b0, {"unknown test ", name});
     endcase
   endtask
