@@ -268,11 +268,13 @@ active coefficient bank. CIC outputs from before a restart count as zero.
 The FIR pass of output m reads tap k at output phase k. It starts at the
 output phase 0 that follows output instant m by the pass lead, which is 33
 cycles at R = 16 and R + 1 cycles at larger R (33, 65, 129 and 257 for R = 32
-to 256). A pass takes N from the copy of the registers in the cycle of its
-phase 0 and keeps it to its end, so after a reload of ``FIR_TAPS`` every
-output is computed with either the old N or the new N. The first pass that
-starts after the reload takes the new N, and a pass in progress at the reload
-finishes with the old N.
+to 256). A channel takes N from the copy of the registers at its restart and keeps it
+until the next one. A reload of ``FIR_TAPS`` restarts the running channels at
+the next load cycle (see "Channel stop and restart"), so every output before
+that restart, and every output of a stopping channel, uses the old N, and
+every output after it the new N. Because an output leaves the FIR N cycles
+after its pass starts, this also keeps the outputs of a packet one output
+period apart.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~

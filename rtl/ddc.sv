@@ -340,6 +340,7 @@ module ddc
   logic [7:0]    phase;
   logic          load;
   logic [NC-1:0] channel_restart;
+  logic [8*NC-1:0] run_fir_taps;
   logic [NC-1:0] gate_enable;
   logic [NC-1:0] channel_running;
   logic [NC-1:0] channel_stopping;
@@ -371,6 +372,7 @@ module ddc
     .load                    (load),
     .evaluate                (evaluate),
     .channel_restart         (channel_restart),
+    .run_fir_taps            (run_fir_taps),
     .gate_enable             (gate_enable),
     .channel_running         (channel_running),
     .channel_stopping        (channel_stopping),
@@ -442,7 +444,7 @@ module ddc
       .load_rate          (eval_rate[48*c +: 48]),
       .load_delay         (eval_delay),
       .decim_log2         (mirror_decim_log2),
-      .fir_taps           (mirror_fir_taps),
+      .fir_taps           (run_fir_taps[8*c +: 8]),
       .phase              (phase),
       .cycle_count        (cycle_count),
       .instant_tag        (instant_tag),

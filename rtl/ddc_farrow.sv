@@ -174,25 +174,15 @@ module ddc_farrow
     end
   end
 
-  // Per-output job: tag, deliver, drop and repeat. The first output to
-  // deliver follows from N at the restart, so a reload of N before the restart
-  // that it causes leaves no gap in an open packet.
+  // Per-output job: tag, deliver, drop and repeat
   logic [TAG_WIDTH-1:0] job_tag;
   logic       job_deliver;
   logic       job_drop;
   logic       job_repeat;
-  logic [7:0] deliver_taps;
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      deliver_taps <= fir_taps;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (fir_valid) begin
       job_tag <= fir_tag;
-      job_deliver <= ({1'b0, input_count} >= {1'b0, deliver_taps} + 9'd6);
+      job_deliver <= ({1'b0, input_count} >= {1'b0, fir_taps} + 9'd6);
       job_drop <= promote && (whole_step == '1);
       job_repeat <= promote && (whole_step == WHOLE_WIDTH'(1));
     end

@@ -32,6 +32,7 @@ module ddc_sequencer
   output logic                    load,
   output logic                    evaluate,
   output logic [NUM_CHANNELS-1:0] channel_restart,
+  output logic [8*NUM_CHANNELS-1:0] run_fir_taps,
   output logic [NUM_CHANNELS-1:0] gate_enable,
   output logic [NUM_CHANNELS-1:0] channel_running,
   output logic [NUM_CHANNELS-1:0] channel_stopping,
@@ -104,17 +105,26 @@ module ddc_sequencer
     end
   end
 
-  // Tap count of the pass in progress, taken at phase 0 as the FIR takes its
-  // own. Holding it to the end of the pass keeps its last taps reading
-  // coefficients when a reload lowers N. The count of the previous pass
-  // enables phase 0 itself, since N is never 0.
+  // Coefficient reads cover the largest N of the channels, taken at phase 0
+  // and held to the end of the pass. The count of the previous pass enables
+  // phase 0 itself, since N is never 0.
+  logic [7:0] largest_taps;
   logic [7:0] pass_taps;
+
+  always_comb begin
+    largest_taps = run_fir_taps[7:0];
+    for (int c = 1; c < NC; c++) begin
+      if (run_fir_taps[8*c +: 8] > largest_taps) begin
+        largest_taps = run_fir_taps[8*c +: 8];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_taps <= 8'd1;
     end else if (phase == 8'd0) begin
-      pass_taps <= mirror_fir_taps;
+      pass_taps <= largest_taps;
     end
   end
 
@@ -200,6 +210,32 @@ module ddc_sequencer
   // Channel run states: stopped, starting, running (gate open), stopping
   logic [NC-1:0] channel_starting;
   logic [NC-1:0] stop_requested;
+  logic [NC-1:0] restart_next;
+
+  // A jump of the delay also restarts a stopping channel whose packet is
+  // still open, so that packet is discarded and the gate then closes
+  always_comb begin
+    for (int c = 0; c < NC; c++) begin
+      restart_next[c] = load_next & (channel_starting[c]
+                        | (gate_enable[c] & ~stop_requested[c] & restart_all_pending)
+                        | (gate_enable[c] & restart_request[c] & (~stop_requested[c] | packet_busy[c])));
+    end
+  end
+
+  // Each channel keeps the N of its restart, and a reload of FIR_TAPS
+  // restarts the running channels, so no output mixes two tap counts and the
+  // output timing, which follows N, never shifts inside a packet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_fir_taps <= {NC{8'd1}};
+    end else begin
+      for (int c = 0; c < NC; c++) begin
+        if (restart_next[c]) begin
+          run_fir_taps[8*c +: 8] <= mirror_fir_taps;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,13 +244,9 @@ module ddc_sequencer
       stop_requested <= '0;
       channel_restart <= '0;
     end else begin
-      for (int c = 0; c < NC; c++) begin
-        // A jump of the delay also restarts a stopping channel whose packet is
-        // still open, so that packet is discarded and the gate then closes
-        channel_restart[c] <= load_next & (channel_starting[c]
-                              | (gate_enable[c] & ~stop_requested[c] & restart_all_pending)
-                              | (gate_enable[c] & restart_request[c] & (~stop_requested[c] | packet_busy[c])));
+      channel_restart <= restart_next;
 
+      for (int c = 0; c < NC; c++) begin
         if (channel_starting[c]) begin
           if (load_next) begin
             channel_starting[c] <= 1'b0;

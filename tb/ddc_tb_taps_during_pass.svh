@@ -164,10 +164,10 @@
     pass_text = change;
     wait_reload_restart();
 
-    // The finished packet holds outputs at both counts
+    // A channel keeps its count until the restart, so the finished packet holds the old count only
     for (int c = 0; c < CHANNELS; c++)
-      check("taps_during_pass_placed", pass_old_seen[c] > 0 && pass_new_seen[c] > 0,
-            $sformatf("channel %0d sent %0d outputs at the old count and %0d at the new one around %0s", c,
+      check("taps_during_pass_placed", pass_old_seen[c] > 0 && pass_new_seen[c] == 0,
+            $sformatf("channel %0d sent %0d outputs at the old count and %0d at the new one before the restart after %0s", c,
                       pass_old_seen[c], pass_new_seen[c], change));
   endtask
 

@@ -380,11 +380,6 @@ module ddc_farrow_tb;
     run_periods(3);
     skip_loads = 1'b0;
     run_periods(3);
-    // A reload of N after the restart keeps the first output to deliver
-    start_session(4, 3, 40, 1'b0, 1);
-    repeat (12 * 16) @(posedge clk);
-    fir_taps <= 8'd20;
-    run_periods(2);
     generating = 1'b0;
     run_periods(1);
     // A change of R alone is not a jump of W

@@ -47,6 +47,7 @@ module ddc_sequencer_tb;
   logic          load;
   logic          evaluate;
   logic [NC-1:0] channel_restart;
+  logic [8*NC-1:0] run_fir_taps;
   logic [NC-1:0] gate_enable;
   logic [NC-1:0] channel_running;
   logic [NC-1:0] channel_stopping;
@@ -86,6 +87,7 @@ module ddc_sequencer_tb;
     .output_instant          (output_instant),
     .instant_tag             (instant_tag),
     .coefficient_read_enable (coefficient_read_enable),
+    .run_fir_taps            (run_fir_taps),
     .coefficient_read_address(coefficient_read_address)
   );
 
@@ -170,10 +172,23 @@ module ddc_sequencer_tb;
       end
       check(coefficient_read_address[6:0] == phase[6:0]
             && coefficient_read_address[7] == coefficient_bank_active, "coefficient address");
-      // A pass reads the taps of the count in force at its phase 0
+      // A pass reads the taps of the largest channel count in force at its phase 0,
+      // and a channel takes its count at its restart
       check(coefficient_read_enable == (phase < expect_pass_taps), "coefficient read enable");
       if (phase == 8'd0) begin
-        expect_pass_taps <= fir_taps;
+        logic [7:0] largest;
+        largest = run_fir_taps[7:0];
+        for (int c = 1; c < NC; c++) begin
+          if (run_fir_taps[8*c +: 8] > largest) begin
+            largest = run_fir_taps[8*c +: 8];
+          end
+        end
+        expect_pass_taps <= largest;
+      end
+      for (int c = 0; c < NC; c++) begin
+        if (channel_restart[c]) begin
+          check(run_fir_taps[8*c +: 8] == fir_taps, $sformatf("channel %0d takes the tap count at its restart", c));
+        end
       end
       if (load) begin
         loads++;
@@ -285,7 +300,8 @@ module ddc_sequencer_tb;
     check(channel_restart == 2'b11 && restart_slip && cycles_since_release - restart_count == 2048 - 901,
           $sformatf("restart after the late slip at the second load cycle (%0d cycles)", cycles_since_release - restart_count));
 
-    // Change of R while running, then fewer taps during a pass
+    // Change of R and more taps while running, then fewer taps during a pass.
+    // Every pass before the restart keeps the count of the last restart.
     wait_cycles(100);
     @(negedge clk);
     decim_log2 = 4'd6;
@@ -295,11 +311,14 @@ module ddc_sequencer_tb;
     @(negedge clk);
     fir_taps = 8'd40;
     @(posedge clk iff (phase == 8'd50));
-    check(coefficient_read_enable, "a pass keeps the tap count of its start");
-    @(posedge clk iff (phase == 8'd45));
-    check(!coefficient_read_enable, "the next pass takes the lower tap count");
+    check(!coefficient_read_enable && run_fir_taps == {NC{8'd5}}, "the tap count holds until the restart");
     wait_load();
     check(channel_restart == 2'b11 && !restart_slip, "restart after a change of R");
+    check(run_fir_taps == {NC{8'd40}}, "the restart takes the new tap count");
+    @(posedge clk iff (phase == 8'd39));
+    check(coefficient_read_enable, "a pass after the restart reads 40 taps");
+    @(posedge clk iff (phase == 8'd40));
+    check(!coefficient_read_enable, "and no more");
     check(channel_stopping == 2'b00, "no stop after the restart");
 
     // Stop channel 1 while its packet is open
