@@ -12,10 +12,10 @@ reset). The sign-off command's release run (``signoff run signoff/ddc.toml
 --release``) must then pass on the same build, and ``make handoff`` builds
 the views from that run's final database.
 
-The latest full run is make-signoff-10 (see the run records), whose RTL
-is that from before the five repairs of function-6, and the figures of
-every run stand in the README's targets table beside the run that made
-them.
+The latest signed-off run is make-signoff-12 (see the run records), whose
+RTL has the five repairs of function-6 but not the three of function-7, so
+no release is made from it. The figures of every run stand in the README's
+targets table beside the run that made them.
 
 Contents
 --------

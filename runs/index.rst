@@ -901,7 +901,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - not read
      - :doc:`make-signoff-11`
    * - make-signoff-12
-     - a8d11ff (clean checkout, 8 threads), ``make signoff``, then ``make signoff`` again at 1b56490 on the same build
+     - a8d11ff (clean checkout, 8 threads), ``make signoff``, then ``make signoff`` again at d774f95 on the same build
      - the RTL with the first five repairs, with the same figures as make-signoff-11 up to the ECO's first round; the second round left 0 nets over their limits; the first sign-off failed only on a stale pending row, and the second gave SIGNOFF PASS with our own four checks passing; not the layout of the head's RTL, which has three more repairs
      - +0.253 (sign-off, func, ss)
      - 0
@@ -910,3 +910,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (sign-off's DRC deck and router)
      - 983,313 um2 of cells
      - :doc:`make-signoff-12`
+   * - function-7
+     - 327cf1a (bench and unit testbenches)
+     - three more RTL repairs (a stopping channel at a jump of W, FIR_TAPS held per channel from its restart, the sample time after two close clk_adc gaps with a Gray tick count) with three new bench tests, second tests of three more runs, that fail on d774f95; 18 of 18 bench items and 15 of 15 unit testbenches pass
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not run
+     - :doc:`function-7`

@@ -149,8 +149,9 @@ Sign-off again
 --------------
 
 With the stale row gone, ``make signoff`` was run once more in the same
-clone at commit 1b56490 (which changes only documents, records and the
-pending list against a8d11ff's flow inputs). Every flow stamp up to the
+clone at commit d774f95, which differs from a8d11ff in the ECO rounds'
+stages (commit 99b8d5d) and otherwise only in documents, records and the
+pending list. Every flow stamp up to the
 ECO's second round matched, so the ECO stage copied its database, the
 finish stage ran again (about 7 minutes) and the sign-off command and our
 own checks followed, pinned to 8 cores:

@@ -9,115 +9,91 @@ the result as VITA 49.2 packets on a 32-bit AXI4-Stream. Control packets
 arrive on a second stream. It has four asynchronous clocks, a stoppable ADC
 clock, a root clock gate per channel and seven SRAM macros.
 
-![Routed block, run make-signoff-10](runs/images/make-signoff-10.png)
+![Routed block, run make-signoff-12](runs/images/make-signoff-12.png)
 
-The block is **not signed off**, and release 1.0 is not made. The RTL was
-frozen at commit ee716f9 ([runs/freeze.rst](runs/freeze.rst)) with its
-outline, die 2136.70 x 1651.04 um and core 2116.46 x 1629.28 um. It changed
-twice after that because a bench check failed on it
-([runs/function-5.rst](runs/function-5.rst)), and again for five repairs
-([runs/function-6.rst](runs/function-6.rst)): a change of the whole delay W
-by more than one now restarts the channel, bank loads are taken while the
-clk_adc domain is in reset, the output pair at a repeat keeps its timing,
-the packet FIFO publishes a packet only once its last word is in the SRAM,
-and the reference time is captured and loaded once after lost clk_adc
-edges. Since then the reference time carries a tick number, announced to
-clk_adc by a 3-bit Gray tick count in place of the toggle, and a slip starts
-at the first comparison out of range and is loaded from a confirmed tick.
-The tick count into clk_adc has a 3 ns bound of its own.
-The bench passes 18 of 18 items on the head, and its twelve runs now hold
-five new tests, each of which fails on the RTL from before the repairs.
-
-The latest full run to sign-off is make-signoff-10
-([runs/make-signoff-10.rst](runs/make-signoff-10.rst)): `make signoff` and
-`make handoff` of commit b66873a from a clean checkout at 8 threads, which
-has the RTL from before the repairs. Its sign-off ended SIGNOFF OPEN with 28
-checks passing, and only electrical open: 17 slew pins and 2 capacitance
-pins at ss, all on two nets of the monitor bus. Our own checks passed 5 of
-5, and the clk_adc insertion delay now meets its limit (3.349 ns at ss).
-The repaired RTL has been routed twice, by make-signoff-11
-([runs/make-signoff-11.rst](runs/make-signoff-11.rst), commit 43a9411) and
-make-signoff-12 ([runs/make-signoff-12.rst](runs/make-signoff-12.rst), commit
-a8d11ff, the same flow inputs), with the same figures: the detailed route
-ended with no violation after three antenna rounds, with setup +0.261 ns and
-hold +0.059 ns at ss on the ECO's extraction before any change, and the ECO's
-first round left setup +0.253 ns, hold +0.107 ns and two nets over their
-limits. make-signoff-12 then ran to the end: its sign-off passed 28 checks and
-failed electrical only because the pending row for electrical had nothing
-left under it, and our own checks passed 4 of 4. The row is removed, and
-sign-off of that database has not been run again, so the block is still
-not signed off. No routed figure in the table below is of the
-head's RTL. Every miss is listed in [signoff/pending](signoff/pending).
+The layout of make-signoff-12 ([runs/make-signoff-12.rst](runs/make-signoff-12.rst))
+is **signed off**: its second sign-off pass gave `SIGNOFF PASS` with 29
+checks, and our own four checks passed. That layout is of the RTL with the
+five repairs of function-6 ([runs/function-6.rst](runs/function-6.rst)),
+from commit a8d11ff. Three more faults were found in that RTL and repaired
+since ([runs/function-7.rst](runs/function-7.rst)): a channel that is
+stopping at a jump of the whole delay W now restarts and stops, so its open
+packet is discarded; each channel keeps the FIR tap count of its restart, so
+a reload of `FIR_TAPS` never mixes two counts or drops an output; and the
+reference time now carries a tick number announced by a Gray tick count, so
+that a slip starts at the first reference time out of range and is loaded
+once, from a confirmed tick. **The head's RTL (commit 327cf1a and later) is
+not signed off**: its full run, make-signoff-13, was started from a clean
+checkout of 327cf1a and has not ended. Release 1.0 is not made. The outline
+was frozen at commit ee716f9 ([runs/freeze.rst](runs/freeze.rst)), die
+2136.70 x 1651.04 um and core 2116.46 x 1629.28 um.
 
 ## Targets and results
 
-Each figure names its run (see [runs/index.rst](runs/index.rst)).
-make-signoff-10 ran commit b66873a, whose RTL is that from before the five
-repairs, so its layout figures are not of the head. function-6 ran the
-bench and unit testbenches of commits 3fd9aac and 6d4c612, which have the
-repairs and the head's RTL, and takes coverage and mutants from the landing
-check of commit ea1eaa8. SRAM timing and power rest on the macros' typical-corner model
-alone and are estimates.
+Each figure names its run (see [runs/index.rst](runs/index.rst)). The layout
+figures are make-signoff-12's, whose RTL lacks the three repairs of
+function-7, so they are not of the head. The bench figures are function-7's,
+on the head's RTL (commit 327cf1a). SRAM timing and power rest on the
+macros' typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, func (routed, extracted) | >= 0 | +0.555 ns | make-signoff-10 |
-| Setup slack at tt and ff, func, and shift at every corner | >= 0 | met, +3.419 ns at tt and +4.116 ns at ff in func, +14.790 ns in shift at ss | make-signoff-10 |
-| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, +0.084 ns at the worst (shift, ff), +0.097 ns in func at ff | make-signoff-10 |
-| Recovery and removal at ss and ff, both modes | >= 0 | met, removal +0.141 ns at the worst (func, ff) | make-signoff-10 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.434 and 0.293 ns (both modes), routed and extracted | make-signoff-10 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.349 ns in func and 3.278 ns in shift, clk_pkt 2.980 and 3.047 ns | make-signoff-10 |
-| Reference tick count into clk_adc (the toggle in make-signoff-10), with both trees | within half a clk_adc period (6.104 ns) | 0.051 ns late and 0.549 ns early at ss, -0.081 and -0.293 ns at ff (the check was run after the run, on its database) | make-signoff-10 |
-| Slew and capacitance at ss | within limits | 17 and 2 pins over, on two monitor bus nets (**miss**); none at tt and ff | make-signoff-10 |
-| Antenna rule | no net | none | make-signoff-10 |
-| Outline (die area goal) | die 2136.70 x 1651.04 um | 2136.70 x 1651.04 um | make-signoff-10 |
+| Setup slack at ss, func (routed, extracted) | >= 0 | +0.253 ns | make-signoff-12 |
+| Setup slack at tt and ff, func, and shift at every corner | >= 0 | met, +2.087 ns at tt and +2.441 ns at ff in func, +15.104 ns in shift at ss | make-signoff-12 |
+| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, +0.050 ns at the worst (shift, ff), +0.095 ns in func at ff | make-signoff-12 |
+| Recovery and removal at ss and ff, both modes | >= 0 | met, removal +0.129 ns at the worst (func, ff) | make-signoff-12 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.530 and 0.336 ns (both modes), routed and extracted | make-signoff-12 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.354 ns in func and 3.448 ns in shift, clk_pkt 2.896 and 3.026 ns | make-signoff-12 |
+| Reference crossing into clk_adc (the toggle in make-signoff-12), with both trees | within half a clk_adc period (6.104 ns) | 0.413 ns late and 0.285 ns early at ss, 0.019 and 0.217 ns at ff | make-signoff-12 |
+| Slew, capacitance and fanout, every corner | within limits | met, no pin over | make-signoff-12 |
+| Antenna rule | no net | none | make-signoff-12 |
+| Outline (die area goal) | die 2136.70 x 1651.04 um | 2136.70 x 1651.04 um | make-signoff-12 |
 | Utilization at the floorplan | 45% | 45.0% on the frozen outline with the RTL of commit 1448f91 | function-5 |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check, floorplan check) | make-signoff-10 |
-| DRC and LVS of the GDS | clean | DRC 0 markers, LVS 11 of 11 (SRAMs as black boxes) | make-signoff-10 |
-| Static IR drop per rail | <= 3% | 0.039% (0.696 mV) on VDD and 0.036% (0.642 mV) on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top (an estimate, 3 mW a macro) | make-signoff-10 |
-| Power, workload at R = 16 | none | 130.3 mW at tt over the whole workload (an estimate for the SRAMs) | make-signoff-10 |
-| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 106,872 | make-signoff-10 |
-| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-6 |
-| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-6 |
-| Restart run: cycles | < 50,000 | 38,097 | function-6 |
-| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-6 |
-| Restart run: stamp error of the first sample | <= 2 periods | 0.391 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | function-6 |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check, floorplan check) | make-signoff-12 |
+| DRC and LVS of the GDS | clean | DRC 0 markers, LVS clean (SRAMs as black boxes) | make-signoff-12 |
+| Static IR drop per rail | <= 3% | 0.059% (1.07 mV) on VDD and 0.035% (0.629 mV) on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top (an estimate, 3 mW a macro) | make-signoff-12 |
+| Power, workload at R = 16 | none | 131.3 mW at tt over the whole workload (an estimate for the SRAMs) | make-signoff-12 |
+| Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 107,573 (make-signoff-12); 108,191 in the flow's count for the head (make-signoff-13) | make-signoff-12, make-signoff-13 |
+| Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | function-7 |
+| Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | function-7 |
+| Restart run: cycles | < 50,000 | 38,097 | function-7 |
+| Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-7 |
+| Restart run: stamp error of the first sample | <= 2 periods | 0.391 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | function-7 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | 97.8% and 97.1% | function-6 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | function-6 |
-| Scan shift through every chain | no wrong bit | 8 chains, 13,351 flops, 0 errors on the final netlist | make-signoff-10 |
-| No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-10 |
+| Line and branch coverage | >= 90% | 97.8% and 97.1% | make-signoff-12 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | make-signoff-12 |
+| Scan shift through every chain | no wrong bit | 8 chains, 13,483 flops, 0 errors on the final netlist | make-signoff-12 |
+| No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-12 |
 
 The integration notes quote make-signoff-3 and the hand-off views that
 `make handoff` built from its database, except for the pin spans, which are
-make-signoff-8's. `make handoff` built every view from make-signoff-10's
+make-signoff-8's. `make handoff` built every view from make-signoff-12's
 database too, and none of them was read.
 
 ## What is closed and what is open
 
 Closed: the specification (the Coquimbo-DDC interface specification and
 design plan, under doc/); the review table; the reference model and its
-vectors; the RTL with its changes after freeze, the five repairs of
-function-6 among them; the self-checking testbench (18 of 18 items pass on
-the head); constraints for the `func` and `shift` modes, with the reference
-tick count's own bound; the flow to GDS with scan replacement, eight stitched
+vectors; the RTL with its changes after freeze, the eight repairs of
+function-6 and function-7 among them; the self-checking testbench (18 of 18
+items pass on the head, in twelve runs that hold the eight repairs' tests);
+constraints for the `func` and `shift` modes, with the reference tick
+count's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
 buffers beside the SRAM pins, repair on the global route's parasitics before
-and after the antenna repair, and a timing ECO stage of two to four rounds that
-routes clean; setup, hold, recovery and removal at every corner in both
-modes; the clock insertion and skew targets; DRC and LVS of the GDS; the
-hand-off target; the frozen outline and a buffer at every port; the scan
-shift and four-state reset simulations; and the release notes, which say
-what release 1.0 will hold.
+and after the antenna repair, and a timing ECO stage of two to four rounds
+that routes clean; the sign-off of make-signoff-12's layout, with every
+target in the table met; the hand-off target; the frozen outline and a
+buffer at every port; the scan shift and four-state reset simulations; and
+the release notes, which say what release 1.0 will hold.
 
-Open: the sign-off of the repaired RTL. make-signoff-12 reached the end with
-every check passing except electrical, which failed only on a pending row
-that no longer had a miss under it; the row is removed and sign-off has not
-been run again on that database. A full run needs about 6.5 h on this
-machine, and the ECO's first two rounds are now stages of their own, so a
-stopped run starts again at the round it had not finished.
-Release 1.0 waits for a `make signoff` of one commit from a clean checkout
-whose sign-off passes with every project check.
+Open: the layout and sign-off of the head's RTL. make-signoff-13 runs
+`make signoff` from a clean checkout of commit 327cf1a, which has all eight
+repairs; a full run needs about 6.5 h on this machine, and every stage,
+the ECO's first two rounds included, restarts where a stopped run left off.
+Release 1.0 waits for that run's `SIGNOFF PASS` with every project check.
+The weaknesses that function-7 lists for the sample time (edges lost just
+before a slip's load start a second slip) stay as they are.
 
 ## Tools
 
