@@ -101,7 +101,7 @@ The four clocks are asynchronous to each other, and the block makes every
 crossing itself. The lock of clk_adc to the reference matters because the
 block counts sample time at exactly 390,625/32 ps a cycle and compares it
 with the reference at every clk_ref edge. A slip starts at the first
-comparison that finds the sample time more than one sample period from its
+comparison that finds the sample time more than 1.25 sample periods from its
 reference time, and it ends when the sample time is loaded from the first
 confirmed reference time. No data packet is sent during a slip, and its end
 restarts every running channel (interface specification, "Sample time

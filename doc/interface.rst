@@ -160,7 +160,7 @@ from the first reference time received.
 
 A slip is a loss of clk_adc edges without a stop long enough to be detected
 as a loss. A slip starts at the first comparison that finds the sample time
-more than one sample period from its reference time, and it ends when the
+more than 1.25 sample periods from its reference time, and it ends when the
 sample time is loaded from the first confirmed reference time, one whose
 neighbours arrived 8 or 9 clk_adc cycles from it with consecutive tick
 numbers. The load is applied 13 clk_adc cycles after the confirmed reference
@@ -173,10 +173,13 @@ counted time, and a comparison neither loads the sample time nor starts
 another slip.
 
 The sample time of every ADC sample outside a slip is within one sample
-period of its reference time. A single lost edge shows as 0.5 to 1.5
-periods, depending on the phase of the two clocks, so its slip can start
-several clk_ref periods later, or never if the time stays within one
-period. Edges lost in the few cycles between the edge of the confirming
+period of its reference time. A comparison with no edge lost lies within
+one period of the load's own, so the threshold of 1.25 periods leaves a
+quarter period for the spread between the delays of the tick count's bits.
+A single lost edge shows as 0 to 2 periods, depending on the phases of the
+two clocks at the load and at the comparison, so its slip can start several
+clk_ref periods later, or never if the sample time stays within one period
+of the reference. Edges lost in the few cycles between the edge of the confirming
 reference time and the load cannot be seen, and they start another slip at
 the next reference time. Note that all this requires clk_adc to be locked
 to the station reference, because a free-running sample clock drifts past
@@ -699,7 +702,7 @@ A reload that changes ``DECIM_LOG2`` or ``FIR_TAPS`` while a channel runs
 restarts every running channel at the next load cycle, because the filters'
 state means nothing at the new setting. Until that restart the channels open
 no new data packet. A slip starts at the first comparison that finds the
-sample time more than one sample period from its reference time, and it
+sample time more than 1.25 sample periods from its reference time, and it
 ends when the sample time is loaded from the first confirmed reference time
 (see "Sample time (clk_adc)"). A data packet that is open when a slip starts
 is discarded, and never counted, because its samples after the lost edges
@@ -790,8 +793,8 @@ samples of the clk_adc activity count show no change from the sample before.
 The clk_adc domain is then held in reset until 16 consecutive samples each
 show a change, which needs clk_adc to run for about 1.6 us. A clk_adc stop
 that the monitor misses (shorter than about 0.4 us) is caught as a slip. A
-slip starts at the first comparison that finds the sample time more than one
-sample period from its reference time, and it ends when the sample time is
+slip starts at the first comparison that finds the sample time more than 1.25
+sample periods from its reference time, and it ends when the sample time is
 loaded from the first confirmed reference time (see "Sample time (clk_adc)").
 
 The clk_adc activity count runs in the clk_adc domain. It is cleared by

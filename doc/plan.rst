@@ -471,7 +471,7 @@ Three bits are therefore enough, and a move of more than one tick is just a
 capture of the newest one.
 
 A slip starts at the first comparison that finds the sample time more than
-one sample period from its reference time, and it ends when the sample time
+1.25 sample periods from its reference time, and it ends when the sample time
 is loaded from the first confirmed reference time, one whose neighbours
 arrived 8 or 9 clk_adc cycles from it with consecutive tick numbers. Ticks
 come 8.192 cycles apart, so a good capture is 8 or 9 cycles from the one
@@ -489,14 +489,20 @@ they start a second slip at the next tick.
 A gap of 8 edges shows as about 8 periods at the next clk_ref tick, so its
 slip starts up to one clk_ref period and the crossing latency after the
 first lost edge, within about 20 cycles of the gap in the unit testbench.
-A single lost edge shows as 0.5 to 1.5 periods, depending on the phase of
-the two clocks at that tick. The phase moves by 0.192 of a clk_adc period
-at each tick, so the slip is seen within a few ticks, unless the lost edge
-leaves the sample time within one period of the reference, which is then no
-slip. Until the slip is seen the stamps are about one period off, inside
-the limit of two. The confirmation also passes one lost edge where the
-distance would otherwise have been 9, and then the load is 0.5 to 0.7
-periods late, which a later check can find as a slip of its own.
+A comparison with no edge lost lies within one period of the load's own,
+because the sample time counts edges exactly and only the phase of the
+capture moves. A threshold of exactly one period would therefore turn any
+spread between the delays of the tick count's three bits into false slips,
+so a slip starts beyond 1.25 periods, and the clock figures hold that spread
+to 1 ns. A single lost edge shows as 0 to 2 periods, depending on the phases
+of the two clocks at the load and at the tick. The phase moves by 0.192 of a
+clk_adc period at each tick, so the slip is seen within a few ticks, unless
+the lost edge leaves the sample time within one period of the reference,
+which is then no slip. Until the slip is seen the stamps are about one
+period off, inside the limit of two. The confirmation also passes one lost
+edge where the distance would otherwise have been 9, and then the load is
+0.5 to 0.7 periods late, plus the tick count's delay, which a later check
+can find as a slip of its own.
 
 From the start of the slip to its load the packetizer abandons every data
 packet as it opens and discards the one in assembly without counting it,

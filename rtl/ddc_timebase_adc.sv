@@ -45,7 +45,10 @@ module ddc_timebase_adc
   // at least 8 periods before the end of its second, and no wrap is near.
   localparam logic [39:0] LOAD_LIMIT_PS = 40'(PS_PER_SECOND - 2 * REF_TICK_PS);
 
-  localparam logic signed [45:0] LIMIT = 46'(SAMPLE_PERIOD_PS32);
+  // A slip starts beyond 1.25 periods. A check with no edge lost lies within
+  // one period of the load's, plus the spread of the tick count bits' delays,
+  // which a limit of exactly one period would turn into false slips.
+  localparam logic signed [45:0] LIMIT = 46'(5 * SAMPLE_PERIOD_PS32 / 4);
   localparam logic signed [45:0] LIMIT_NEXT_SECOND = LIMIT - 46'(SECOND);
 
   // Counter
@@ -181,7 +184,7 @@ module ddc_timebase_adc
   assign difference_high = {1'b0, own_picoseconds[44:23], 1'b1}
                          + {~{1'b0, expected_high}, !difference_low[23]};
 
-  // Stage 4: one period either way, also across a second boundary
+  // Stage 4: 1.25 periods either way, also across a second boundary
   always_comb begin
     if (seconds_same) begin
       in_range = (difference >= -LIMIT) && (difference <= LIMIT);

@@ -59,8 +59,11 @@ set skew_limit 0.6
 set insertion_limit 3.5
 set limits_apply [expr {$corner eq "ss_100C_1v60"}]
 
-# The Gray tick count, at every corner, within half a clk_adc period of its clk_ref edge
+# The Gray tick count, at every corner, within half a clk_adc period of its clk_ref edge. The
+# slip threshold of 1.25 periods leaves a quarter period for the spread between the three bits,
+# and we hold that spread to 1 ns.
 set tick_limit [expr {12.207 / 2}]
+set tick_spread_limit 1.0
 
 set report [open $::env(TIMING_REPORT) w]
 proc say {text} {
@@ -236,6 +239,8 @@ if {$mode eq "func"} {
     lappend problems "tick count: [llength $tick_bits] registers, not 3"
   }
   say ""
+  set tick_lates {}
+  set tick_earlies {}
   foreach bit $tick_bits {
     set name [get_full_name $bit]
     set path [find_timing_paths -from $bit -to [get_clocks clk_adc] -path_delay max]
@@ -251,6 +256,16 @@ if {$mode eq "func"} {
     say [format "tick count %s into %s: %.3f ns late, %.3f ns early, after the clk_adc edge (limit %.3f either way)" $name $stage $late $early $tick_limit]
     if {$late > $tick_limit || $early < -$tick_limit} {
       lappend problems [format "tick count %s: %.3f to %.3f ns from the clk_adc edge, over %.3f" $name $early $late $tick_limit]
+    }
+    lappend tick_lates $late
+    lappend tick_earlies $early
+  }
+  if {[llength $tick_lates] == 3} {
+    set spread [expr {max([tcl::mathfunc::max {*}$tick_lates] - [tcl::mathfunc::min {*}$tick_lates],
+                          [tcl::mathfunc::max {*}$tick_earlies] - [tcl::mathfunc::min {*}$tick_earlies])}]
+    say [format "tick count spread between its bits: %.3f ns (limit %.3f)" $spread $tick_spread_limit]
+    if {$spread > $tick_spread_limit} {
+      lappend problems [format "tick count: spread %.3f ns between its bits, over %.3f" $spread $tick_spread_limit]
     }
   }
 }
