@@ -14,6 +14,7 @@ module ddc_timebase_adc_tb;
   logic [39:0] ref_picoseconds;
   logic [2:0]  ref_tick = '0;
   logic [2:0]  tick_gray = '0;
+  logic [2:0]  tick_gray_source = '0;
   logic [31:0] sample_seconds;
   logic [44:0] sample_picoseconds;
   logic        time_valid;
@@ -64,9 +65,19 @@ module ddc_timebase_adc_tb;
       ref_picoseconds <= 40'(ref_total_ps % 64'd1_000_000_000_000);
       tick_next = ref_tick + 3'd1;
       ref_tick <= tick_next;
-      tick_gray <= tick_next ^ (tick_next >> 1);
+      tick_gray_source <= tick_next ^ (tick_next >> 1);
       #(REF_HALF);
       clk_ref = 1'b0;
+    end
+  end
+
+  // Each bit of the tick count reaches the synchroniser after its own delay
+  longint bit_delay_fs [3] = '{0, 0, 0};
+  for (genvar b = 0; b < 3; b++) begin : g_tick_delay
+    initial forever begin
+      @(tick_gray_source[b]);
+      #(bit_delay_fs[b] + 1);
+      tick_gray[b] = tick_gray_source[b];
     end
   end
 
@@ -338,6 +349,33 @@ module ddc_timebase_adc_tb;
     expect_result(lone_slips == 0, $sformatf("every slip starts within %0d edges of a gap (%0d late)", SLIP_SEEN, lone_slips));
     expect_result(late_loads == 0, $sformatf("every load within %0d edges of a gap (%0d late)", LOAD_SEEN, late_loads));
     expect_result(count_errors == 0, $sformatf("the time runs as counted until the load of each slip (%0d wrong)", count_errors));
+
+    // Tick count bits 0.8, 2.0 and 1.2 ns late: after each of 64 loads at
+    // random phases, 1,000 ticks in locked running give no slip
+    load_checks = 0;
+    bit_delay_fs = '{800_000, 2_000_000, 1_200_000};
+    begin
+      int false_slips;
+      false_slips = 0;
+      for (int n = 0; n < 64; n++) begin
+        int slips_before;
+        @(negedge clk);
+        rst_n = 1'b0;
+        checking = 0;
+        repeat (8 + $urandom_range(0, 95)) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (40) @(posedge clk);
+        slips_before = slips;
+        checking = 1;
+        repeat (8200) @(posedge clk);
+        if (slips != slips_before) begin
+          false_slips++;
+          if (false_slips < 4) $display("%0d slips in locked running after the load of reset %0d, bits skewed", slips - slips_before, n);
+        end
+      end
+      expect_result(false_slips == 0, $sformatf("no slip with the tick count bits skewed by 1.2 ns (%0d of 64 loads)", false_slips));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
