@@ -8,7 +8,10 @@ requirement in normal use. A minor one costs margin or would show up late in
 the flow. Rows R1 to R11 are the findings of the review. Rows L1 to L5 were
 found later by a second reading of the fixed plan. Rows F1 to F4 come from
 a reading of the changed floorplan section (macro top edges on the global
-route's grid) against the requirements, before its first full run. The testbench runs named
+route's grid) against the requirements, before its first full run. Rows T1
+to T4 come from a review of the changed reference crossing (a Gray tick
+count in place of the toggle) and of the slip rule, by a reviewer who had
+only the requirements and the plan. The testbench runs named
 below pass on the RTL (run function-1 in runs/). A covering run marked
 "planned" is not yet written.
 
@@ -219,6 +222,56 @@ below pass on the RTL (run function-1 in runs/). A covering run marked
        the FIFO, 175.2 um of band above and below the coefficient SRAM).
      - CI floorplan check
      - fixed
+   * - T1
+     - Each tick changes one Gray bit, so the delay into the synchroniser
+       depends on which bit changed. With bits 0.8, 2.0 and 1.2 ns late, a
+       load from a tick that changes bit 0 just before an edge, and a
+       comparison five ticks later at a tick that changes bit 1, read 1.040
+       periods, so a slip started with no edge lost. With a threshold of one
+       period, 1.1% to 20% of loads were followed by such a slip for spreads
+       of 0.2 to 2.5 ns.
+     - serious
+     - A slip starts beyond 1.25 periods, which leaves a quarter period for
+       the spread, and the clock figures hold the spread between the three
+       bits to 1 ns. Two or more lost edges still show beyond 1.25 periods
+       at some tick, and a single lost edge left unseen keeps the sample
+       time within one period.
+     - unit testbench of ``ddc_timebase_adc`` (64 loads with the bits
+       skewed by 1.2 ns: 7 of 64 gave false slips at one period, none at
+       1.25); clock figures of make-signoff-13
+     - fixed
+   * - T2
+     - The slip ends at the load, the slip pulse follows one cycle later
+       and the pending restart one more, so a data packet could open in the
+       cycle after the load.
+     - minor
+     - No change. The packetizer abandons packets on the slip pulse as well
+       as on the pending slip, so the cycle after the load is covered, and
+       the sequencer's pending restart covers the cycles after it.
+     - RTL read; ``+test=restart`` with ``gap_pair``
+     - no fault
+   * - T3
+     - A gap just after a tick is seen only at the next tick, 8 to 11
+       cycles later, so a data packet whose last samples follow the gap
+       can be committed in that time with samples off by the gap.
+     - minor
+     - No change. The interface specification states that a data packet
+       that ends within about 20 cycles of lost edges is sent with its stamp
+       as it was. Holding every commit for a comparison would add latency to
+       every packet for a rare case.
+     - stated in the specification ("Channel stop and restart")
+     - accepted
+   * - T4
+     - The periodic context packet of a load cycle inside a slip carries the
+       counted time, up to 32 periods off, while the data packets that it
+       describes are abandoned.
+     - minor
+     - No change. A load's context carries either the counted time or a
+       time within one period of the reference, and the restart context
+       after the slip carries the corrections with a correct stamp.
+     - ``+test=restart`` with ``gap_pair`` (contexts within one period or
+       at the counted time)
+     - accepted
 
 The review did not reach a change of R while the channels run, ``rst_ref_n``
 alone, the PPS seconds handshake, the carrier loop across restarts, the IR

@@ -5,7 +5,7 @@ A check of the RTL with the five repairs of function-6 found three more
 faults, two of which put wrong samples into packets that are sent and
 counted. The layout of make-signoff-12 was already signed off by then, so
 these repairs come before the next full run, make-signoff-13, which lays
-out all eight.
+out all eight from commit 3c76cf8.
 
 Faults and repairs
 ------------------
@@ -71,6 +71,32 @@ data packets at once, and the load waits for a confirmed tick, normally two
 or three clk_ref periods later. Load cycles in between keep the counted
 time.
 
+Review of the changed crossing
+------------------------------
+
+The changed crossing and slip rule were reviewed from the requirements and
+the plan alone (the design review, rows T1 to T4). One finding was serious.
+Each tick changes one Gray bit, so the delay from the clk_ref edge to the
+synchroniser depends on which bit changed, while a comparison with no edge
+lost already spans up to one period against the load's. With the slip
+threshold at exactly one period, any spread between the bits' delays gave
+false slips in locked running. The threshold is now 1.25 periods, and the
+clock figures report the spread between the three bits and fail over 1 ns.
+The unit testbench loads the time 64 times at random phases with the bits
+0.8, 2.0 and 1.2 ns late and runs 1,000 ticks after each. With the
+threshold at one period it failed:
+
+.. code-block:: text
+
+   20 slips in locked running after the load of reset 14, bits skewed
+   20 slips in locked running after the load of reset 19, bits skewed
+   21 slips in locked running after the load of reset 29, bits skewed
+   FAIL no slip with the tick count bits skewed by 1.2 ns (7 of 64 loads)
+
+and at 1.25 periods it passes at all three phases (496 checks each). The
+other three findings needed no change of the design, for the reasons the
+review table gives.
+
 Documents
 ---------
 
@@ -115,7 +141,7 @@ there (15 of 18 items):
 
 The final tests also fail on the first FIR repair (N taken at each pass's
 phase 0), with the line quoted above. On commit 327cf1a, with the three
-repairs:
+repairs, and again on 3c76cf8, with the slip threshold of the review below:
 
 .. code-block:: text
 

@@ -911,7 +911,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - 983,313 um2 of cells
      - :doc:`make-signoff-12`
    * - function-7
-     - 327cf1a (bench and unit testbenches)
+     - 327cf1a and 3c76cf8 (bench and unit testbenches)
      - three more RTL repairs (a stopping channel at a jump of W, FIR_TAPS held per channel from its restart, the sample time after two close clk_adc gaps with a Gray tick count) with three new bench tests, second tests of three more runs, that fail on d774f95; 18 of 18 bench items and 15 of 15 unit testbenches pass
      - not timed
      - not timed

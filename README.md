@@ -22,9 +22,9 @@ packet is discarded; each channel keeps the FIR tap count of its restart, so
 a reload of `FIR_TAPS` never mixes two counts or drops an output; and the
 reference time now carries a tick number announced by a Gray tick count, so
 that a slip starts at the first reference time out of range and is loaded
-once, from a confirmed tick. **The head's RTL (commit 327cf1a and later) is
+once, from a confirmed tick. **The head's RTL (commit 3c76cf8 and later) is
 not signed off**: its full run, make-signoff-13, was started from a clean
-checkout of 327cf1a and has not ended. Release 1.0 is not made. The outline
+checkout of 3c76cf8 and has not ended. Release 1.0 is not made. The outline
 was frozen at commit ee716f9 ([runs/freeze.rst](runs/freeze.rst)), die
 2136.70 x 1651.04 um and core 2116.46 x 1629.28 um.
 
@@ -33,7 +33,7 @@ was frozen at commit ee716f9 ([runs/freeze.rst](runs/freeze.rst)), die
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The layout
 figures are make-signoff-12's, whose RTL lacks the three repairs of
 function-7, so they are not of the head. The bench figures are function-7's,
-on the head's RTL (commit 327cf1a). SRAM timing and power rest on the
+on the head's RTL (commit 3c76cf8). SRAM timing and power rest on the
 macros' typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -88,7 +88,7 @@ buffer at every port; the scan shift and four-state reset simulations; and
 the release notes, which say what release 1.0 will hold.
 
 Open: the layout and sign-off of the head's RTL. make-signoff-13 runs
-`make signoff` from a clean checkout of commit 327cf1a, which has all eight
+`make signoff` from a clean checkout of commit 3c76cf8, which has all eight
 repairs; a full run needs about 6.5 h on this machine, and every stage,
 the ECO's first two rounds included, restarts where a stopped run left off.
 Release 1.0 waits for that run's `SIGNOFF PASS` with every project check.
