@@ -93,9 +93,19 @@ threshold at one period it failed:
    21 slips in locked running after the load of reset 29, bits skewed
    FAIL no slip with the tick count bits skewed by 1.2 ns (7 of 64 loads)
 
-and at 1.25 periods it passes at all three phases (496 checks each). The
-other three findings needed no change of the design, for the reasons the
-review table gives.
+and at 1.25 periods it passes at all three phases (496 checks each). On
+make-signoff-13's clock tree database the clock figures give a spread of
+0.003 ns at ff, and with the spread limit set to 0.001 ns in a copy of the
+script the check failed:
+
+.. code-block:: text
+
+   tick count spread between its bits: 0.003 ns (limit 0.001)
+   FAIL tick count: spread 0.003 ns between its bits, over 0.001
+   clock_figures: FAIL
+
+The other three findings needed no change of the design, for the reasons
+the review table gives.
 
 Documents
 ---------
