@@ -202,6 +202,20 @@ Weaknesses and what was not run
 * The synthesis of make-signoff-13 counts 108,191 cells in the flow's
   report, against 107,580 for the RTL of function-6 and the bar of
   111,000. No timing was read before that run.
-* Coverage and mutants come from the landing check, not from this record.
+* The landing check (``.ci/run`` on a clean clone of commit 643da1d with an
+  empty home folder, pinned to 7 cores) passed 5 of 5. Its line and branch
+  coverage are 98.0% (1,739 of 1,774) and 97.3% (765 of 786), and it caught
+  26 of 30 mutants (one more proved equivalent) and 18 of 20 in control
+  logic. Three survivors are those that function-6 explains (17, 24 and
+  98), and 29 (the sample time's low carry never reset) is the twin of the
+  earlier 28 and feeds only the count before the first load. Two are new,
+  and reading them gave no new test. In 25 (bit 1 of the capture interval
+  stuck at 0) an interval of 10 or 11 edges would read as 8 or 9, but with
+  clk_adc locked to the reference two consecutive intervals sum to 16 or
+  17 edges, so a confirmed tick never has such a neighbour. In 91 (the
+  Farrow's restart request never reset) the request is computed again in
+  the first clock after its channel's gate opens, at the restart that
+  clears it, and the sequencer reads it only with the gate open and at the
+  cycle before a load cycle, 1,023 cycles later.
   Gate-level simulation, timing and the layout checks are left to
   make-signoff-13.

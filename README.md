@@ -60,8 +60,8 @@ macros' typical-corner model alone and are estimates.
 | Restart run: lost and duplicated packets | 0 and 0 | 0 and 0 | function-7 |
 | Restart run: stamp error of the first sample | <= 2 periods | 0.391 at the worst (each event in [doc/restart_results.rst](doc/restart_results.rst)) | function-7 |
 | Carrier loop latency | <= 24 clk_adc cycles | 9 at R = 16 and 256 | unit testbench |
-| Line and branch coverage | >= 90% | 97.8% and 97.1% | make-signoff-12 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | make-signoff-12 |
+| Line and branch coverage | >= 90% | 98.0% and 97.3% | function-7 (landing check of 643da1d) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 (one more proved equivalent) and 18 of 20 | function-7 (landing check of 643da1d) |
 | Scan shift through every chain | no wrong bit | 8 chains, 13,483 flops, 0 errors on the final netlist | make-signoff-12 |
 | No control output unknown after reset | none | none, RTL and synthesized netlist | make-signoff-12 |
 
