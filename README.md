@@ -24,7 +24,8 @@ reference time now carries a tick number announced by a Gray tick count, so
 that a slip starts at the first reference time out of range and is loaded
 once, from a confirmed tick. **The head's RTL (commit 3c76cf8 and later) is
 not signed off**: its full run, make-signoff-13, was started from a clean
-checkout of 3c76cf8 and has not ended. Release 1.0 is not made. The outline
+checkout of 3c76cf8 and has not ended
+([runs/make-signoff-13.rst](runs/make-signoff-13.rst)). Release 1.0 is not made. The outline
 was frozen at commit ee716f9 ([runs/freeze.rst](runs/freeze.rst)), die
 2136.70 x 1651.04 um and core 2116.46 x 1629.28 um.
 
@@ -87,10 +88,13 @@ target in the table met; the hand-off target; the frozen outline and a
 buffer at every port; the scan shift and four-state reset simulations; and
 the release notes, which say what release 1.0 will hold.
 
-Open: the layout and sign-off of the head's RTL. make-signoff-13 runs
-`make signoff` from a clean checkout of commit 3c76cf8, which has all eight
-repairs; a full run needs about 6.5 h on this machine, and every stage,
-the ECO's first two rounds included, restarts where a stopped run left off.
+Open: the layout and sign-off of the head's RTL. make-signoff-13
+([runs/make-signoff-13.rst](runs/make-signoff-13.rst)) runs `make signoff`
+from a clean checkout of commit 3c76cf8, which has all eight repairs. It
+routed with no violation, at +0.614 ns setup and +0.102 ns hold on the
+ECO's extraction, and was in the ECO's first round when this README was
+written. Every stage, the ECO's first two rounds included, restarts where a
+stopped run left off.
 Release 1.0 waits for that run's `SIGNOFF PASS` with every project check.
 The weaknesses that function-7 lists for the sample time (edges lost just
 before a slip's load start a second slip) stay as they are.
