@@ -10,8 +10,8 @@ found later by a second reading of the fixed plan. Rows F1 to F4 come from
 a reading of the changed floorplan section (macro top edges on the global
 route's grid) against the requirements, before its first full run. Rows T1
 to T4 come from a review of the changed reference crossing (a Gray tick
-count in place of the toggle) and of the slip rule, by a reviewer who had
-only the requirements and the plan. The testbench runs named
+count in place of the toggle) and of the slip rule, made from the
+requirements and the plan alone. The testbench runs named
 below pass on the RTL (run function-1 in runs/). A covering run marked
 "planned" is not yet written.
 
