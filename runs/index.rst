@@ -922,7 +922,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`function-7`
    * - make-signoff-13
      - 3c76cf8 (clean checkout, 8 threads), ``make signoff``
-     - the RTL with all eight repairs: routed with no violation after three antenna rounds (78, 6 and 1 nets), setup +0.614 ns and hold +0.102 ns on the ECO's extraction before any change; logic checks on the clock tree database pass; in the ECO's first round when the work landed
+     - the RTL with all eight repairs: routed with no violation after three antenna rounds (78, 6 and 1 nets), setup +0.614 ns and hold +0.102 ns on the ECO's extraction before any change; logic checks on the clock tree database pass; the ECO's first round left setup +0.612 ns, hold +0.076 ns, no shift hold link under 0.03 ns and 3 nets over their limits; in the second round when the work landed
      - +0.101 (global route, ss)
      - 0
      - +0.102 (ECO's extraction, func)

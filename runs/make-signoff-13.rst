@@ -32,8 +32,11 @@ Stages
      - 39 min, stage ended 05:50
      - 60 min for 80, 15 and 1 nets
    * - ECO, first round
-     - from 05:50
+     - 05:50 to 06:34, 44 min
      - 1 h 33 min
+   * - ECO, second round
+     - from 06:34
+     - 53 min
 
 Figures so far
 --------------
@@ -50,6 +53,15 @@ Figures so far
    worst slack max 0.614
    worst slack min 0.102
    eco: 63 delay cells for shift-mode hold
+
+and after the first round, on its own extraction:
+
+.. code-block:: text
+
+   eco_report: 0 shift-mode hold links below 0.03 ns over both corners
+   worst slack max 0.612
+   worst slack min 0.076
+   eco_figures: 3 nets over their slew or capacitance limit
 
 The synthesis counts 108,191 cells, 192 flip-flops more than
 make-signoff-12, mostly the tick number, the capture record and the
@@ -84,7 +96,8 @@ scan had listed about 2,420 crossings from the reset ports in that mode.
 What was not done
 -----------------
 
-The ECO rounds, the finishing stage, the sign-off and our own checks had
-not run when the work landed. The run continues from its stamps in the
+The ECO's second round was running when the work landed, for the three
+nets over their limits, and the finishing stage, the sign-off and our own
+checks had not run. The run continues from its stamps in the
 same build folder: ``make signoff`` there starts again at the ECO round
 that has not finished.

@@ -92,8 +92,9 @@ Open: the layout and sign-off of the head's RTL. make-signoff-13
 ([runs/make-signoff-13.rst](runs/make-signoff-13.rst)) runs `make signoff`
 from a clean checkout of commit 3c76cf8, which has all eight repairs. It
 routed with no violation, at +0.614 ns setup and +0.102 ns hold on the
-ECO's extraction, and was in the ECO's first round when this README was
-written. Every stage, the ECO's first two rounds included, restarts where a
+ECO's extraction. The ECO's first round left +0.612 ns setup, +0.076 ns
+hold and three nets over their slew or capacitance limits, and the run was
+in the second round when this README was written. Every stage, the ECO's first two rounds included, restarts where a
 stopped run left off.
 Release 1.0 waits for that run's `SIGNOFF PASS` with every project check.
 The weaknesses that function-7 lists for the sample time (edges lost just
