@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ddc.toml
 .PHONY: help cases model-test unit lint bench early ci signoff clean
 
 help:
-	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route eco-first eco-second eco finish handoff flow-ci early ci signoff reset-sim scan-sim clock-figures reset-report clean"
+	@echo "targets: lint cases model-test unit bench synth floorplan place cts grt route eco-first eco-second eco eco-clock finish handoff flow-ci early ci signoff reset-sim scan-sim clock-figures reset-report clean"
 
 # Reference model and test vectors
 cases:

@@ -42,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: views synth floorplan place cts grt route eco-first eco-second eco finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
+.PHONY: views synth floorplan place cts grt route eco-first eco-second eco eco-clock finish flow-ci flow-check-placed flow-check-floorplan flow-check-floorplan-fault
 
 VIEWS_RUN = python3 scripts/make_flow_views.py --out $(FLOW_VIEWS)
 SYNTH_RUN = rm -f $(FLOW_RESULTS)/1_* && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
@@ -64,7 +64,9 @@ ECO_SETTINGS := flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
 ECO_FIRST_INPUTS := $(FLOW_STAMPS)/route.sha $(ECO_SETTINGS)
 ECO_SECOND_INPUTS := $(FLOW_STAMPS)/eco_first.sha $(ECO_SETTINGS)
 ECO_INPUTS := $(FLOW_STAMPS)/eco_second.sha $(ECO_SETTINGS)
-FINISH_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk
+ECO_CLOCK_INPUTS := $(FLOW_STAMPS)/eco.sha flow/config.mk flow/backend.mk $(BACKEND_SDC_FILES) \
+  $(addprefix flow/scripts/,clock_slew.tcl eco_clock.tcl repair_common.tcl padding.tcl worker_edges.tcl clock_guides.tcl)
+FINISH_INPUTS := $(FLOW_STAMPS)/eco_clock.sha flow/config.mk flow/backend.mk
 
 CTS_RUN = rm -f $(FLOW_RESULTS)/4_* && $(ORFS_BACKEND) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 GRT_RUN = rm -f $(FLOW_RESULTS)/5_* && $(ORFS_BACKEND) do-5_1_grt && \
@@ -104,7 +106,15 @@ ECO_RUN = previous=second && for round in third fourth; do \
     $(call eco_round,$$round,$(ECO_DIR)/$$previous.odb,$$previous) || exit 1; \
     previous=$$round; \
   done && cp $(ECO_DIR)/$$previous.odb $(FLOW_BUILD)/eco.odb
-FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+
+# The clock ECO splits the clock nets whose register pins the timing ECO's result leaves over the
+# clock slew bound at tt (clock_slew.tcl), and reports the pins again on its own result
+clock_slew = ECO_DB=$(abspath $(1)) ECO_OUT=$(abspath $(ECO_DIR))/$(2) \
+  $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/clock_slew.tcl) RUN_LOG_NAME_STEM=clock_slew_$(2)
+ECO_CLOCK_RUN = $(call clock_slew,$(FLOW_BUILD)/eco.odb,eco) && cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+  ECO_OUT=$(abspath $(ECO_DIR))/eco $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_clock.tcl) RUN_LOG_NAME_STEM=eco_clock && \
+  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco_clock.odb && $(call clock_slew,$(FLOW_BUILD)/eco_clock.odb,eco_clock)
+FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && cp $(FLOW_BUILD)/eco_clock.odb $(FLOW_RESULTS)/5_route.odb && \
   $(ORFS_BACKEND) do-finish do-gds
 
 views:
@@ -159,7 +169,10 @@ eco-second: eco-first
 eco: eco-second
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,$(ECO_RUN))
 
-finish: eco
+eco-clock: eco
+	$(call flow_stage,eco_clock,$(ECO_CLOCK_INPUTS),$(FLOW_BUILD)/eco_clock.odb,$(ECO_CLOCK_RUN))
+
+finish: eco-clock
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FINISH_RUN))
 
 # CI: the flow through placement, then the placed database held to its constraints and floorplan
