@@ -16,11 +16,12 @@ while {[gets $listed line] >= 0} {
 close $listed
 
 # The tree builder taps clk_ref between its two sink groups, the reference time beside the east
-# pins and the clock monitor in the south-east corner, so in make-signoff-13 each of four leaf
-# buffers drove sinks up to 600 um away on both sides, and one net of 196 fF reached 208 ps at
-# tt. The loads on the far side of each such driver move to a clkbuf_16 beside it, so that
-# every piece drives one side alone. The far group is delayed by one buffer, by the same amount
-# on each of these nets, and their loads' data pins had at least 0.19 ns of hold at ff.
+# pins and the clock monitor in the south-east corner, so in make-signoff-13 four leaf buffers
+# in the middle drove wires of up to 600 um, two of them to both groups, and one net of 196 fF
+# reached 208 ps at tt. Where a driver has loads on both sides, those on the far side move to a
+# clkbuf_16 beside it, so that each piece drives one side alone. A net with every load on one
+# side is left as it is. The moved loads come one buffer later than the rest of the clock
+# monitor, whose data pins had at least 0.19 ns of hold at ff.
 proc pin_point {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
