@@ -9,7 +9,7 @@ export VIEWS_DIR = $(PROJECT_DIR)/build/flow/views
 export DESIGN_NAME = ddc
 export DESIGN_NICKNAME = ddc
 export PLATFORM = sky130hd
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # Sources: the package first
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/ddc_pkg.sv \

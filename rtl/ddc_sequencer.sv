@@ -224,15 +224,35 @@ module ddc_sequencer
 
   // Each channel keeps the N of its restart, and a reload of FIR_TAPS
   // restarts the running channels, so no output mixes two tap counts and the
-  // output timing, which follows N, never shifts inside a packet
+  // output timing, which follows N, never shifts inside a packet. A reload
+  // that lowers R below a channel's N takes effect in the CIC and the output
+  // phase at once, while the channel keeps its N until its next restart, or
+  // to the end of its packet when it is stopping. A pass of N taps would then
+  // outlast the output period and no output would ever leave the FIR, so the
+  // channel uses R taps for as long as R is below its N.
+  logic [8*NC-1:0] restart_fir_taps;
+  logic [8:0]      decimation;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_fir_taps <= {NC{8'd1}};
+      restart_fir_taps <= {NC{8'd1}};
     end else begin
       for (int c = 0; c < NC; c++) begin
         if (restart_next[c]) begin
-          run_fir_taps[8*c +: 8] <= mirror_fir_taps;
+          restart_fir_taps[8*c +: 8] <= mirror_fir_taps;
         end
+      end
+    end
+  end
+
+  assign decimation = 9'd1 << mirror_decim_log2;
+
+  always_comb begin
+    for (int c = 0; c < NC; c++) begin
+      if ({1'b0, restart_fir_taps[8*c +: 8]} > decimation) begin
+        run_fir_taps[8*c +: 8] = decimation[7:0];
+      end else begin
+        run_fir_taps[8*c +: 8] = restart_fir_taps[8*c +: 8];
       end
     end
   end
