@@ -277,7 +277,10 @@ the next load cycle (see "Channel stop and restart"), so every output before
 that restart, and every output of a stopping channel, uses the old N, and
 every output after it the new N. Because an output leaves the FIR N cycles
 after its pass starts, this also keeps the outputs of a packet one output
-period apart.
+period apart. A reload that sets R below a channel's N is the exception.
+The new R takes effect at once, and from that reload to the channel's next
+restart its FIR uses R taps in place of N. A channel that is stopping then
+finishes its open data packet with R taps and stops.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
