@@ -1049,6 +1049,17 @@ balanced. After the global route, and again in the ECO, every guide of
 such a net that runs along met1 or met2 is therefore moved to met3 or met4,
 and the detailed router makes room there (clock-route-1).
 
+The clk_ref tree is the tree builder's. Its sinks sit in two groups about
+950 um apart, the reference time beside the east pins and the clock
+monitor in the south-east corner, and the builder puts its leaf buffers
+between them. One leaf wire can then serve both groups over 500 um or more
+and go past the 150 ps clock slew limit at tt. A clock ECO after the timing
+ECO therefore reads every register clock pin's slew at tt on its own
+extraction. Where a clock net has a pin over 135 ps and loads on both sides
+of its driver, the loads on the far side move to a clkbuf_16 placed beside
+the driver. The moved flops get their clock one buffer later than their
+neighbours, which the sign-off's hold check covers at both corners.
+
 Power grid
 ----------
 
