@@ -922,11 +922,11 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`function-7`
    * - make-signoff-13
      - 3c76cf8 (clean checkout, 8 threads), ``make signoff``
-     - the RTL with all eight repairs: routed with no violation after three antenna rounds (78, 6 and 1 nets), setup +0.614 ns and hold +0.102 ns on the ECO's extraction before any change; logic checks on the clock tree database pass; the ECO's first round left setup +0.612 ns, hold +0.076 ns, no shift hold link under 0.03 ns and 3 nets over their limits; in the second round when the work landed
-     - +0.101 (global route, ss)
+     - the RTL with all eight repairs: routed with no violation, both ECO rounds and the finishing stage done; the first sign-off failed only on clock slew (four clk_ref register pins at 208 ps at tt against 150 ps, a leaf between two sink groups); the clock ECO stage then split two clk_ref leaves (worst pin 144 ps at tt), and the second sign-off had not ended when the build folder was lost, so no verdict
+     - +0.610 (first sign-off, func, ss)
      - 0
-     - +0.102 (ECO's extraction, func)
+     - +0.043 (first sign-off, worst)
      - 0 (global route)
-     - 0 (router)
-     - not read
+     - 0 (sign-off's DRC deck and router)
+     - 997,910 um2 of cells
      - :doc:`make-signoff-13`

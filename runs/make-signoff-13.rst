@@ -7,8 +7,11 @@ first layout of the RTL with the three repairs of function-7 besides the
 five of function-6, and the first with the Gray tick count in place of the
 reference toggle. Two earlier starts of the same run, from commits 1b9b54f
 and 327cf1a, were stopped in synthesis and placement when the FIR and slip
-threshold changes of function-7 came in. The run had not ended when the
-work landed.
+threshold changes of function-7 came in. The run went on from its stamps
+in a later working period, through the ECO's second round, the finishing
+stage and a first sign-off, which failed on clock slew. A clock ECO stage
+was then added and run on the same database, and its second sign-off was
+still running when that work landed, so the run has no verdict.
 
 Stages
 ------
@@ -88,16 +91,79 @@ scan chains:
    PASS  equiv        6 of 6 items passed, 30 s
    PASS  rtl          7 of 7 items passed, 285 s
 
-The crossing check finds the new tick count in its synchroniser and the
-held words qualified by it. On this database the shift mode only shifts
-the scan chains and was not searched, where the synthesized netlist without
-scan had listed about 2,420 crossings from the reset ports in that mode.
+The crossing check finSign-off
+--------
+
+The ECO's second round and the finishing stage ended without a miss, and
+the first sign-off on the finished database gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL: 28 passed, failed clocks
+   slew/func/tt_025C_1v80: 208.03 ps (at most 150), u_clock_monitor/moving_count[1]$_DFFE_PN0P_/CLK; 4 of 13675 pins over
+
+with the same four pins in the shift mode. Every other check passed, and
+our own four checks passed too. Its other figures were setup +0.610 ns,
+hold +0.043 ns at the worst, 135.05 mW for the workload, 108,140
+synthesized cells and 997,910 um2 of cells.
+
+The four pins are on clk_ref, the one tree that the tree builder makes. Its
+sinks sit in two groups about 950 um apart (the reference time near the
+east pins at y of about 1,150 um, the clock monitor in the south-east
+corner at about 200 um), and the builder placed the leaf buffers
+clkbuf_4_12 to clkbuf_4_15 between them at about (1950, 740). The leaf net
+clknet_4_12__leaf_clk_ref_root carried 196 fF, 179 fF of it wire (935 um on
+met4), to one flop 400 um north and three clock monitor flops 566 um south,
+which gave 208 ps at tt and 337 ps at ss. The other three leaves gave 138
+to 145 ps. In make-signoff-12 the worst register clock pin at tt was
+139.5 ps and no clock monitor flop was near the top of the list, so the
+same tree had passed there by its placement alone.
+
+Clock ECO
+---------
+
+Rerunning the tree from the clock tree stage would have repeated the route
+and both ECO rounds, so the fix is a stage on the routed database, after
+the timing ECO (commits 3dbebaf and e8c6516). It reads every register
+clock pin's slew at tt on its own extraction, and for each clock net with a
+pin over 135 ps and loads on both sides of its driver, it moves the loads
+on the far side, along the longer span, to a clkbuf_16 inserted beside the
+driver, then legalizes, routes the changed nets and repairs antennas. Hold
+on the clock monitor's data pins was read first: at least 0.190 ns at ff
+and 0.762 ns at ss in both modes, against the one buffer delay that the
+moved flops gain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tt, the stage's own extraction)
+     - Before the clock ECO
+     - After
+   * - Register clock pins over 135 ps
+     - 21
+     - 17
+   * - Worst register clock pin
+     - 207.9 ps
+     - 144.1 ps (u_clock_monitor/u_activity_sync/stage_1[0])
+   * - Leaves split
+     -
+     - clknet_4_13 (5 of 6 loads moved), clknet_4_12 (3 of 5 loads moved)
+   * - Detailed route after the change
+     -
+     - 234, 12, 6 and 0 violations, no antenna violation
+
+The leaves clknet_4_14 and clknet_4_15 have all their loads on one side of
+the driver and were left as they were, at 144 and 138 ps. The stage's
+reroute lines repeat those of the timing ECO, which `duplicates` reports.
+They were left as a copy because folding them into one procedure changes
+the timing ECO's inputs and would rerun its rounds.
 
 What was not done
 -----------------
 
-The ECO's second round was running when the work landed, for the three
-nets over their limits, and the finishing stage, the sign-off and our own
-checks had not run. The run continues from its stamps in the
-same build folder: ``make signoff`` there starts again at the ECO round
-that has not finished.
+The second sign-off, after the clock ECO and the finishing stage, was still
+running when that work landed, and the build folder did not survive, so
+make-signoff-13 has no verdict. The clock ECO stage is part of the flow
+from commit 3dbebaf on and runs in every later full run. The RTL of
+make-signoff-13 also lacks the sequencer repair of commit a3c9d0c, so the
+next layout is a new full run of the head (make-signoff-14).
