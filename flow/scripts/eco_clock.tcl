@@ -16,12 +16,11 @@ while {[gets $listed line] >= 0} {
 close $listed
 
 # The tree builder taps clk_ref between its two sink groups, the reference time beside the east
-# pins and the clock monitor in the south-east corner, so in make-signoff-13 four leaf buffers
-# in the middle drove wires of up to 600 um, two of them to both groups, and one net of 196 fF
-# reached 208 ps at tt. Where a driver has loads on both sides, those on the far side move to a
-# clkbuf_16 beside it, so that each piece drives one side alone. A net with every load on one
-# side is left as it is. The moved loads come one buffer later than the rest of the clock
-# monitor, whose data pins had at least 0.19 ns of hold at ff.
+# pins and the clock monitor in the south-east corner, so a leaf buffer in the middle can drive
+# 500 um or more of wire to a few flops, which then see over 150 ps at tt. The loads on the far
+# side of such a driver, or all its loads where they lie on one side, move to a clkbuf_16 at
+# their centroid, so the long wire carries one buffer pin and every flop gets a short net. The
+# moved flops come one buffer later than their neighbours, which the sign-off's hold check covers.
 proc pin_point {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -64,15 +63,14 @@ dict for {name slews} $nets {
     }
   }
   set far [expr {$below_reach > $above_reach ? $below : $above}]
-  if {[llength $far] == [llength $loads]} {
-    utl::warn FLW 9006 "eco_clock: every load of $name is on one side of its driver, so it is left"
-    continue
-  }
-  set location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+  set far_x [lmap pin $far {lindex [pin_point $pin] 0}]
+  set far_y [lmap pin $far {lindex [pin_point $pin] 1}]
+  set location [list [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$far_x]] / [llength $far] / $micron}] \
+    [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$far_y]] / [llength $far] / $micron}]]
   lappend plans [list $net $far $location]
-  utl::report [format "eco_clock: %s (%d loads, up to %.0f um away, worst %s ns at tt) to be split, %d loads on the far side" \
+  utl::report [format "eco_clock: %s (%d loads, up to %.0f um away, worst %s ns at tt) to be split, %d loads to a buffer at (%.0f, %.0f)" \
     $name [llength $loads] [expr {max($below_reach, $above_reach) / double($micron)}] \
-    [tcl::mathfunc::max {*}$slews] [llength $far]]
+    [tcl::mathfunc::max {*}$slews] [llength $far] {*}$location]
 }
 utl::report "eco_clock: [llength $plans] clock nets to split"
 
