@@ -87,7 +87,7 @@
       "+test=reset_min +seed=2",
       "+test=decim256 +then=stop_at_jump",
       "+test=tables +then=stopped_bank_load",
-      "+test=carrier_loop",
+      "+test=carrier_loop +then=stop_at_lower_r",
       "+test=fifo +then=stop_at_publish",
       "+test=delay_ramp +then=delay_jump",
       "+test=delay_ramp +case=delay_fall +then=repeat_timing",

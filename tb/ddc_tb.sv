@@ -3401,6 +3401,7 @@ module ddc_tb;
   `include "ddc_tb_stop_at_jump.svh"
   `include "ddc_tb_taps_during_pass.svh"
   `include "ddc_tb_gap_pair.svh"
+  `include "ddc_tb_stop_at_lower_r.svh"
 
   // A run can hold a second test (+then=NAME), which starts as from power-up: every domain in
   // reset for longer than each minimum and the loss monitor's release, and the bench's own
@@ -3443,6 +3444,7 @@ module ddc_tb;
       "stop_at_jump": test_stop_at_jump();
       "taps_during_pass": test_taps_during_pass();
       "gap_pair": test_gap_pair();
+      "stop_at_lower_r": test_stop_at_lower_r();
       default: check("known_test", 1'b0, {"unknown test ", name});
     endcase
   endtask
