@@ -108,10 +108,13 @@ ECO_RUN = previous=second && for round in third fourth; do \
   done && cp $(ECO_DIR)/$$previous.odb $(FLOW_BUILD)/eco.odb
 
 # The clock ECO splits the clock nets whose register pins the timing ECO's result leaves over the
-# clock slew bound at tt (clock_slew.tcl), and reports the pins again on its own result
+# clock slew bound at tt (clock_slew.tcl), sizes up signal drivers near their slew limit on the
+# last round's slow extraction, and reports the clock pins again on its own result
 clock_slew = ECO_DB=$(abspath $(1)) ECO_OUT=$(abspath $(ECO_DIR))/$(2) \
   $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/clock_slew.tcl) RUN_LOG_NAME_STEM=clock_slew_$(2)
 ECO_CLOCK_RUN = $(call clock_slew,$(FLOW_BUILD)/eco.odb,eco) && cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+  last=$$(cd $(ECO_DIR) && for round in fourth third second; do if cmp -s $$round.odb ../eco.odb; then echo $$round; break; fi; done) && \
+  test -n "$$last" && ECO_SLOW_SPEF=$(abspath $(ECO_DIR))/$$last.slow.spef \
   ECO_OUT=$(abspath $(ECO_DIR))/eco $(ORFS_BACKEND) run RUN_SCRIPT=$(abspath flow/scripts/eco_clock.tcl) RUN_LOG_NAME_STEM=eco_clock && \
   cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco_clock.odb && $(call clock_slew,$(FLOW_BUILD)/eco_clock.odb,eco_clock)
 FINISH_RUN = rm -f $(FLOW_RESULTS)/6_* && cp $(FLOW_BUILD)/eco_clock.odb $(FLOW_RESULTS)/5_route.odb && \
