@@ -132,12 +132,14 @@ foreach line [split $report "\n"] {
     utl::warn FLW 9007 "eco_clock: $name at $slew ns has no single cell driver, so it is left"
     continue
   }
-  dict set drivers [get_full_name [get_cells -of_objects $driver]] "$name at $slew ns"
+  set cell [get_cells -of_objects $driver]
+  dict set drivers [get_full_name $cell] [list $cell "$name at $slew ns"]
 }
 set resized 0
-dict for {cell_name reason} $drivers {
-  set inst [[ord::get_db_block] findInst $cell_name]
-  set master [[$inst getMaster] getName]
+set resize_plans {}
+dict for {cell_name plan} $drivers {
+  lassign $plan cell reason
+  set master [get_property $cell ref_name]
   if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
     utl::warn FLW 9008 "eco_clock: $cell_name ($master), driver of $reason, has no stronger size, so it is left"
     continue
@@ -147,7 +149,7 @@ dict for {cell_name reason} $drivers {
     utl::warn FLW 9008 "eco_clock: $cell_name ($master), driver of $reason, has no stronger size, so it is left"
     continue
   }
-  set plan_resize($cell_name) [$stronger getName]
+  lappend resize_plans [list $cell [$stronger getName]]
   incr resized
   utl::report "eco_clock: $cell_name ($master), driver of $reason, to [$stronger getName]"
 }
@@ -174,8 +176,8 @@ if {[llength $plans] || $resized} {
     }
     utl::report $text
   }
-  foreach cell_name [array names plan_resize] {
-    replace_cell [get_cells $cell_name] $plan_resize($cell_name)
+  foreach plan $resize_plans {
+    replace_cell {*}$plan
   }
   legalise_changed $block $routed {}
 
