@@ -19,8 +19,8 @@ close $listed
 # The tree builder taps clk_ref between its two sink groups, the reference time beside the east
 # pins and the clock monitor in the south-east corner, so a leaf buffer in the middle can drive
 # 500 um or more of wire, and the flops on it see over 150 ps at tt. The loads on the far side of
-# such a driver move to a clkbuf_16 at their centroid. Where loads stay on the driver more than
-# 100 um away, a second clkbuf_16 beside the driver takes the long wire to the first, so no
+# such a driver move to a clkbuf_16 at their centroid. Where loads more than 100 um away stay on
+# the driver, a second clkbuf_16 beside the driver takes the long wire to the first, so no
 # register pin shares a net with it. The clk_adc and clk_pkt trees are balanced for their skew
 # and port budgets, so a split there is only reported.
 proc pin_point {pin} {
@@ -76,30 +76,34 @@ dict for {name slews} $nets {
     set origin $driver_x
   }
 
+  # Loads within 100 um of the driver, the tree builder's balancing loads among them, stay
   set below {}
   set above {}
   set below_reach 0
   set above_reach 0
   foreach pin $loads {
     set offset [expr {[lindex [pin_point $pin] $axis] - $origin}]
-    if {$offset < 0} {
+    if {$offset < -100 * $micron} {
       lappend below $pin
       set below_reach [expr {max($below_reach, -$offset)}]
-    } else {
+    } elseif {$offset > 100 * $micron} {
       lappend above $pin
       set above_reach [expr {max($above_reach, $offset)}]
     }
   }
+  if {![llength $below] && ![llength $above]} {
+    utl::warn FLW 9009 "eco_clock: every load of $name is within 100 um of its driver, so it is left"
+    continue
+  }
   if {$below_reach > $above_reach} {
     set far $below
-    set near_reach $above_reach
+    set relay [llength $above]
   } else {
     set far $above
-    set near_reach $below_reach
+    set relay [llength $below]
   }
   set location [centroid $far $micron]
   set driver_location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
-  set relay [expr {$near_reach > 100 * $micron}]
   lappend plans [list $net $far $location $relay $driver_location]
   utl::report [format "eco_clock: %s (%d loads, up to %.0f um away, worst %s ns at tt) to be split, %d loads to a buffer at (%.0f, %.0f)%s" \
     $name [llength $loads] [expr {max($below_reach, $above_reach) / double($micron)}] \
