@@ -930,3 +930,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (sign-off's DRC deck and router)
      - 997,910 um2 of cells
      - :doc:`make-signoff-13`
+   * - function-8
+     - a3c9d0c and e4e7596 (bench)
+     - a stopping channel whose tap count exceeds a newly lowered R hung with its gate open; the FIR now uses the smaller of N and R; the new bench test, second test of the carrier_loop run, fails 11 checks on e8c6516 and passes on the head; 18 of 18 bench items
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not run
+     - :doc:`function-8`
+   * - make-signoff-14
+     - a3c9d0c (clean checkout, 12 threads), ``make signoff``; clock ECO and sign-off again at 40d2990 and c169a20 on copies of its build folder
+     - the RTL with all nine repairs: routed clean, the timing ECO left +0.200 ns setup and +0.098 ns hold on its extraction; the first sign-off failed on clock slew, clk_pkt skew, port skew and hold (a clk_pkt leaf split by the clock ECO) and on one signal pin at 1.5 ns; the second, on the clock ECO of 40d2990, failed only on clock slew at 151.82 ps (five clock monitor flops)
+     - +0.203 (second sign-off, func, ss)
+     - 0
+     - +0.024 (second sign-off, shift, ff)
+     - 0 (global route)
+     - 0 (sign-off's DRC deck and router)
+     - 997,240 um2 of cells
+     - :doc:`make-signoff-14`
