@@ -13,8 +13,9 @@ reset). The sign-off command's release run (``signoff run signoff/ddc.toml
 the views from that run's final database.
 
 The latest signed-off run is make-signoff-12 (see the run records), whose
-RTL has the five repairs of function-6 but not the three of function-7, so
-no release is made from it. The figures of every run stand in the README's
+RTL has the five repairs of function-6 but not the four of function-7 and
+function-8, so no release is made from it. The layout of the head's RTL,
+make-signoff-14, has not passed yet. The figures of every run stand in the README's
 targets table beside the run that made them.
 
 Contents
