@@ -12,10 +12,10 @@ reset). The sign-off command's release run (``signoff run signoff/ddc.toml
 --release``) must then pass on the same build, and ``make handoff`` builds
 the views from that run's final database.
 
-The latest signed-off run is make-signoff-12 (see the run records), whose
-RTL has the five repairs of function-6 but not the four of function-7 and
-function-8, so no release is made from it. The layout of the head's RTL,
-make-signoff-14, has not passed yet. The figures of every run stand in the README's
+The latest signed-off run is make-signoff-14 (see the run records), of the
+head's RTL. Its stages through the timing ECO ran at commit a3c9d0c and its
+clock ECO and sign-off at commit c169a20, so it is not one clean run of one
+commit, and the release run and ``make handoff`` have not been run on it. The figures of every run stand in the README's
 targets table beside the run that made them.
 
 Contents

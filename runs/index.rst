@@ -942,10 +942,10 @@ before the clock tree. Area is the standard-cell area without macros.
      - :doc:`function-8`
    * - make-signoff-14
      - a3c9d0c (clean checkout, 12 threads), ``make signoff``; clock ECO and sign-off again at 40d2990 and c169a20 on copies of its build folder
-     - the RTL with all nine repairs: routed clean, the timing ECO left +0.200 ns setup and +0.098 ns hold on its extraction; the first sign-off failed on clock slew, clk_pkt skew, port skew and hold (a clk_pkt leaf split by the clock ECO) and on one signal pin at 1.5 ns; the second, on the clock ECO of 40d2990, failed only on clock slew at 151.82 ps (five clock monitor flops)
-     - +0.203 (second sign-off, func, ss)
+     - the RTL with all nine repairs: routed clean, the timing ECO left +0.200 ns setup and +0.098 ns hold on its extraction; the first sign-off failed on clock slew, clk_pkt skew, port skew and hold (a clk_pkt leaf split by the clock ECO) and on one signal pin at 1.5 ns; the second, on the clock ECO of 40d2990, failed only on clock slew at 151.82 ps (five clock monitor flops); the third, on the clock ECO of c169a20, gave SIGNOFF PASS with our own four checks passing
+     - +0.204 (sign-off, func, ss)
      - 0
-     - +0.024 (second sign-off, shift, ff)
+     - +0.024 (sign-off, shift, ff)
      - 0 (global route)
      - 0 (sign-off's DRC deck and router)
      - 997,240 um2 of cells

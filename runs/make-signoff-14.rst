@@ -6,9 +6,10 @@ folder, at 12 threads pinned to 12 cores, from 22:27 UTC. It is the first
 layout of the RTL with the sequencer repair of function-8 besides the eight
 of function-6 and function-7, and the first full run with the clock ECO
 stage. The first sign-off failed on three checks that the clock ECO caused
-or could mend, so the stage was changed (commits ea92e4e, 0bb282f and
-40d2990) and run again on the same timing ECO result, in a copy of the build
-folder in a clone of 40d2990, whose earlier stages were all up to date.
+or could mend, so the stage was changed (commits ea92e4e, 0bb282f,
+40d2990 and c169a20) and run again on the same timing ECO result, in copies
+of the build folder in clones of those commits, whose earlier stages were
+all up to date. The sign-off of c169a20's stage gave SIGNOFF PASS.
 
 Stages
 ------
@@ -169,6 +170,63 @@ The reroute of the stage's changed nets is written a second time here, as
 in the timing ECO (``duplicates`` reports the pair). Moving it into the
 shared procedures would change an input of the timing ECO's rounds and run
 them again, so it was left as a copy.
+
+Third sign-off
+--------------
+
+The finishing stage and the sign-off ran on the clock ECO of commit c169a20
+in a clone of that commit with a copy of the build folder, whose stages
+through the timing ECO were up to date:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF PASS ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed in 29 min
+
+with our floorplan, clock figures, scan shift and four-state reset checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second sign-off (40d2990)
+     - Third sign-off (c169a20)
+   * - Setup at ss, func
+     - +0.203 ns
+     - +0.204 ns
+   * - Hold at the worst (shift, ff) and in func at ff
+     - +0.024 and +0.040 ns
+     - +0.024 and +0.057 ns
+   * - Worst register clock pin at tt
+     - 151.82 ps (clock monitor), 5 over
+     - 148.35 ps (u_monitor_pipe/mon_out[26], clk_pkt), none over
+   * - clk_adc and clk_pkt skew at ss
+     - 0.588 and 0.579 ns
+     - 0.588 and 0.574 ns
+   * - clk_adc and clk_pkt insertion at ss, func
+     - 3.399 and 3.003 ns
+     - 3.399 and 3.002 ns
+   * - Power, workload
+     - 135.04 mW
+     - 135.03 mW
+
+The margins that are left are thin: the clk_pkt leaf of the monitor bus
+flops at 148.35 ps against 150 ps, which the clock ECO leaves alone because
+the tree is balanced, and clk_adc skew at 0.588 ns against 0.6 ns.
+
+What was not done
+-----------------
+
+The run is not one clean ``make signoff`` of one commit: its stages through
+the timing ECO ran at a3c9d0c and the clock ECO, finishing stage and
+sign-off at c169a20, with the same RTL and the same inputs to every earlier
+stage, as the stamps showed. The sign-off command's release run and
+``make handoff`` were not run on this build, so release 1.0 is not made.
 
 The layout picture (``runs/images/make-signoff-14.png``) is drawn from the
 finished DEF of the clock ECO of commit c169a20.

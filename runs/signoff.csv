@@ -17,16 +17,16 @@ ddc,bench_restart_stamp_error_periods,0.391
 ddc,bench_samples_per_r_cycles,1
 ddc,bench_workload_end_ns,113072
 ddc,bench_workload_start_ns,68820
-ddc,cell_area_um2,983313
+ddc,cell_area_um2,997239
 ddc,core_area_um2,3.44831e+06
 ddc,die_area_um2,3.52778e+06
-ddc,excepted_endpoints,24535
+ddc,excepted_endpoints,25097
 ddc,exceptions,26
-ddc,hold_slack_ns,0.05036
+ddc,hold_slack_ns,0.023712
 ddc,max_delays_ns,168.54
 ddc,period_ns,12.207
-ddc,power_mw,131.31
-ddc,setup_slack_ns,0.253481
-ddc,synth_cells,107573
-ddc,timed_endpoints,71094
-ddc,wire_length_um,3.66894e+06
+ddc,power_mw,135.033
+ddc,setup_slack_ns,0.204035
+ddc,synth_cells,108326
+ddc,timed_endpoints,72339
+ddc,wire_length_um,3.68488e+06

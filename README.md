@@ -12,46 +12,43 @@ clock, a root clock gate per channel and seven SRAM macros.
 ![Routed block, run make-signoff-14](runs/images/make-signoff-14.png)
 
 The head's RTL, with all nine repairs of function-6, function-7 and
-function-8 ([runs/function-8.rst](runs/function-8.rst)), is laid out in
-make-signoff-14 ([runs/make-signoff-14.rst](runs/make-signoff-14.rst)) and
-is **not signed off**. Its layout is finished to GDS, and its second
-sign-off, on the clock ECO of commit 40d2990, gave `SIGNOFF FAIL` on one
-check alone: five clock monitor flops at 151.82 ps of clock slew at tt,
-against 150 ps. Our own four checks passed on it. The clock ECO of commit
-c169a20 takes those flops to at most 135 ps on its own extraction, and its
-sign-off was still running when this README was written. The last signed-off
-layout is make-signoff-12 ([runs/make-signoff-12.rst](runs/make-signoff-12.rst)),
-of commit a8d11ff, whose RTL lacks the four repairs of function-7 and
-function-8. Release 1.0 is not made. The outline was frozen at commit
-ee716f9 ([runs/freeze.rst](runs/freeze.rst)), die 2136.70 x 1651.04 um and
-core 2116.46 x 1629.28 um.
+function-8 ([runs/function-8.rst](runs/function-8.rst)), is **signed off**
+in make-signoff-14 ([runs/make-signoff-14.rst](runs/make-signoff-14.rst)):
+the sign-off on the clock ECO of commit c169a20 gave `SIGNOFF PASS` with 29
+checks, and our own four checks passed. The RTL and flow are those of
+commit c169a20 (the run began at a3c9d0c, with the same RTL, and the clock
+ECO stage was run again at c169a20 on the same timing ECO result). Release
+1.0 is not made yet: the sign-off command's release run and `make handoff`
+have not run on this build. The outline was frozen at commit ee716f9
+([runs/freeze.rst](runs/freeze.rst)), die 2136.70 x 1651.04 um and core
+2116.46 x 1629.28 um.
 
 ## Targets and results
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The layout
-figures are make-signoff-14's second sign-off (RTL of commit a3c9d0c, flow
-of commit 40d2990). The bench figures are from the same sign-off, on the
+figures are make-signoff-14's passing sign-off (RTL of commit a3c9d0c, flow
+of commit c169a20). The bench figures are from the same sign-off, on the
 head's RTL and bench. SRAM timing and power rest on the macros'
 typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at ss, func (routed, extracted) | >= 0 | +0.203 ns | make-signoff-14 |
-| Setup slack at tt and ff, func, and shift at every corner | >= 0 | met, +2.304 ns at tt and +2.585 ns at ff in func, +15.086 ns in shift at ss | make-signoff-14 |
-| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, +0.024 ns at the worst (shift, ff), +0.040 ns in func at ff | make-signoff-14 |
+| Setup slack at ss, func (routed, extracted) | >= 0 | +0.204 ns | make-signoff-14 |
+| Setup slack at tt and ff, func, and shift at every corner | >= 0 | met, +2.304 ns at tt and +2.585 ns at ff in func, +15.087 ns in shift at ss | make-signoff-14 |
+| Hold slack at ss, tt and ff, both modes (routed, extracted) | >= 0 | met, +0.024 ns at the worst (shift, ff), +0.057 ns in func at ff | make-signoff-14 |
 | Recovery and removal at ss and ff, both modes | >= 0 | met, removal +0.152 ns at the worst (func, ff) | make-signoff-14 |
-| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.588 and 0.579 ns (both modes), routed and extracted | make-signoff-14 |
-| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.399 ns in both modes, clk_pkt 3.003 ns in func and 3.092 ns in shift | make-signoff-14 |
+| Skew, clk_adc and clk_pkt at ss | <= 0.6 ns | 0.588 and 0.574 ns (both modes), routed and extracted | make-signoff-14 |
+| Insertion delay, clk_adc and clk_pkt at ss | <= 3.5 ns | clk_adc 3.399 ns in both modes, clk_pkt 3.002 ns in func and 3.092 ns in shift | make-signoff-14 |
 | Reference tick count into clk_adc, with both trees | within half a clk_adc period (6.104 ns), spread within 1 ns | 0.283 ns early at the worst at ss, spread 0.096 ns | make-signoff-14 |
-| Clock slew at register pins, tt | <= 150 ps | **151.82 ps, 5 of 13,675 pins over (missed)** | make-signoff-14 |
+| Clock slew at register pins, tt | <= 150 ps | 148.35 ps at the worst (a clk_pkt flop), no pin over | make-signoff-14 |
 | Slew, capacitance and fanout, every corner | within limits | met, no pin over | make-signoff-14 |
 | Antenna rule | no net | none | make-signoff-14 |
 | Outline (die area goal) | die 2136.70 x 1651.04 um | 2136.70 x 1651.04 um | make-signoff-14 |
 | Utilization at the floorplan | 45% | 45.0% on the frozen outline with the RTL of commit 1448f91 | function-5 |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | met (routing check, floorplan check) | make-signoff-14 |
 | DRC and LVS of the GDS | clean | DRC 0 markers, LVS clean (SRAMs as black boxes) | make-signoff-14 |
-| Static IR drop per rail | <= 3% | 0.047% (0.844 mV) on VDD and 0.041% (0.741 mV) on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top (an estimate, 3 mW a macro) | make-signoff-14 |
-| Power, workload at R = 16 | none | 135.04 mW at tt over the whole workload (an estimate for the SRAMs) | make-signoff-14 |
+| Static IR drop per rail | <= 3% | 0.047% (0.844 mV) on VDD and 0.041% (0.740 mV) on VSS, fed over every met5 pin shape of the block, so the top's own drop comes on top (an estimate, 3 mW a macro) | make-signoff-14 |
+| Power, workload at R = 16 | none | 135.03 mW at tt over the whole workload (an estimate for the SRAMs) | make-signoff-14 |
 | Synthesized cells (size bar 1.5 x 74,000) | <= 111,000 | 105,140 without buffers and ties, 108,330 in all | make-signoff-14 |
 | Decimated samples per R cycles, R = 16 | >= 1.0 | 1.0 | make-signoff-14 |
 | Restart run: events (loss, gate) | >= 16 (>= 1, >= 1) | 16 (8, 8), plus one slip | make-signoff-14 |
@@ -66,7 +63,7 @@ typical-corner model alone and are estimates.
 
 The integration notes quote make-signoff-3 and the hand-off views that
 `make handoff` built from its database, except for the pin spans, which are
-make-signoff-8's. No hand-off views were built from make-signoff-14.
+make-signoff-8's. No hand-off views have been built from make-signoff-14 yet.
 
 ## What is closed and what is open
 
@@ -80,20 +77,17 @@ count's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
 buffers beside the SRAM pins, repair on the global route's parasitics before
 and after the antenna repair, a timing ECO stage of two to four rounds that
-routes clean, and a clock ECO stage after it; the frozen outline and a
-buffer at every port; the scan shift and four-state reset simulations; and
+routes clean, and a clock ECO stage after it; the sign-off of make-signoff-14's layout, with every target in the table
+met; the frozen outline and a buffer at every port; the scan shift and four-state reset simulations; and
 the release notes, which say what release 1.0 will hold. Every ECO script
 is a stage of the flow that make-signoff-14 ran, so none is set aside.
 
-Open: the sign-off of the head. make-signoff-14's layout misses only the
-clock slew limit at five clock monitor flops (151.82 ps against 150 ps),
-because the clock ECO of commit 40d2990 moved the tree builder's balancing
-load along with them. The clock ECO of commit c169a20 leaves that load at
-the driver, and its finishing stage and sign-off, on the same timing ECO
-result, had not ended when this README was written. Release 1.0 waits for
-a `SIGNOFF PASS` with every project check. The weaknesses that function-7
-lists for the sample time (edges lost just before a slip's load start a
-second slip) stay as they are.
+Open: release 1.0, which waits for the sign-off command's release run and
+`make handoff` on a signed-off build of the head. The clock slew margin is
+thin (148.35 ps against 150 ps at a clk_pkt flop, and clk_adc skew 0.588 ns
+against 0.6 ns). The weaknesses that function-7 lists for the sample time
+(edges lost just before a slip's load start a second slip) stay as they
+are.
 
 ## Tools
 
