@@ -1052,13 +1052,21 @@ and the detailed router makes room there (clock-route-1).
 The clk_ref tree is the tree builder's. Its sinks sit in two groups about
 950 um apart, the reference time beside the east pins and the clock
 monitor in the south-east corner, and the builder puts its leaf buffers
-between them. One leaf wire can then serve both groups over 500 um or more
-and go past the 150 ps clock slew limit at tt. A clock ECO after the timing
-ECO therefore reads every register clock pin's slew at tt on its own
-extraction. Where a clock net has a pin over 135 ps and loads on both sides
-of its driver, the loads on the far side move to a clkbuf_16 placed beside
-the driver. The moved flops get their clock one buffer later than their
-neighbours, which the sign-off's hold check covers at both corners.
+between them. A leaf wire of 500 um or more then slows the driver's output
+enough to take the flops on it past the 150 ps clock slew limit at tt. A
+clock ECO after the timing ECO therefore reads every register clock pin's
+slew at tt on its own extraction. Where a clk_ref net has a pin over
+135 ps, its loads more than 100 um beyond the driver on the far side move
+to a clkbuf_16 at their centroid, and if loads beyond 100 um remain on the
+other side, a second clkbuf_16 beside the driver takes the long wire to the
+first. Every register pin is then on a short net. Loads near the driver,
+the builder's balancing loads among them, stay where they are. The clk_adc
+and clk_pkt trees are balanced for their skew and port budgets, so their
+nets are only reported. The moved flops get their clock one buffer later
+than their neighbours, which the sign-off's hold check covers at both
+corners. The same stage sizes up by one step each signal driver within 3%
+of a slew limit of 1 ns or more at ss, because the sign-off's extraction
+can read slightly more than the timing ECO's.
 
 Power grid
 ----------
