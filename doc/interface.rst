@@ -359,9 +359,9 @@ or restarts at a load cycle before that. An evaluation reads the sample time t
 at its start. t is the time of the sample of cycle number 0 of the load cycle,
 and for a slip's extra evaluation the reloaded sample time plus one sample
 period. The evaluation reads ``EPHEMERIS_EPOCH``, ``SEGMENT_LENGTH_LOG2``,
-``SEGMENT_COUNT`` and the segment bank from the copy of the registers as it
-stands at its start, so a reload during an evaluation changes these only for
-the next one. It computes, with 64-bit wrapping arithmetic:
+``SEGMENT_COUNT``, the segment bank, and every channel's ``FREQ_OFFSET`` and
+``CARRIER_FACTOR`` from the copy of the registers as it stands at its start,
+so a reload during an evaluation changes these only for the next one. It computes, with 64-bit wrapping arithmetic:
 
 * ``U = (t.seconds - EPHEMERIS_EPOCH) * 80000 + floor(t.ps / 12,500,000)``,
   or 0 if t is before the epoch, saturated at 2^32 - 1 before s and u are

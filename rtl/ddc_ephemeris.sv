@@ -116,13 +116,15 @@ module ddc_ephemeris
   logic [63:0] low_product;
   logic [47:0] channel_offset;
   logic [31:0] channel_factor;
+  logic [48*NUM_CHANNELS-1:0] freq_offset_held;
+  logic [32*NUM_CHANNELS-1:0] carrier_factor_held;
   logic        last_channel;
 
   assign is_signed = (op == OP_DFS) || (op == OP_KRT) || (op == OP_KAC);
   assign is_subtract = (op == OP_ELAPSED) || (op == OP_OFFSET) || (op == OP_FC) || (op == OP_AC_C);
   assign low_product = {result[31:0], product_low};
-  assign channel_offset = mirror_freq_offset[48*channel +: 48];
-  assign channel_factor = mirror_carrier_factor[32*channel +: 32];
+  assign channel_offset = freq_offset_held[48*channel +: 48];
+  assign channel_factor = carrier_factor_held[32*channel +: 32];
   assign last_channel = (32'(channel) == NUM_CHANNELS - 1);
 
   // Multiply step: two carry-save rows, then 2 bits out at the bottom. The
@@ -344,6 +346,8 @@ module ddc_ephemeris
       quotient <= sample_picoseconds[26:10];
       segment_length_log2 <= mirror_segment_length_log2;
       last_segment <= 4'(mirror_segment_count - 5'd1);
+      freq_offset_held <= mirror_freq_offset;
+      carrier_factor_held <= mirror_carrier_factor;
     end else begin
       if (divide_count != 5'd0) begin
         remainder <= quotient_bit ? 19'(remainder_shifted - PS32_PER_PERIOD) : remainder_shifted[18:0];
