@@ -292,8 +292,10 @@ module ddc_sequencer
   assign channel_running = gate_enable;
   assign run_ack = gate_enable;
 
-  // No new packet while a stop or a restart is pending
-  assign channel_stopping = gate_enable & (stop_requested | {NC{restart_all_pending}} | restart_request);
+  // No new packet while the gate is closed or a stop or a restart is
+  // pending. The channel's last sample can still arrive in the cycle after
+  // the gate closes, and a packet opened by it would never be completed.
+  assign channel_stopping = ~gate_enable | stop_requested | {NC{restart_all_pending}} | restart_request;
 
   // Checks, which sample the reset as a plain signal
   /* verilator lint_off SYNCASYNCNET */

@@ -332,7 +332,7 @@ module ddc_sequencer_tb;
     @(negedge clk);
     packet_busy = 2'b00;
     wait_cycles(2);
-    check(gate_enable == 2'b01 && run_ack == 2'b01 && channel_stopping == 2'b00, "channel 1 stopped");
+    check(gate_enable == 2'b01 && run_ack == 2'b01 && channel_stopping == 2'b10, "channel 1 stopped, and opens no packet");
 
     // A run level that flips back while stopped starts the channel at the next load
     @(negedge clk);
@@ -366,7 +366,7 @@ module ddc_sequencer_tb;
     restart_request = 2'b00;
     packet_busy = 2'b00;
     wait_cycles(2);
-    check(gate_enable == 2'b01 && run_ack == 2'b01 && channel_stopping == 2'b00, "channel 1 stops after the jump");
+    check(gate_enable == 2'b01 && run_ack == 2'b01 && channel_stopping == 2'b10, "channel 1 stops after the jump, and opens no packet");
 
     // Reset while running: channel 0 restarts 1024 cycles after the release
     @(negedge clk);
