@@ -11,15 +11,16 @@ clock, a root clock gate per channel and seven SRAM macros.
 
 ![Routed block, run make-signoff-14](runs/images/make-signoff-14.png)
 
-The head's RTL, with all nine repairs of function-6, function-7 and
-function-8 ([runs/function-8.rst](runs/function-8.rst)), is **signed off**
-in make-signoff-14 ([runs/make-signoff-14.rst](runs/make-signoff-14.rst)):
-the sign-off on the clock ECO of commit c169a20 gave `SIGNOFF PASS` with 29
-checks, and our own four checks passed. The RTL and flow are those of
-commit c169a20 (the run began at a3c9d0c, with the same RTL, and the clock
-ECO stage was run again at c169a20 on the same timing ECO result). Release
-1.0 is not made yet: the sign-off command's release run and `make handoff`
-have not run on this build. The outline was frozen at commit ee716f9
+The head's RTL holds two mends that no finished layout has yet: an
+evaluation now takes every channel's `FREQ_OFFSET` and `CARRIER_FACTOR`
+from the copy of the registers at its start (commit bb74477), and no data
+packet opens while a channel's gate is closed (commit b3ce331). The last
+finished layout is make-signoff-14
+([runs/make-signoff-14.rst](runs/make-signoff-14.rst)), RTL of commit
+a3c9d0c and flow of commit c169a20, which is **signed off** (`SIGNOFF
+PASS` with 29 checks, and our own four checks passed) but lacks these two
+mends. Release 1.0 is not made yet: the sign-off command's release run and
+`make handoff` have not run on a signed-off build. The outline was frozen at commit ee716f9
 ([runs/freeze.rst](runs/freeze.rst)), die 2136.70 x 1651.04 um and core
 2116.46 x 1629.28 um.
 
@@ -27,8 +28,8 @@ have not run on this build. The outline was frozen at commit ee716f9
 
 Each figure names its run (see [runs/index.rst](runs/index.rst)). The layout
 figures are make-signoff-14's passing sign-off (RTL of commit a3c9d0c, flow
-of commit c169a20). The bench figures are from the same sign-off, on the
-head's RTL and bench. SRAM timing and power rest on the macros'
+of commit c169a20). The bench figures are from the same sign-off, on its
+RTL and bench. SRAM timing and power rest on the macros'
 typical-corner model alone and are estimates.
 
 | Target | Limit | Measured | Run |
