@@ -3399,6 +3399,7 @@ module ddc_tb;
 
   `include "ddc_tb_stopped_clock.svh"
   `include "ddc_tb_stop_at_jump.svh"
+  `include "ddc_tb_stop_at_first_sample.svh"
   `include "ddc_tb_taps_during_pass.svh"
   `include "ddc_tb_gap_pair.svh"
   `include "ddc_tb_stop_at_lower_r.svh"
@@ -3442,6 +3443,7 @@ module ddc_tb;
       "stop_at_publish": test_stop_at_publish();
       "slip_capture": test_slip_capture();
       "stop_at_jump": test_stop_at_jump();
+      "stop_at_first_sample": test_stop_at_first_sample();
       "taps_during_pass": test_taps_during_pass();
       "gap_pair": test_gap_pair();
       "stop_at_lower_r": test_stop_at_lower_r();
