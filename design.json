@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=restart +then=gap_pair",
       "+test=resets +then=taps_during_pass",
-      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=1 +then=evaluation_snapshot",
       "+test=reset_min +seed=2 +then=stop_at_first_sample",
       "+test=decim256 +then=stop_at_jump",
       "+test=tables +then=stopped_bank_load",

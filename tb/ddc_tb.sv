@@ -3403,6 +3403,7 @@ module ddc_tb;
   `include "ddc_tb_taps_during_pass.svh"
   `include "ddc_tb_gap_pair.svh"
   `include "ddc_tb_stop_at_lower_r.svh"
+  `include "ddc_tb_evaluation_snapshot.svh"
 
   // A run can hold a second test (+then=NAME), which starts as from power-up: every domain in
   // reset for longer than each minimum and the loss monitor's release, and the bench's own
@@ -3447,6 +3448,7 @@ module ddc_tb;
       "taps_during_pass": test_taps_during_pass();
       "gap_pair": test_gap_pair();
       "stop_at_lower_r": test_stop_at_lower_r();
+      "evaluation_snapshot": test_evaluation_snapshot();
       default: check("known_test", 1'b0, {"unknown test ", name});
     endcase
   endtask
