@@ -39,8 +39,11 @@
   string       snapshot_cause [SNAPSHOT_LOADS];
 
   // Chain model with a new F, A and mu at every load
+  // A load period found to follow F or A as written during its evaluation keeps that choice, so
+  // that the later periods are compared with the phase that the channel really carries.
   longint      snapshot_phase [CHANNELS][SNAPSHOT_LOADS];
-  int          snapshot_variant = -1;
+  bit          snapshot_late_frequency [CHANNELS][SNAPSHOT_LOADS];
+  bit          snapshot_late_rate [CHANNELS][SNAPSHOT_LOADS];
   longint      snapshot_restart = 0;
   longint      snapshot_cic [CHANNELS][longint];
   longint      snapshot_fir [CHANNELS][longint];
@@ -86,13 +89,18 @@
     for (int p = SNAPSHOT_FIRST_LOAD; p < SNAPSHOT_LOADS; p++) begin
       snapshot_phase[c][p] = phase;
       if (!snapshot_known[p]) break;
-      if (p == snapshot_variant)
-        phase += 1024 * snapshot_after_frequency[c][p] + 523776 * snapshot_after_rate[c][p];
-      else
-        phase += 1024 * snapshot_frequency[c][p] + 523776 * snapshot_rate[c][p];
+      phase += 1024 * snapshot_target_frequency(c, p) + 523776 * snapshot_target_rate(c, p);
     end
     snapshot_cic[c].delete();
     snapshot_fir[c].delete();
+  endfunction
+
+  function automatic longint snapshot_target_frequency(input int c, input int load);
+    return snapshot_late_frequency[c][load] ? snapshot_after_frequency[c][load] : snapshot_frequency[c][load];
+  endfunction
+
+  function automatic longint snapshot_target_rate(input int c, input int load);
+    return snapshot_late_rate[c][load] ? snapshot_after_rate[c][load] : snapshot_rate[c][load];
   endfunction
 
   function automatic logic [47:0] snapshot_theta(input int c, input longint edge_index);
@@ -102,8 +110,8 @@
     longint rate;
     p = int'((edge_index - cycle_base) / 1024);
     offset = (edge_index - cycle_base) % 1024;
-    frequency = (p == snapshot_variant) ? snapshot_after_frequency[c][p] : snapshot_frequency[c][p];
-    rate = (p == snapshot_variant) ? snapshot_after_rate[c][p] : snapshot_rate[c][p];
+    frequency = snapshot_target_frequency(c, p);
+    rate = snapshot_target_rate(c, p);
     return 48'(snapshot_phase[c][p] + offset * frequency + rate * (offset * (offset - 1) / 2));
   endfunction
 
@@ -214,40 +222,60 @@
     end
   endfunction
 
-  // Every load period of a channel, up to the first that differs
-  // The NCO phase carries an error into every later period, so the comparison stops there.
+  // Every load period of a channel
+  // A period that differs is matched against F and A each from the registers at the evaluation's
+  // start or from those written during it. The first mix that fits is kept for the later periods,
+  // and where none fits the comparison stops, because the NCO phase carries the error on.
   function automatic void snapshot_check_data(input int c, input int last_load);
-    bit written;
-    snapshot_variant = -1;
+    for (int p = SNAPSHOT_FIRST_LOAD; p <= last_load; p++) begin
+      snapshot_late_frequency[c][p] = 1'b0;
+      snapshot_late_rate[c][p] = 1'b0;
+    end
     snapshot_phases(c);
     for (int p = SNAPSHOT_FIRST_LOAD; p <= last_load; p++) begin
       int compared;
       int differ;
-      int after_compared;
-      int after_differ;
+      int mix;
       string text;
-      string after_text;
+      string found;
+      bit fitted;
       snapshot_compare(c, p, compared, differ, text);
       if (differ == 0) begin
         check("evaluation_snapshot_data", compared >= 32,
               $sformatf("channel %0d load at edge %0d: %0d samples compared", c, cycle_base + 1024 * p, compared));
         continue;
       end
-      written = snapshot_after_frequency[c][p] != snapshot_frequency[c][p]
-                || snapshot_after_rate[c][p] != snapshot_rate[c][p];
-      snapshot_variant = p;
-      snapshot_phases(c);
-      snapshot_compare(c, p, after_compared, after_differ, after_text);
-      snapshot_variant = -1;
+      found = "";
+      for (mix = 1; mix < 4 && found == ""; mix++) begin
+        int mix_compared;
+        int mix_differ;
+        string mix_text;
+        if (mix[0] && snapshot_after_frequency[c][p] == snapshot_frequency[c][p]) continue;
+        if (mix[1] && snapshot_after_rate[c][p] == snapshot_rate[c][p]) continue;
+        snapshot_late_frequency[c][p] = mix[0];
+        snapshot_late_rate[c][p] = mix[1];
+        snapshot_phases(c);
+        snapshot_compare(c, p, mix_compared, mix_differ, mix_text);
+        if (mix_differ == 0 && mix_compared == compared)
+          found = (mix == 3) ? "They follow the registers as written during the evaluation."
+                  : (mix == 2) ? "They follow F from the registers at its start and A from those written during it."
+                  : "They follow F from the registers written during the evaluation and A from those at its start.";
+      end
+      fitted = found != "";
+      if (!fitted) begin
+        snapshot_late_frequency[c][p] = 1'b0;
+        snapshot_late_rate[c][p] = 1'b0;
+        snapshot_phases(c);
+        found = "They follow no mix of the registers at its start and those written during it.";
+      end
       check("evaluation_snapshot_data", 1'b0,
             $sformatf("channel %0d load at edge %0d, from the evaluation that %0s: %0d of %0d samples differ from F = %012x and A = %012x, the first %0s. %0s",
                       c, cycle_base + 1024 * p, snapshot_cause[p], differ, compared,
-                      48'(snapshot_frequency[c][p]), 48'(snapshot_rate[c][p]), text,
-                      !written ? "No write changed this channel's targets."
-                      : (after_differ == 0) ? "They follow the registers as written during the evaluation."
-                      : "They follow neither the registers at its start nor those written during it."));
-      note($sformatf("channel %0d samples after the load at edge %0d not compared", c, cycle_base + 1024 * p));
-      break;
+                      48'(snapshot_frequency[c][p]), 48'(snapshot_rate[c][p]), text, found));
+      if (!fitted) begin
+        note($sformatf("channel %0d samples after the load at edge %0d not compared", c, cycle_base + 1024 * p));
+        break;
+      end
     end
   endfunction
 
@@ -337,7 +365,7 @@
             $sformatf("evaluation from edge %0d: clear of a step of U %0d, W %0d against %0d at the restart", start,
                       clear, snapshot_whole[load], snapshot_whole[SNAPSHOT_FIRST_LOAD]));
 
-      while (adc_edges < start + SNAPSHOT_WRITE_AT[e] - 2 * words) @(posedge clk_adc);
+      while (adc_edges < start + SNAPSHOT_WRITE_AT[e] - 3 * words / 2) @(posedge clk_adc);
       written = "";
       for (int c = 0; c < CHANNELS; c++) begin
         if (!SNAPSHOT_FACTOR_MASK[e][c]) continue;
