@@ -950,3 +950,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 (sign-off's DRC deck and router)
      - 997,240 um2 of cells
      - :doc:`make-signoff-14`
+   * - function-9
+     - bb74477, b3ce331, and 8c20ba1, ffc0443 and 4b13465 (bench)
+     - an evaluation read CARRIER_FACTOR twice and FREQ_OFFSET once from the live copy, and a stop at a run's first sample left a restart context without its data packet; both values are now held at the evaluation's start and no packet opens while the gate is closed; the two new bench tests fail on the RTL of 3179345 (39 and 6 checks) and pass on the head; 18 of 18 bench items, unit 15 of 15
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not run
+     - :doc:`function-9`

@@ -71,8 +71,10 @@ make-signoff-8's. No hand-off views have been built from make-signoff-14 yet.
 Closed: the specification (the Coquimbo-DDC interface specification and
 design plan, under doc/); the review table; the reference model and its
 vectors; the RTL with its changes after freeze, the nine repairs of
-function-6 to function-8 among them; the self-checking testbench (18 of 18
-items pass on the head, in twelve runs that hold the nine repairs' tests);
+function-6 to function-8 and the two of function-9
+([runs/function-9.rst](runs/function-9.rst)) among them; the
+self-checking testbench (18 of 18 items pass on the head, in twelve runs
+that hold the repairs' tests);
 constraints for the `func` and `shift` modes, with the reference tick
 count's own bound; the flow to GDS with scan replacement, eight stitched
 chains, our own clock trees with their upper nets held to met3 and met4,
@@ -83,8 +85,11 @@ met; the frozen outline and a buffer at every port; the scan shift and four-stat
 the release notes, which say what release 1.0 will hold. Every ECO script
 is a stage of the flow that make-signoff-14 ran, so none is set aside.
 
-Open: release 1.0, which waits for the sign-off command's release run and
-`make handoff` on a signed-off build of the head. The clock slew margin is
+Open: the layout and sign-off of the head's RTL with the two repairs of
+function-9 (make-signoff-15, `make signoff` of commit b3ce331 from a clean
+checkout, was still running when this README was written); release 1.0,
+which waits for the sign-off command's release run and `make handoff` on a
+signed-off build of the head. The clock slew margin is
 thin (148.35 ps against 150 ps at a clk_pkt flop, and clk_adc skew 0.588 ns
 against 0.6 ns). The weaknesses that function-7 lists for the sample time
 (edges lost just before a slip's load start a second slip) stay as they
