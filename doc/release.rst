@@ -12,8 +12,8 @@ reset). The sign-off command's release run (``signoff run signoff/ddc.toml
 --release``) must then pass on the same build, and ``make handoff`` builds
 the views from that run's final database.
 
-The latest signed-off run is make-signoff-14 (see the run records), of the
-head's RTL. Its stages through the timing ECO ran at commit a3c9d0c and its
+The latest signed-off run is make-signoff-14 (see the run records). Its RTL
+lacks the two repairs of function-9, which no finished layout holds yet. Its stages through the timing ECO ran at commit a3c9d0c and its
 clock ECO and sign-off at commit c169a20, so it is not one clean run of one
 commit, and the release run and ``make handoff`` have not been run on it. The figures of every run stand in the README's
 targets table beside the run that made them.

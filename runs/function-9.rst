@@ -152,3 +152,14 @@ narrower than that could fall between two writes. It covers R = 16 with 16
 taps and one segment on a ramp that keeps W constant. Where no way of
 taking F and A fits a load, the channel's later periods go unchecked (this
 did not happen on the old RTL).
+
+The mutant bar of the sign-off command fell to 25 of 30 against 26 in
+``make ci`` at commit f4bc71a. Mutant 16 (``channel_ticked[1]`` stuck at 1
+in the top level) had been caught only because it let a stopped channel's
+held sample open a packet, which the packetizer now refuses while the gate
+is closed. By our reading of every use of the gated valid, drop and repeat
+signals it changes no output any more (the load cycle of a restart
+abandons anything it lets in, and a restart clears the pending events), but
+the command's equivalence proof does not finish on this design, so it
+counts as a survivor. The miss stands in the pending list until a better
+test catches one of survivors 17, 24, 25 and 29.

@@ -960,3 +960,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - none
      - not run
      - :doc:`function-9`
+   * - make-signoff-15
+     - b3ce331 (clean checkout, 12 threads), ``make signoff``; moved to 4b13465 (bench tests and records) before its sign-off step
+     - the RTL with the function-9 repairs: global route with no overflow and +0.117 ns setup after its repair session, detailed route clean after 27 iterations and two antenna rounds (3 h 35 min), routed setup -0.094 ns at one endpoint; still in the timing ECO's first round (its reroute clean) when committed; no sign-off
+     - -0.094 (routed, ECO's extraction, ss)
+     - -0.094
+     - +0.120 (func, ff); shift-mode hold -0.069
+     - 0 (global route)
+     - 0 (detailed route)
+     - 953,123 um2 of cells (placed)
+     - :doc:`make-signoff-15`

@@ -86,8 +86,13 @@ the release notes, which say what release 1.0 will hold. Every ECO script
 is a stage of the flow that make-signoff-14 ran, so none is set aside.
 
 Open: the layout and sign-off of the head's RTL with the two repairs of
-function-9 (make-signoff-15, `make signoff` of commit b3ce331 from a clean
-checkout, was still running when this README was written); release 1.0,
+function-9. Its first run, make-signoff-15
+([runs/make-signoff-15.rst](runs/make-signoff-15.rst)), routed clean but
+was still in the timing ECO's first round when this README was written,
+so it has no verdict. The mutant bar is missed at 25 of 30
+against 26 (signoff/pending): by our reading of its every use, the packet-open
+repair left mutant 16 with no effect on any output, its proof does not finish, and survivors 17, 24, 25
+and 29 still need better tests. Also open: release 1.0,
 which waits for the sign-off command's release run and `make handoff` on a
 signed-off build of the head. The clock slew margin is
 thin (148.35 ps against 150 ps at a clk_pkt flop, and clk_adc skew 0.588 ns
