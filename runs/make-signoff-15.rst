@@ -70,7 +70,7 @@ What was not run
 ----------------
 
 The timing ECO's later rounds, the clock ECO, the finishing stage, the
-sign-off and our own four checks did not run in this session. The stages
+sign-off and our own four checks had not run when the work was committed. The stages
 that finished are stamped by their inputs' content in the build folder,
 so ``make signoff`` in the same clone starts again at the first unfinished
 stage if the folder is kept.
